@@ -1,0 +1,530 @@
+USB4 v2 transmit block specification
+=====================================
+
+The block is the transmit side of the two USB4 v2 ports of a display-source
+router. Each port takes 128-bit transport words on ``clk_tx`` (1.463 GHz),
+spreads their bytes over two or three logical lanes, maps the logical lanes
+onto four physical slots and hands each slot to a lane-slice partition. A
+slice scrambles its lane, adds Reed-Solomon parity, frames it with markers,
+delays it by a programmable number of beats and gears it down to one 110-bit
+PHY word per ``div4`` cycle. Port 0 drives slices 0 to 3, port 1 slices 4
+to 7. Slice *s* serves slot *s* mod 4 of port *s* / 4.
+
+This page is the plan of the block: its function, the numbers that
+verification needs, and its floorplan and clocking. The signals and registers
+seen from outside are tabulated in :doc:`interface`. The design review of the
+plan is kept in :doc:`design_review`, and the model check of the lane-change
+protocol in :doc:`protocol_model`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Levels and units
+----------------
+
+========================  =====================  ==========================================
+level or unit             module                 instances
+========================  =====================  ==========================================
+top                       ``usb4_tx``            one
+port                      ``tx_port``            ``u_port0``, ``u_port1``
+lane-slice partition      ``usb4_tx_slice``      ``u_slice0`` to ``u_slice7`` (hardened once)
+========================  =====================  ==========================================
+
+A port contains the ingress FIFO (``tx_ingress_fifo``), the stripe buffer
+(``tx_stripe_buffer``, four ``sram_256x128`` wrappers around
+``fakeram_256x128``), the byte striper (``tx_striper``), the lane map
+(``tx_lane_map``) with the four slot registers, the port controller
+(``tx_port_ctrl``) and one register-ring node (``ring_node``). The top also
+contains the clock divider with its test bypass (``tx_clock_div``), the reset
+sequencer (``tx_reset_seq``) and the reset synchronizers.
+
+A slice contains the input FIFO (``slice_in_fifo``) with the scrambler
+(``slice_scrambler``) in its read stage, the Reed-Solomon encoder
+(``slice_rs_encoder``), the marker and training-sequence generator
+(``slice_marker_gen``), the skew-compensation line (``slice_skew_line``), the
+gearbox (``slice_gearbox``), the PHY output register and one ring node.
+
+SRAMs, clock gates, clock buffers, clock multiplexers and synchronizers stand
+behind the wrappers ``sram_256x128``, ``clk_gate``, ``clk_buf``, ``clk_mux``
+and ``sync_2ff``.
+
+The sizing parameter is ``SKEW_DEPTH`` of ``usb4_tx_slice``, the number of
+entries of the skew line. It is 24 as planned and may lie between 8 and 31.
+It is a module default and is never overridden at instantiation.
+
+Byte and bit order
+------------------
+
+A transport word is 16 bytes. Byte *i* of a word is bits ``[8i+7:8i]``, and
+byte 0 is the first byte of the stream. A beat is 8 bytes with the same
+numbering. Within the PHY bit stream of a slot, bit *k* of a beat goes out
+before bit *k*\ +1, and bit 0 of a PHY word is the earliest bit of the word.
+
+Normal operation
+----------------
+
+Transport interface and ingress FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sender presents a word with ``tp{p}_valid`` high for one ``clk_tx`` cycle
+and may send only while it holds a credit. The ingress FIFO has
+``INGRESS_DEPTH`` = 8 entries. It returns one credit, a one-cycle pulse on
+``tp{p}_credit``, for each entry that it frees. The sender's credit count is
+zero at reset. When the port is enabled after ``rst_tx_n`` (see Resets), the
+block returns the 8 initial credits as pulses in 8 consecutive cycles. A word
+that arrives while the sender holds no credit is a protocol error of the
+sender; the FIFO drops it and sets no flag.
+
+The transport input register samples ``tp{p}_valid`` and ``tp{p}_data``. The
+FIFO falls through when empty, so a word can leave the FIFO in the cycle after
+it was sampled.
+
+Stripe buffer
+~~~~~~~~~~~~~
+
+The stripe buffer holds up to 1,024 words in four banks of 256 words. Word
+address *a* lies in bank *a* mod 4 at row *a* / 4, so sequential words use
+the banks in turn. While the buffer is empty and no lane change is pending, a
+word from the ingress FIFO bypasses the macros and goes straight to the
+striper. Otherwise words are written at the tail of the buffer and read from
+its head, in order. The buffer takes a word from the ingress FIFO only while
+it has room, so the ingress FIFO, and then the credits, throttle the sender.
+
+Each macro has one port. When a write and a read address the same bank in one
+cycle, the read is performed and the write waits one cycle in the write
+register. The write pointer then lies one bank behind the read pointer, and
+sustained traffic meets no further conflict. Read data are captured only in
+the cycle after a read.
+
+Byte striper
+~~~~~~~~~~~~
+
+The striper deals the stream's bytes round-robin over the N active logical
+lanes (N = 2 or 3). A *group* is N beats, one for each lane, and holds up to
+8N bytes. Byte *j* of the beat of logical lane *l* carries byte *Nj* + *l* of
+the group. A two-lane group is exactly one word. A three-lane group is 24
+bytes, one and a half words.
+
+A group is issued only when every active slot holds a credit, so all lanes
+stay in lockstep. When the striper holds part of a three-lane group (8 or 16
+bytes) and no next word is at hand in the following cycle, it closes the
+group: the missing bytes are filler bytes of value 0x00, and the next word
+starts a new group. Each beat carries a kind code that tells the receiver how
+many stream bytes its group holds:
+
+====  ============================================================
+kind  meaning
+====  ============================================================
+00    idle beat, inserted by the slice; carries no stream byte
+01    beat of a full group (8N stream bytes)
+10    beat of a closed group holding 8 stream bytes
+11    beat of a closed group holding 16 stream bytes
+====  ============================================================
+
+Within a closed group of *L* stream bytes, byte *j* of lane *l* is filler
+when *Nj* + *l* >= *L*. The kind code travels beside the beat on ``in_kind``
+and reaches the receiver in the FEC block's type beat.
+
+Lane map
+~~~~~~~~
+
+The map places the logical lanes on the port's four slots. Slots 0 and 1 are
+the fixed transmit pairs, slots 2 and 3 the two turnable pairs.
+
+=======  ======  ======  ======================
+map      lane 0  lane 1  lane 2 (three lanes)
+=======  ======  ======  ======================
+normal   slot 0  slot 1  slot 2
+reversed slot 1  slot 0  slot 3
+=======  ======  ======  ======================
+
+A slot that carries no logical lane is off. The crossbar from the beat
+registers to the slot registers is one ``clk_tx`` cycle. The slot register
+holds each beat for one ``div2`` cycle, and the slice's input register
+samples it on the next ``div2`` edge.
+
+Slice pipeline and frame
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice takes at most one beat per ``div2`` cycle and emits one 110-bit PHY
+word per ``div4`` cycle. 55 beats carry the bits of 32 PHY words, so the
+gearbox accepts a beat in 55 of every 64 ``div2`` cycles, in a pattern that
+repeats every 64 cycles and is the same in every slice. Each accepted beat
+fills one *slot* of the frame below; the stages ahead of the gearbox advance
+only when it accepts.
+
+An FEC block is 32 slots:
+
+=========  =============  ===============================================
+slots      content        source
+=========  =============  ===============================================
+0 to 27    payload        data beat from the input FIFO, or an idle beat
+28         type beat      kind codes of slots 0 to 27
+29 to 31   parity         Reed-Solomon parity of slots 0 to 28
+=========  =============  ===============================================
+
+Every eighth FEC block (block index 0 of a marker interval) carries one more
+slot, the marker, between payload slots 13 and 14. A marker interval is
+therefore 8 FEC blocks or 257 slots. The marker never stands next to the type
+and parity beats, so a beat waits for at most one of the two runs.
+
+After ``rst_div`` is released, a slice starts with block 0, slot 0 of a
+marker interval, on the same ``div2`` edge as every other slice.
+
+*Payload.* In the data state the slice reads one beat from its input FIFO for
+each payload slot. If the FIFO is empty, the slot carries an idle beat, whose
+64 bits are zero before scrambling and whose kind is 00. The input FIFO holds
+8 beats and returns one credit, a one-cycle pulse on ``in_credit``, for each
+beat that it reads.
+
+*Type beat.* Bits ``[2i+1:2i]`` hold the kind of payload slot *i* (0 to 27),
+bits ``[58:56]`` the block index within the marker interval, and bits
+``[63:59]`` are zero.
+
+*Scrambler.* Payload and type beats are scrambled by an additive scrambler
+with the polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. Its sequence
+*b* starts from *b*\ :sub:`0` to *b*\ :sub:`22` all ones and continues by
+*b*\ :sub:`n` = *b*\ :sub:`n-2` xor *b*\ :sub:`n-7` xor *b*\ :sub:`n-15` xor
+*b*\ :sub:`n-18` xor *b*\ :sub:`n-21` xor *b*\ :sub:`n-23`. It restarts at
+slot 0 of every marker interval. The *m*-th scrambled beat of an interval
+(from 0) has bit *k* inverted by *b*\ :sub:`64m+k`. Marker, parity and
+training beats are not scrambled and do not advance the sequence.
+
+*Reed-Solomon code.* The field is GF(2^8) with the primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and alpha = 0x02. The generator is
+g(x) = (x + alpha^0)(x + alpha^1)...(x + alpha^11). Each FEC block carries two
+interleaved codewords RS(128, 116): codeword A takes the even bytes (0, 2, 4,
+6) and codeword B the odd bytes of each beat of slots 0 to 28, after
+scrambling, in slot order and byte order. The first symbol is the coefficient
+of the highest power. The parity is the remainder of m(x) x^12 divided by
+g(x), sent from the highest power down. Parity beat *t* (slot 29 + *t*)
+carries parity symbol 4\ *t* + *u* of codeword A in byte 2\ *u* and that of
+codeword B in byte 2\ *u* + 1, for *u* = 0 to 3.
+
+*Marker beat.* Bytes 0 to 5 are 0xF0, 0x4B, 0x1E, 0xD2, 0x87, 0x2D. Byte 6 is
+the marker count, which is 0 at the first marker after ``rst_div`` and adds
+one (mod 256) at each marker. Byte 7 is the inverse of byte 6. Every slice
+sends the same count at the same time.
+
+*Training beat.* In the training state every slot except the marker carries
+the training beat 0xB54A4A4A4A4A4A4A (byte 0 is 0x4A). The input FIFO is not
+read.
+
+*Off state.* The slot's PHY words are zero and ``phy_active`` is low. The
+frame keeps running, so the slot keeps its phase with the others.
+
+*Skew line.* The slice delays its frame by *d* slots, where *d* is the value
+of its SKEW register (0 to ``SKEW_DEPTH`` - 1). At *d* = 0 the line is
+bypassed and adds no stage.
+
+*Gearbox.* The frame is a bit stream in slot order. PHY word *w* after the
+start of the frame carries stream bits 110\ *w* to 110\ *w* + 109.
+``phy_active`` is high with a word when the slot was in the training or data
+state for the slot that supplies the word's bit 0.
+
+Slot states
+~~~~~~~~~~~
+
+``lane_state`` from the port controller gives each slot one of three states.
+A slice applies a new state only at a marker: it samples ``lane_state`` when
+the read stage reaches the marker slot, and the slots after the marker follow
+the new state.
+
+=====  ========  =========================================
+code   state     slot carries
+=====  ========  =========================================
+00     off       nothing (zero words, ``phy_active`` low)
+01     training  training beats and markers
+10     data      payload, type, parity and marker beats
+11     reserved  treated as off
+=====  ========  =========================================
+
+*Marker report.* A slice pulses ``in_marker`` for one ``div2`` cycle when its
+read stage passes the marker slot. Every beat that the slice read before the
+pulse is sent before the marker, and every beat read after it follows the
+marker. The pulse leaves in the same cycle in all slices.
+
+Lane changes
+~~~~~~~~~~~~
+
+A port changes its lane count or its map only at a marker, so that the
+receiver applies the new configuration from a marker onward. The port
+controller takes a new target from the LANE_CFG register, computes the target
+slot states, and proceeds as follows.
+
+1. Every slot that is off now and carries a lane in the target is set to
+   training at the next marker report, and trains for two full marker
+   intervals while traffic continues on the old lanes.
+2. The striper stops at a group boundary (it closes a partial group as in
+   normal operation), and no further groups are issued.
+3. The controller waits until every active slot has all 8 credits back, so
+   every old beat has been read by its slice.
+4. At the next marker report (M1) it drives the target states on
+   ``lane_state``. The slices apply them at the following marker.
+5. At the next marker report (M2) it switches the striper to the new lane
+   count and the crossbar to the new map, and issues groups again.
+
+Every old-map beat was read before M1, so it leaves ahead of marker M2, from
+which the receiver applies the new map. While the port pauses, up to two
+marker intervals (about 0.8 us), the stripe buffer absorbs the sender's
+words. A change that is written while another is in progress is taken up when
+the first completes, from the register's value at that time.
+
+Register ring
+~~~~~~~~~~~~~
+
+The configuration registers sit on a ring on ``clk_ring`` through ten nodes,
+in this order from ``ring_in`` (west) to ``ring_out`` (east):
+
+========  ==================  ========
+position  node                 instance
+========  ==================  ========
+0         port 0              ``u_port0``
+1 to 4    slices 0 to 3        ``u_slice0`` to ``u_slice3``
+5         port 1              ``u_port1``
+6 to 9    slices 4 to 7        ``u_slice4`` to ``u_slice7``
+========  ==================  ========
+
+A flit is 32 bits with a valid bit. A node registers every flit for one
+cycle, so the ring's latency is ten ``clk_ring`` cycles.
+
+==========  ==============================================================
+bits        field
+==========  ==============================================================
+[31:30]     op: 00 read request, 01 write request, 10 read response,
+            11 write response
+[29:26]     hops: position of the addressed node, counted down by each
+            node that passes a request on
+[25:24]     zero
+[23:16]     register address
+[15:0]      data
+==========  ==============================================================
+
+A node that receives a request with hops = 0 carries it out and sends on, in
+its place, a response with the same address: a read response carries the
+register's value, and a write response the register's value after the write.
+A request with hops > 0 goes on with hops decreased by one. Responses and
+invalid flits pass unchanged. A request that leaves ``ring_out`` still a
+request found no node. The register map is in :doc:`interface`.
+
+Configuration crosses from ``clk_ring`` into the datapath by a four-phase
+request and acknowledge handshake through ``sync_2ff`` synchronizers, with
+the data held stable from request to acknowledge. The ring side starts a
+transfer after every write to a datapath register, and again whenever the
+synchronized enable of the datapath rises, so that a datapath that leaves
+reset takes up the registers' values. Status bits cross to ``clk_ring``
+through ``sync_2ff`` one bit each; a multi-bit status field reads coherently
+when the port reports no change in progress.
+
+Clocks
+------
+
+=============  ==============================  ==========  ==========  =====================
+clock          source                          func (ns)   shift (ns)  drives
+=============  ==============================  ==========  ==========  =====================
+``clk_tx``     port, south edge centre         0.6835      10          top logic and SRAMs
+``div2``       divider, divide by 2            1.367       clk_tx      slice datapath
+``div4``       divider, divide by 4            2.734       clk_tx      PHY words
+``clk_ring``   port, west edge                 10          10          ring and registers
+``phy{s}_clk`` forwarded ``div4``, port pin    2.734       stopped     PHY interface
+=============  ==============================  ==========  ==========  =====================
+
+One divider in the top (``u_clkdiv``) makes ``div2`` and ``div4`` for all
+eight slices. Each divided clock leaves its register through a clock buffer
+(``clk_buf``), the test bypass multiplexer (``clk_mux``, select
+``test_mode``) and a second clock buffer. The generated clocks are defined on
+the output of the buffer after each divider register. The ``clk_tx`` trunk
+starts from a copy of this output stage, a buffer, a multiplexer with both
+inputs on ``clk_tx`` and a buffer, so that only the divider register's
+clock-to-output is left unmatched between the trunks.
+
+The divider leaves reset in a fixed phase: the first ``clk_tx`` edge after
+the divider starts raises both ``div2`` and ``div4``. The top keeps a
+``clk_tx`` phase count (0 to 3) that is 0 in the cycle that starts with a
+rising ``div4`` edge, and names the cycle of every divided edge from it.
+
+``clk_tx``, ``div2`` and ``div4`` are related and are timed against each
+other. A beat crosses from a ``clk_tx`` slot register, loaded in phase 1 or
+3, to the slice's input register at the next ``div2`` edge, one ``clk_tx``
+cycle later. ``in_credit`` and ``in_marker`` leave ``div2`` registers in the
+slice and are sampled by ``clk_tx`` registers one ``clk_tx`` cycle after each
+``div2`` edge. The gearbox crosses from ``div2`` to ``div4`` inside the slice.
+``clk_ring`` is asynchronous to all others, and the ring's handshake is the
+only asynchronous crossing.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk_tx`` runs north from its pin through the centre channel to the divider.
+``clk_tx``, ``div2`` and ``div4`` leave the divider as three matched trunks
+along a spine just north of the slice row, as a binary tree from the centre
+to each port's centre, each slice pair and each slice, with equal wire and
+buffers on every branch. Each slice tap drives the slice's ``clk_div2`` and
+``clk_div4`` pins and the ``clk_tx`` slot registers above it. The slot
+registers' leaf is padded toward the slice's own ``div2`` insertion, taken
+from the slice's timing model, so that ``div2`` lands 0 to 115 ps after
+``clk_tx`` at every crossing pair. The other ``clk_tx`` flops and the SRAMs
+hang on trees from the port-centre taps. ``clk_ring`` has a tree of its own.
+
+========================================================  =========
+target                                                    limit
+========================================================  =========
+insertion, ``clk_tx`` pin to full-rate flops              650 ps
+insertion, ``clk_tx`` pin to divided-clock flops          765 ps
+skew within each domain                                   120 ps
+skew at every crossing register pair of related clocks    120 ps
+========================================================  =========
+
+The slice is hardened with ``div2`` and ``div4`` arriving at its pins within
+a window of plus or minus 40 ps of each other, which covers the mismatch and
+the 5% variation of the two trunks up to the farthest slice. The top's trunks
+are checked against that window.
+
+Modes
+~~~~~
+
+``func`` times everything at the periods above with ``test_mode`` = 0 and
+``scan_en`` = 0. ``shift`` is the 100 MHz test mode: ``test_mode`` = 1 holds
+the bypass multiplexers on ``clk_tx``, so both divided-clock nets carry the
+test clock, and ``scan_en`` is left free, so that the capture paths are timed
+and repaired for hold together with the shift paths. ``clk_ring`` stays at
+100 MHz. At the slice level the clocks on its ports keep the names ``div2``
+and ``div4`` in both modes.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is synchronized once in
+the top by a two-stage ``sync_2ff`` and distributed as a synchronous,
+active-high reset, because the kit has no scan flip-flop with an asynchronous
+reset.
+
+``rst_tx_n``
+~~~~~~~~~~~~
+
+The reset sequencer (``tx_reset_seq``) on ``clk_tx`` orders the reset of the
+divided domains.
+
+*Assertion.* In the cycle after the synchronized reset rises, both ports are
+disabled and every ``clk_tx`` register of the datapath is held in reset.
+``rst_div`` rises on the next phase-0 cycle, with the divider still running.
+The sequencer keeps the divider running for four more ``div4`` cycles (16
+``clk_tx`` cycles), so that every slice samples ``rst_div`` on at least three
+``div4`` edges, and then stops it. ``div2``, ``div4`` and the ``phy{s}_clk``
+clocks then stay low.
+
+*Release.* When the synchronized reset falls and the assertion sequence has
+ended, the divider starts in its fixed phase. ``rst_div`` falls 16
+``clk_tx`` cycles (four ``div4`` cycles) later, on a phase-0 cycle. Each
+slice registers ``rst_div`` once more on ``div4``, so all slices leave reset
+on the same ``div4`` edge. The ports are enabled 16 ``clk_tx`` cycles after
+``rst_div`` falls, and then return their initial credits.
+
+The minimum low time of ``rst_tx_n`` is 32 ``clk_tx`` cycles (21.9 ns). A
+shorter pulse that the synchronizer catches still runs the whole sequence. The
+port is out of service from the first synchronized cycle of the reset until
+it is enabled again, about 60 ``clk_tx`` cycles after the pin rises.
+
+A reset of ``rst_tx_n`` alone:
+
+* empties the ingress FIFO, the stripe buffer, the striper and every slice
+  pipeline; data in flight are lost;
+* drops ``tp{p}_credit`` low from the first synchronized cycle; credits in
+  flight to the sender are lost, and the sender must clear its credit count
+  with the same reset;
+* ignores ``tp{p}_valid`` until the port is enabled;
+* sets every slot to off, two lanes and the normal map, and the slot credit
+  counters to 8; ``phy_active`` is low and ``phy_word`` zero from the first
+  word after the slices see ``rst_div``;
+* leaves the ring and its registers working; after the port is enabled the
+  ring side sends the LANE_CFG and SKEW values again, and the port moves to
+  them by the lane-change sequence.
+
+``rst_ring_n``
+~~~~~~~~~~~~~~
+
+``rst_ring_n`` resets the ring nodes and every configuration register to its
+default. The top sends the synchronized reset to each slice on ``ring_rst``,
+which the slice registers once on ``clk_ring``. The minimum low time is 8
+``clk_ring`` cycles (80 ns). A reset of ``rst_ring_n`` alone:
+
+* drops flits in flight on the ring; ``ring_out_valid`` is low, and
+  ``ring_in_valid`` is ignored, until the synchronized reset has fallen;
+* returns every register to its default, but sends no transfer into the
+  datapath, which keeps its lane count, map and skew and keeps running;
+* ends a handshake in flight: a transfer that the datapath had already taken
+  stays applied, and one that it had not taken is lost.
+
+Both resets together give the union of the two. The first access after a
+reset, a transport word in the first cycle after the port is enabled or a
+ring flit in the first cycle after the ring's reset falls, is accepted.
+
+Latency and throughput
+----------------------
+
+*Latency* is the time from the ``clk_tx`` edge that samples a transport word
+to the ``div4`` edge that presents the PHY word carrying a lane's first byte
+of that word, the longest over the port's active lanes, with every skew line
+at zero and no other traffic. The limit is 23 ns. *Lane alignment* is the
+largest difference, between a port's active lanes, in the index of the PHY
+word that carries the lane's first byte of one transport word; the limit is
+one PHY word.
+
+================================================================  =========  ======  ======
+stage                                                             clock      cycles  ns
+================================================================  =========  ======  ======
+transport input register, ingress FIFO falling through            clk_tx     1       0.68
+stripe buffer bypass while empty                                  clk_tx     1       0.68
+striper and lane beat registers, with the close of a group        clk_tx     3       2.05
+lane map to slot register, slot register to slice input           clk_tx     2       1.37
+input FIFO falling through, with the scrambler                    div2       1       1.37
+Reed-Solomon encoder, data path                                   div2       1       1.37
+marker generator                                                  div2       1       1.37
+skew line at zero, bypassed                                       div2       0       0
+gearbox and PHY register                                          div2/div4  2 + 1   5.47
+wait for a payload slot: type and parity beats, one gearbox gap   div2       5       6.84
+total                                                                                21.2
+================================================================  =========  ======  ======
+
+*Throughput* of a port is the line rate of its active slots that carries data,
+type, parity and marker beats, that is every beat but the idle beats. Three
+lanes give 3 x 110 bits x 365.7 MHz = 120.7 Gb/s at most. The goal is at
+least 120 Gb/s in three-lane mode under sustained traffic.
+
+Test
+----
+
+There are 11 scan chains. Chain *s* (0 to 7) holds slice *s*'s ``div2`` and
+``div4`` flops, chains 8 and 9 the top flops of port 0 and port 1, and chain
+10 every ``clk_ring`` flop, from the west edge through the top and all slices
+to the east edge. Flops become SDFH scan flops after the floorplan and are
+stitched by placement after global placement. The chains invert, because SDFH
+has only an inverted output. A DLLx1 lockup latch stands where a chain passes
+between the top's tree and a slice's. No chain ends on the first stage of a
+synchronizer. In the RTL the scan ports are declared and the scan outputs are
+tied low until stitching.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle of about 660 um by 170 um; the outline is fixed at
+RTL freeze from the first placements. The eight slices sit in lane order along
+the south (PHY) edge at an even pitch, with channels of 6 um (10 um at most).
+A slice is about 76 um by 74 um, sized for 70% utilization. Port 0 owns the
+west half and port 1 the east half.
+
+In each half of the north band the transport pins sit on the north edge over
+the port's centre, with the ingress FIFO just below them. The four SRAMs of a
+port (16.72 um by 84 um, upright) stand in a cluster at the port's centre, two
+facing east (MY) and two facing west (R0), with the buffer control and the
+striper between them. The lane-map crossbar and the slot registers sit at the
+south of the band above their slices. The divider and the clock roots sit at
+the die centre, above the channel between slices 3 and 4, where ``clk_tx``
+enters from the south.
+
+Slices use M1 to M6 and have their supply pins on M6. The top uses M1 to M7
+for signals; M8 and M9 carry a power mesh over the whole die that reaches each
+slice's M6 pins and each SRAM's M4 supply pins. The supply comes from C4 bumps
+on a 50 um pitch for each rail. The static IR-drop limit of 3% is shared as 2%
+for the top and 1% for the slice, counting 4 mW for each SRAM.
