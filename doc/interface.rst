@@ -86,8 +86,11 @@ address  name      access  reset    fields
                                     bits a slot, slot 0 in [9:8]
 0x02     ERROR     rw1c    0x0000   [0] illegal LANE_CFG write; [2] bad address or access
 0x03     SCRATCH   rw      0x0000   [15:0] free
+0x04     SWITCH    ro      0x0000   [7:0] count of the marker at which the active lanes and
+                                    map took effect (M2 of the last change)
 =======  ========  ======  =======  ========================================================
 
+STATUS reports 0 active lanes from reset until the first change reaches M2.
 A LANE_CFG write with lanes 0 or 1, or with map 2 or 3, is illegal: it leaves
 the register unchanged, starts no transfer and sets ERROR bit 0. A legal
 write is stored at once; the port moves to it by the lane-change sequence of

@@ -266,10 +266,44 @@ slot states, and proceeds as follows.
    count and the crossbar to the new map, and issues groups again.
 
 Every old-map beat was read before M1, so it leaves ahead of marker M2, from
-which the receiver applies the new map. While the port pauses, up to two
-marker intervals (about 0.8 us), the stripe buffer absorbs the sender's
-words. A change that is written while another is in progress is taken up when
-the first completes, from the register's value at that time.
+which the receiver applies the new map. The port counts the marker reports
+from ``rst_div`` on, which gives the same count as the markers' byte 6, and
+records the count of M2 in its SWITCH register. The router's link
+management reads it and tells the link partner, outside this block, at which
+marker the new configuration applies.
+
+The port pauses for the drain of step 3 and then up to two marker intervals
+(about 0.8 us in all). The stripe buffer absorbs the sender's words meanwhile;
+at one word per cycle it fills in about 0.7 us, after which the credits hold
+the sender back and nothing is lost. A change that is written while another
+is in progress is taken up when the first completes, from the register's
+value at that time.
+
+The protocol model (:doc:`protocol_model`) fixed the following details of
+the sequence, which the RTL keeps:
+
+* A change starts when the controller is idle and the LANE_CFG value that
+  reached the port differs from the active configuration. A value written
+  during a change is compared again when the change ends.
+* Joining slots are set to training at the first marker report after the
+  change starts. The striper stops at the fourth report, after two full
+  intervals of training, or at once when no slot joins.
+* Once stopped, the striper takes no further word and closes its partial
+  group in the first ``div2`` cycle in which every active slot holds a
+  credit.
+* M1 is the first marker report sampled after the cycle in which every
+  active slot's counter is full. A report in that same cycle does not count.
+* The striper decides once a ``div2`` cycle from the counters as they stand
+  before the edge that loads the lane beat registers, and the slices of one
+  group read its beats in the same ``div2`` cycle.
+* ``in_credit`` and ``in_marker`` are sampled once per ``div2`` pulse, at the
+  ``clk_tx`` edge after the ``div2`` edge; the counters and the controller
+  use the sample at the next edge.
+
+A port leaves reset with no active lane and every slot off, and issues no
+group until its first change reaches M2. The change to the LANE_CFG value
+that the ring sends after the reset trains the slots first, like any lane
+join.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -434,9 +468,9 @@ A reset of ``rst_tx_n`` alone:
   flight to the sender are lost, and the sender must clear its credit count
   with the same reset;
 * ignores ``tp{p}_valid`` until the port is enabled;
-* sets every slot to off, two lanes and the normal map, and the slot credit
-  counters to 8; ``phy_active`` is low and ``phy_word`` zero from the first
-  word after the slices see ``rst_div``;
+* sets every slot to off with no active lane, and the slot credit counters
+  to 8; ``phy_active`` is low and ``phy_word`` zero from the first word after
+  the slices see ``rst_div``;
 * leaves the ring and its registers working; after the port is enabled the
   ring side sends the LANE_CFG and SKEW values again, and the port moves to
   them by the lane-change sequence.
