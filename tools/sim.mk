@@ -1,0 +1,7 @@
+# Simulator commands of the testbench
+
+SIM_EXE ?= poppy
+SIM_THREADS ?= 4
+
+# compile and run in one step: file list, top, seed, plusargs
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --cache $(TB_BUILD)/poppy/cache $(4)

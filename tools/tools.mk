@@ -1,0 +1,14 @@
+# Tool commands
+
+# Synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT_TCL ?= tools/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT_TCL)
+
+# Place and route; the stock flow's Makefile runs it in place of openroad
+OPENROAD_EXE ?= $(shell command -v laypnr)
+PNR_TOOL ?= laypnr
+export OPENROAD_EXE PNR_TOOL
+
+# Equivalence
+EQUIV_EXE ?= eqcheck
