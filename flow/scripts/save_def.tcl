@@ -1,0 +1,4 @@
+# Database to DEF
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)
