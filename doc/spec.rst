@@ -50,8 +50,9 @@ behind the wrappers ``sram_256x128``, ``clk_gate``, ``clk_buf``, ``clk_mux``
 and ``sync_2ff``.
 
 The sizing parameter is ``SKEW_DEPTH`` of ``usb4_tx_slice``, the number of
-entries of the skew line. It is 24 as planned and may lie between 8 and 31.
-It is a module default and is never overridden at instantiation.
+entries of the skew line, which may lie between 8 and 31. It is set to 31,
+the value that brings the slice nearest its planned size (see Size below). It
+is a module default and is never overridden at instantiation.
 
 Byte and bit order
 ------------------
@@ -215,8 +216,11 @@ read.
 frame keeps running, so the slot keeps its phase with the others.
 
 *Skew line.* The slice delays its frame by *d* slots, where *d* is the value
-of its SKEW register (0 to ``SKEW_DEPTH`` - 1). At *d* = 0 the line is
-bypassed and adds no stage.
+of its SKEW register (0 to ``SKEW_DEPTH`` - 1), held in ``SKEW_DEPTH`` - 1
+beat registers. At *d* = 0 the line is bypassed and adds no stage. A new delay
+takes effect about 40 ns after the write, through the ring's handshake, and
+changes the beats still in the line; SKEW is therefore written only while the
+slot is off, at least 100 ns after it turned off.
 
 *Gearbox.* The frame is a bit stream in slot order. PHY word *w* after the
 start of the frame carries stream bits 110\ *w* to 110\ *w* + 109.
@@ -239,6 +243,12 @@ code   state     slot carries
 10     data      payload, type, parity and marker beats
 11     reserved  treated as off
 =====  ========  =========================================
+
+The marker slot itself already follows the new state. In the FEC block of
+the marker, the slots before it keep the old state: training beats there are
+sent unscrambled, count as kind 00 in the type beat, and are covered by the
+block's parity like any other beat. The marker count advances at every
+marker, also while the slot is off.
 
 *Marker report.* A slice pulses ``in_marker`` for one ``div2`` cycle when its
 read stage passes the marker slot. Every beat that the slice read before the
@@ -538,6 +548,27 @@ has only an inverted output. A DLLx1 lockup latch stands where a chain passes
 between the top's tree and a slice's. No chain ends on the first stage of a
 synchronizer. In the RTL the scan ports are declared and the scan outputs are
 tied low until stitching.
+
+Size
+----
+
+The plan estimated 30,000 cells for each slice and 30,000 for the top's own
+logic. Trial synthesis at the slow corner gave far less (run record
+``runs/005_skew_depth.rst``):
+
+================  ===========  =========  ================================
+SKEW_DEPTH        slice cells  registers  slice area (um2, synthesis)
+================  ===========  =========  ================================
+8                 7,511        2,002      1,188
+24                10,076       3,058      1,612
+31                11,208       3,520      1,797
+================  ===========  =========  ================================
+
+``SKEW_DEPTH`` is therefore set to 31, the top of its range, and the slice is
+still about 18,800 cells below its estimate. The top's own logic synthesized
+to 18,964 cells with the slices as black boxes. Neither level is padded to
+reach its estimate, and no function was cut. The outline below is sized from
+these figures.
 
 Floorplan
 ---------

@@ -35,6 +35,14 @@ package usb4_tx_pkg;
   localparam int GEAR_CYCLES = 64;
   localparam int GEAR_BEATS = 55;
 
+  // Reed-Solomon code
+  localparam logic [8:0] GF_POLY = 9'h11D;
+  localparam int RS_PARITY = 12;
+  localparam int RS_SYMBOLS_PER_BEAT = 4;
+
+  // slice configuration
+  localparam int SKEW_BITS = 5;
+
   // fixed beats
   localparam logic [47:0] MARKER_PATTERN = 48'h2D87_D21E_4BF0;
   localparam logic [63:0] TRAINING_BEAT = 64'hB54A_4A4A_4A4A_4A4A;
@@ -53,6 +61,7 @@ package usb4_tx_pkg;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_ERROR = 8'h02;
   localparam logic [7:0] ADDR_SCRATCH = 8'h03;
+  localparam logic [7:0] ADDR_PORT_SWITCH = 8'h04;
 
   // reset sequence, clk_tx cycles
   localparam int RESET_DIV_RUN_CYCLES = 16;

@@ -8,3 +8,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 002b,usb4_tx,synth,,,,,,14247.0,21154,5832 registers; 16 macros; SLVT 402 cells (1.9%)
 003,usb4_tx_slice,route,0.008,0.000,0.029,,0,2071,,slow corner only; propagated clocks on global-route estimates; SDC not read again after the tree
 004,usb4_tx,place,-0.027,-0.116,0.019,0.098,,60728,38060,slice untimed (no Liberty); worst path from u_reset_seq.datapath_reset
+005,usb4_tx_slice,synth,,,,,,1797,11208,SKEW_DEPTH 31 (8: 7511 cells; 24: 10076)
