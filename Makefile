@@ -1,3 +1,4 @@
 # Build of the USB4 v2 transmit block; the implementation targets are in flow/flow.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include ci.mk

@@ -1,0 +1,35 @@
+# Checks run on every landing
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD_DIR)/ci
+LEVELS := usb4_tx_slice usb4_tx
+
+.PHONY: ci ci-function ci-early ci-checks
+
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: every step passed"
+
+# Lock, design description and bench (mutants join once the bench passes)
+ci-function:
+	@for level in $(LEVELS); do \
+	  echo "ci: sign-off function checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$$level || exit 1; \
+	done
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# Constraints and taps of each level on the database that the flow placed
+ci-early:
+	@for level in $(LEVELS); do \
+	  def=$$(ls -t $(BUILD_DIR)/$$level/results/asap7/$$level/base/3_place.def 2>/dev/null | head -1); \
+	  test -n "$$def" || { echo "ci: no placed DEF of $$level"; exit 1; }; \
+	  echo "ci: early sign-off of $$level on $$def"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $$def --out $(CI_OUT)/early_$$level || exit 1; \
+	done
+
+# Floorplan, scan and threshold-flavour targets
+ci-checks: check-floorplan
+	@for level in $(LEVELS); do \
+	  echo "ci: SLVT share of $$level"; \
+	  tclsh scripts/check_vt.tcl $(BUILD_DIR)/$$level/synth/$$level.v || exit 1; \
+	done

@@ -1,0 +1,322 @@
+Timing constraints
+==================
+
+The block is constrained at two levels, the top ``usb4_tx`` and the hardened
+lane slice ``usb4_tx_slice``, each in two modes. The functional mode ``func``
+runs ``clk_tx`` at 1.463 GHz with the divided clocks ``div2`` and ``div4``.
+The scan shift mode ``shift`` runs the test clock at 100 MHz on ``clk_tx``
+with the divider bypassed. Times in the SDC files are in ps and loads in fF,
+as in the kit's Liberty files.
+
+==========================================  =====================================================
+file                                        use
+==========================================  =====================================================
+``constraints/usb4_tx.func.sdc``            top, functional mode, synthesis and sign-off
+``constraints/usb4_tx.shift.sdc``           top, scan shift mode, sign-off
+``constraints/usb4_tx.flow.sdc``            top, placement, clock tree and repair
+``constraints/usb4_tx_slice.func.sdc``      slice, functional mode, synthesis and sign-off
+``constraints/usb4_tx_slice.shift.sdc``     slice, scan shift mode, sign-off
+``constraints/usb4_tx_slice.flow.sdc``      slice, placement, clock tree and repair
+``constraints/usb4_tx_slice.views.sdc``     slice, timing views for the top
+==========================================  =====================================================
+
+Every file sources the sign-off helper ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``. Port delays count from the mean clock arrival at the
+registers, so before the clock tree they read ``-clock CLOCK`` alone, and
+once the tree is built they add a ``-reference_pin``. The flow must therefore
+source the SDC again between the clock tree and timing repair, with
+``clock_tree_built`` set to 1.
+
+Clocks
+------
+
+==============  ========================================  ===========  ===========  ================
+clock           defined on                                func (ps)    shift (ps)   setup unc. (ps)
+==============  ========================================  ===========  ===========  ================
+``clk_tx``      port ``clk_tx``                           683.5        10000        20.5 or 300
+``div2``        output of ``u_clkdiv.u_div2_buf.u_cell``  1367         not created  41
+``div4``        output of ``u_clkdiv.u_div4_buf.u_cell``  2734         not created  82
+``phy{s}_clk``  port ``phy{s}_clk``, from ``div4``        2734         not created  82
+``clk_ring``    port ``clk_ring``                         10000        10000        300
+==============  ========================================  ===========  ===========  ================
+
+The setup uncertainty is 3% of the capturing clock's period, and the hold
+uncertainty is 8 ps for every clock. ``div2`` and ``div4`` are generated
+clocks (divide by 2 and 4 from ``clk_tx``) on the output pin of the kit
+buffer inside each ``clk_buf`` wrapper behind a divider register. Synthesis
+flattens the wrappers, so the SDC finds the cell as
+``u_clkdiv.u_div2_buf.u_cell`` and takes its output pin by direction. A
+generated clock on the divider register's own output would stop the tree
+builder, and one after the bypass mux would hide the mux from the clock. The
+divider leaves reset so that one ``clk_tx`` edge raises both divided clocks,
+which is the phase that ``-divide_by`` assumes.
+
+Each forwarded clock ``phy{s}_clk`` is generated on its output port, divide
+by 1 from ``div4``, and the PHY words are timed against it at the pin. At the
+slice level the port ``phy_clk`` carries the clock ``phy_clk`` in the same
+way.
+
+``clk_tx``, ``div2`` and ``div4`` are related and are timed against each
+other with no clock groups. ``clk_ring`` is asynchronous to all of them. The
+slice is given its clocks on its pins under the names ``div2`` and ``div4``
+in both modes.
+
+On-chip variation is a derate of 5% early and late on cells and nets. The
+stripe buffer SRAM ``fakeram_256x128`` has a single typical view, so its
+cells carry a derate of 10% each way instead. Setup and hold results that
+rest on that view are estimates.
+
+The kit's Liberty limits on transition (320 ps) and capacitance bound every
+net, and no kit cell needs a fanout limit, so the SDC adds no
+``set_max_transition`` or ``set_max_fanout``.
+
+Modes
+-----
+
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis,
+so the bypass muxes pass the divided clocks and every scan flop takes its
+data input.
+
+In ``shift``, ``test_mode`` is held at 1, so both divided-clock nets carry the
+test clock, and ``scan_en`` is left free. The plan first held ``scan_en`` at 1
+in shift. With ``scan_en`` held in both modes, the capture paths at the test
+clock would be timed in neither mode, so ``scan_en`` is now free in shift.
+Shift and capture paths are then timed, and repaired for hold, together.
+``scan_en`` has an input delay against every clock that its flops use.
+
+At the top no divided clock exists in shift, because the bypass muxes put
+``clk_tx`` on both nets. At the slice level ``div2`` and ``div4`` stay
+separate clocks of 10 ns, because they still arrive over two trunks.
+
+Flow constraints
+----------------
+
+Placement, the clock tree and repair should use ``constraints/LEVEL.flow.sdc``
+as ``SDC_FILE`` of the level's flow configuration. It reads the functional
+file with the functional clocks and ``test_mode`` at 0, but leaves
+``scan_en`` free, so the repair step fixes hold on the shift paths as well.
+``test_mode`` stays held, because a free select would put ``clk_tx`` onto the
+divided nets and time the slice's logic at the full rate. ``scan_en`` has no
+port budget in the flow SDC, because it only switches at the shift clock.
+Synthesis reads the functional file.
+
+The slice's timing views, which the top is timed with, are written from
+``constraints/usb4_tx_slice.views.sdc``, in one session for each corner. It
+holds the clocks on the pins and ``test_mode`` at 0, and nothing else. A
+generated clock on ``phy_clk`` would make that pin a clock source of its own
+in the view, and the top could then not trace ``phy{s}_clk`` back to
+``div4``. Port drivers would add their delay to every arc of the view.
+
+Top port budgets
+----------------
+
+Each budget is the part of the clock period that lies outside the block,
+counted from the mean clock arrival at the registers. The minimum delays are
+0 throughout.
+
+==========================================  =======  ===============  ===============
+ports                                       dir      clock            budget
+==========================================  =======  ===============  ===============
+``tp{p}_valid``, ``tp{p}_data``             in       ``clk_tx``       300 ps
+``tp{p}_credit``                            out      ``clk_tx``       300 ps
+``phy{s}_word``, ``phy{s}_active``          out      ``phy{s}_clk``   1000 ps, at pin
+``ring_in_*``, ``ring_out_*``               in, out  ``clk_ring``     5 ns
+``rst_tx_n``                                in       ``clk_tx``       341.75 ps
+``rst_ring_n``                              in       ``clk_ring``     5 ns
+``scan_in[7:0]``, ``scan_out[7:0]``         in, out  ``div2``         683.5 ps
+``scan_in[9:8]``, ``scan_out[9:8]``         in, out  ``clk_tx``       341.75 ps
+``scan_in[10]``, ``scan_out[10]``           in, out  ``clk_ring``     5 ns
+==========================================  =======  ===============  ===============
+
+Ports without a budget of their own in the specification get half of their
+clock's period in ``func``. Chains 0 to 7 run inside the slices on their
+``div2`` and ``div4`` flops. Their ends are timed against ``div2``, which
+also covers a chain that starts or ends on a ``div4`` flop, since every
+``div4`` edge falls on a ``div2`` edge. In ``shift`` every port has 3 ns
+against the test clock or ``clk_ring``, except the ring ports, which keep
+5 ns. ``phy{s}_clk`` is then timed as data against ``clk_tx``. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
+
+Slice port budgets
+------------------
+
+The slice's budgets are not locked. They follow from the top's budgets and
+the clock plan, so that the slice, hardened once, meets timing wherever it
+stands.
+
+The arrival of the clocks at the crossing registers sets most of them.
+``div2`` lands 0 to 115 ps after ``clk_tx`` at every pair of a top slot
+register and a slice input register, and ``div4`` lands within 40 ps of
+``div2`` at the slice pins. ``div4`` therefore lands between 40 ps before
+and 155 ps after ``clk_tx``. The top's share of a crossing is taken from
+``DFFHQNx1_ASAP7_75t_R``, whose clock-to-output is 65 ps at SS and 30 ps
+at FF, whose setup is 30 ps and whose hold is at most 12 ps.
+
+*Beats into the slice* (``in_data``, ``in_kind``, ``in_valid``,
+``lane_state``). The top's slot register is loaded on a ``clk_tx`` edge in
+phase 1 or 3, and the slice's input register samples the beat at the next
+``div2`` edge, one ``clk_tx`` cycle later. The slot register sits just north
+of its slice, so its clock-to-output and the wire to the pin take at most
+100 ps at SS and at least 30 ps at FF. Counted from the ``div2`` edge before
+the launch, the beat arrives at the pin 683.5 + 100 = 783.5 ps later at the
+latest. For hold, ``clk_tx`` may launch the next beat up to 115 ps before
+``div2`` reaches the input register, so the beat can change 30 - 115 = -85 ps
+after that ``div2`` edge. The slice keeps 1367 - 783.5 - 41 = 542.5 ps for the
+path from pin to input register, and must delay that path by at least 85 ps
+plus the hold uncertainty at FF.
+
+*Credits and markers out* (``in_credit``, ``in_marker``). They leave
+``div2`` registers and are sampled by top ``clk_tx`` registers one ``clk_tx``
+cycle after the ``div2`` edge. ``clk_tx`` may reach those registers 115 ps
+before ``div2`` reaches the slice, and the top's wire and setup take 70 ps.
+The output delay against the next ``div2`` edge is therefore
+(1367 - 683.5) + 115 + 70 = 868.5 ps, which leaves the slice 457.5 ps. For
+hold, the top register needs the value held 12 ps past the edge, less 2 ps of
+wire at the least, so the minimum output delay is -10 ps.
+
+*Datapath reset* (``rst_div``). The reset sequencer launches it from a
+``clk_tx`` register, and the slice registers it on ``div4``. The top times the
+path over one ``clk_tx`` cycle, the tightest pair of edges, and the wire from
+the die centre to the farthest slice takes up to 300 ps. The input delay
+against ``div4`` is 2734 - 683.5 + 300 = 2350.5 ps. ``div4`` may land 155 ps
+after ``clk_tx``, and the nearest slice sees the new value 30 ps after the
+launch at the earliest, so the minimum is 30 - 155 = -125 ps.
+
+*PHY word* (``phy_word``, ``phy_active``). These pins reach the die's ports
+beside ``phy_clk``. The top's budget is 1000 ps at the ports, and the top's
+buffers and wires on the data and on the clock may differ by up to 30 ps,
+so the slice gets 1030 ps as the maximum and -30 ps as the minimum against
+``phy_clk`` at its pin.
+
+*Ring* (``ring_in_*``, ``ring_out_*``, ``ring_rst``). Each ring node
+registers the flit, so a hop between two nodes is one ``clk_ring`` cycle from
+register to register. Each side of a slice pin gets half of it, 5 ns, the same
+as at the die's ring ports. ``ring_rst`` comes from the top's ``clk_ring``
+synchronizer and is registered once more in the slice, with the same 5 ns.
+
+*Scan ports.* ``scan_in`` and ``scan_out`` get half a ``div2`` period in
+``func``, and ``scan_ring_in`` and ``scan_ring_out`` half a ``clk_ring``
+period, as at the top.
+
+================================================  =======  ============  ==========  ==========
+ports                                             dir      clock         min (ps)    max (ps)
+================================================  =======  ============  ==========  ==========
+``in_data``, ``in_kind``, ``in_valid``,           in       ``div2``      -85         783.5
+``lane_state``
+``in_credit``, ``in_marker``                      out      ``div2``      -10         868.5
+``rst_div``                                       in       ``div4``      -125        2350.5
+``phy_word``, ``phy_active``                      out      ``phy_clk``   -30         1030
+``ring_in_*``, ``ring_out_*``, ``ring_rst``       in, out  ``clk_ring``  0           5000
+``scan_in``, ``scan_out``                         in, out  ``div2``      0           683.5
+``scan_ring_in``, ``scan_ring_out``               in, out  ``clk_ring``  0           5000
+================================================  =======  ============  ==========  ==========
+
+In ``shift`` the slice's ports get 3 ns against ``div2``, ``div4`` or
+``clk_ring``, and the ring ports 5 ns. The slice's sign-off configuration
+lists these budgets under ``[[timing.port]]``, so sign-off holds the SDC to
+them.
+
+The slice's inputs are timed against ``div2`` with the ``clk_tx`` cycle
+written into the delay, and the slice creates no ``clk_tx`` of its own. A
+virtual ``clk_tx`` has no place in the tree, so its latency could not follow
+the slice's own ``div2`` insertion, whereas ``at_mean_arrival div2`` does.
+
+Arrival window of the divided clocks
+------------------------------------
+
+The slice is hardened for ``div2`` and ``div4`` arriving at its pins up to
+40 ps apart in either direction. This covers the mismatch and the 5%
+variation of the two trunks up to the farthest slice. The slice SDC models
+the window as extra inter-clock uncertainty between the two clocks, for
+setup and for hold, in both directions and in both modes:
+
+======================  =======================  =================
+crossing                setup (ps)               hold (ps)
+======================  =======================  =================
+``div2`` to ``div4``    82 + 40 = 122 (func)     8 + 40 = 48
+``div4`` to ``div2``    41 + 40 = 81 (func)      8 + 40 = 48
+either, in shift        300 + 40 = 340           8 + 40 = 48
+======================  =======================  =================
+
+A latency offset on one clock would add the window to the paths inside that
+clock as well, which is why uncertainty was chosen.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment above it in the SDC. None lies
+inside one clock, so none needs a proof of sensitization.
+
+*Case analysis.* ``test_mode`` is 0 in ``func`` and 1 in ``shift``. It
+selects the divider's bypass muxes and opens the clock gates' test enables.
+``scan_en`` is 0 in ``func`` at sign-off and free everywhere else.
+
+*Generated clocks on inner pins.* ``div2`` and ``div4`` are created on the
+clock buffers after the divider registers, as described above.
+
+*The configuration handshake.* ``LANE_CFG`` crosses from ``clk_ring`` into
+each port's ``clk_tx`` logic, and ``SKEW`` from ``clk_ring`` into each
+slice's ``div2`` logic, by a four-phase request and acknowledge through
+``sync_2ff``, with the data held from request to acknowledge. Status bits
+return to ``clk_ring`` through ``sync_2ff``, one bit each. The data are taken
+in the cycle after the synchronized request rises, which is two cycles of the
+receiving clock after the request reaches the first stage at the earliest.
+A bound of one period of the receiving clock on the data, and on the request,
+therefore keeps the data settled before it is taken, with one cycle to spare.
+The paths from ``clk_ring`` registers to the datapath clock and back are
+bounded by ``set_max_delay -ignore_clock_latency`` at one period of the
+datapath clock (683.5 ps at the top, 1367 ps in the slice), and their hold
+checks are removed by ``set_false_path -hold``, because the clocks keep no
+phase. The exceptions start at the clock pins of each clock's registers, so
+``scan_en``, whose input delay names both clocks in ``shift``, keeps ordinary
+timing. At the top they leave out the slices, because a slice's view counts
+as one register on every clock that reaches it, and would otherwise take the
+slice's ``div2`` and ``div4`` paths into the exception. The same bounds stand
+in ``shift``, since the same wires carry the handshake.
+
+No clock group or full false path is used. No ``set_disable_timing`` is
+needed, since the design has no combinational loop.
+
+Crossings in the sign-off configuration
+---------------------------------------
+
+``signoff/usb4_tx.toml`` and ``signoff/usb4_tx_slice.toml`` list every
+crossing with its scheme, and sign-off checks each structure in both modes.
+
+=====================================================  ===============  ==============================
+crossing                                               scheme           level
+=====================================================  ===============  ==============================
+``rst_tx_n``, ``rst_ring_n`` into ``sync_2ff``         reset            top, one entry for each mode
+``LANE_CFG`` request, acknowledge                      synchroniser     top
+held ``cfg_three_lanes``, ``cfg_reversed``             qualified        top
+port status bits into ``u_status_sync``                synchroniser     top
+``SKEW`` request, acknowledge                          synchroniser     slice
+held ``held_skew_q``                                   qualified        slice
+applied slot state, running flag                       synchroniser     slice
+=====================================================  ===============  ==============================
+
+The reset pins have one entry for ``func`` and one for ``shift``, since a
+test mode may bypass a reset. Here the scan flops keep their scan mux inside
+the cell, so the same scheme holds in both. ``rst_div`` and ``ring_rst`` are
+timed inputs of the slice on ``div4`` and ``clk_ring``, so they cross no clock
+domain there and have no entry. Naming them would make sign-off treat them as
+asynchronous. The top declares ``clk_tx``, ``div2`` and ``div4`` related, and
+the slice ``div2`` and ``div4``.
+
+Power feed points
+-----------------
+
+The top is fed from C4 bumps on a 50 um pitch for each rail, the VSS array
+offset by half a pitch in both directions from the VDD array. Each pad sits
+centred on an M9 strap of its own rail, and each bump is modelled as three
+points on that strap under the 16 um pad, at the pad's centre and 7 um to
+either side. ``scripts/bump_sources.tcl`` writes them to
+``signoff/usb4_tx.bumps.toml``, which the top's configuration includes. Run
+it in OpenROAD from the project's root::
+
+    openroad -exit scripts/bump_sources.tcl [build/usb4_tx/results/asap7/usb4_tx/base/2_floorplan.def]
+
+Given the DEF of the top, it reads the straps from the layout. Without it,
+it replays the outline of the top's flow configuration and the top's power
+grid script on an empty floorplan. Run it again after a change to the
+outline or the grid, and commit the result.

@@ -1,0 +1,12 @@
+USB4 v2 transmit block
+======================
+
+.. toctree::
+   :maxdepth: 1
+
+   spec
+   interface
+   protocol_model
+   constraints
+   design_review
+   integration
