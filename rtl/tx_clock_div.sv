@@ -105,4 +105,8 @@ module tx_clock_div (
 
   assign phase = ~cycles_left;
 
+  // Rules: the phase count names the divider's cycle, so odd phases start
+  // on a falling div2 edge
+  assert property (@(posedge clk_root) disable iff (clear !== 1'b0) phase[0] == !div2_q);
+
 endmodule

@@ -37,15 +37,18 @@ module tx_lane_map
   assign crossed[2] = beat_data[2];
   assign crossed[3] = beat_data[2];
 
-  // Load the slot registers and lane_state in phases 1 and 3 only, so that the
-  // slices never see them change on a div2 edge
+  // Load the slot registers and lane_state in phases 1 and 3 only, their
+  // reset too, so that the slices never see them change on a div2 edge. The
+  // timing constraints rely on this for the hold check into the slices.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= '0;
-      lane_state <= {4{STATE_OFF}};
-    end else if (slot_step) begin
-      slot_valid <= {4{beat_valid}} & active_slots;
-      lane_state <= state_request;
+    if (slot_step) begin
+      if (rst) begin
+        slot_valid <= '0;
+        lane_state <= {4{STATE_OFF}};
+      end else begin
+        slot_valid <= {4{beat_valid}} & active_slots;
+        lane_state <= state_request;
+      end
     end
   end
 
