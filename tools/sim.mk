@@ -4,4 +4,4 @@ SIM_EXE ?= poppy
 SIM_THREADS ?= 4
 
 # compile and run in one step: file list, top, seed, plusargs
-sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --cache $(TB_BUILD)/poppy/cache $(4)
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --cache $(TB_BUILD)/four_state/cache $(4)

@@ -23,6 +23,9 @@ foreach dir $::env(SYNTH_INCLUDES) {
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $box
 }
+foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}] {
+  lappend read_options -parameter $parameter
+}
 read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 
 foreach module $::env(SYNTH_KEEP_MODULES) {

@@ -12,3 +12,4 @@ export OPENROAD_EXE PNR_TOOL
 
 # Equivalence
 EQUIV_EXE ?= eqcheck
+include tools/equiv.mk
