@@ -4,12 +4,13 @@ export PLATFORM = asap7
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
-# Cells and corners
+# Cells and corners; macro views differ by corner, so each level names its own
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+export ADDITIONAL_LIBS = $(SLOW_MACRO_LIBS)
 
 # The platform's config assigns this list after the design's, so the design's
 # copy must be an override. DFFHQx4 has no scan twin. SDFH cells enter by
@@ -36,6 +37,13 @@ export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
+
+# Clock tree; repair waits for the port budgets, which count from the
+# clock arrival that only the built tree gives
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Timing repair, margins in ps
 export HOLD_SLACK_MARGIN = 10

@@ -7,9 +7,11 @@ NUM_CORES ?= 4
 BUILD_DIR ?= build
 SLICE := usb4_tx_slice
 TOP := usb4_tx
+SHELL := /bin/bash
 
-.PHONY: synth-slice synth-top place-slice place-top route-slice route-top
+.PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
+.PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
 
 # Sources and constraints
 json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))' 2>/dev/null)
@@ -20,82 +22,128 @@ TOP_INCLUDES ?= $(call json_list,design.json,inc)
 SLICE_SDC ?= constraints/$(SLICE).func.sdc
 TOP_SDC ?= constraints/$(TOP).func.sdc
 
-# Liberty for synthesis: the slow corner of every threshold flavour
+# Top-level parameters of the slice's synthesis, such as SKEW_DEPTH=31 for a
+# trial of a size before the RTL's default moves; empty in a normal build
+SLICE_PARAMETERS ?=
+
+# Liberty of each corner: every threshold flavour
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
-  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SLVT_MAX_PCT := 35
 
 # Folders of the stock flow for a level
 results = $(abspath $(BUILD_DIR))/$(1)/results/asap7/$(1)/base
+reports = $(abspath $(BUILD_DIR))/$(1)/reports/asap7/$(1)/base
+logs = $(abspath $(BUILD_DIR))/$(1)/logs/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD_DIR))/$(1) \
   BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
-# Synthesis of one level: top, files, includes, constraints, black boxes, macro Liberty
+# Synthesis of one level: top, files, includes, constraints, black boxes,
+# macro Liberty, parameters
 define synthesize
 	@test -n "$(strip $(2))" || { echo "synthesis: no RTL files listed for $(1)"; exit 1; }
 	@test -f $(4) || { echo "synthesis: no constraints $(4)"; exit 1; }
 	mkdir -p $(BUILD_DIR)/$(1)/synth
-	@echo "synthesis: $(1) from $(words $(2)) files with $(4)"
+	@echo "synthesis: $(1) from $(words $(2)) files with $(4) $(7)"
 	@SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_INCLUDES="$(3)" SYNTH_SDC=$(4) \
-	SYNTH_BLACKBOXES="$(5)" SYNTH_LIBS="$(SLOW_LIBS) $(6)" SYNTH_KEEP_MODULES="" \
+	SYNTH_BLACKBOXES="$(5)" SYNTH_LIBS="$(SLOW_LIBS) $(6)" SYNTH_KEEP_MODULES="" SYNTH_PARAMETERS="$(7)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_OUT=$(BUILD_DIR)/$(1)/synth \
 	$(SYNTH_CMD) 2>&1 | tee $(BUILD_DIR)/$(1)/synth/synth.log; exit $${PIPESTATUS[0]}
 endef
 
-# Hand a new netlist to the stock flow, dropping every layout made from the old one.
-# The flow's copy of the functional SDC leaves scan_en free, so that shift
-# paths get hold repair.
+# Hand a new netlist to the stock flow, dropping every layout made from the
+# old one. The flow reads the level's flow SDC, which leaves scan_en free so
+# that shift paths get hold repair.
 define hand_over
 	rm -rf $(BUILD_DIR)/$(1)/results $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports $(BUILD_DIR)/$(1)/objects
+	rm -f $(BUILD_DIR)/$(1)/*_timing.txt $(BUILD_DIR)/$(1)/flow_*.txt
 	mkdir -p $(call results,$(1))
 	cp $(BUILD_DIR)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
-	{ echo "set scan_en_free 1"; cat $(BUILD_DIR)/$(1)/synth/$(1).sdc; } > $(call results,$(1))/1_2_yosys.sdc
+	echo "source $(CURDIR)/constraints/$(1).flow.sdc" > $(call results,$(1))/1_2_yosys.sdc
 endef
 
-# Timing of a saved stage at the slow corner: level, stage, Liberty
-define report_timing
-	ODB_FILE=$(call results,$(1))/$(2).odb SDC_FILE=$(call results,$(1))/$(2).sdc \
-	RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl LIB_FILES="$(3)" \
-	$(OPENROAD_EXE) -exit flow/scripts/report_timing.tcl > $(BUILD_DIR)/$(1)/$(2)_timing.txt 2>&1
-	awk '/^clock /{on = 1} /^max_delay/{on = 0} on' $(BUILD_DIR)/$(1)/$(2)_timing.txt
+# Timing and flow figures of a saved stage, one corner a session:
+# level, stage, corner, Liberty, parasitics (placement, extract or a SPEF)
+define report_stage
+	ODB_FILE=$(call results,$(1))/$(2).odb FLOW_SDC=constraints/$(1).flow.sdc \
+	RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	LIB_FILES="$(4)" CORNER_NAME=$(3) PARASITICS="$(5)" DRC_REPORT=$(call reports,$(1))/5_route_drc.rpt \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/stage_report.tcl > $(BUILD_DIR)/$(1)/$(2)_$(3)_timing.txt 2>&1
+	sed -n 's/^flow //p' $(BUILD_DIR)/$(1)/$(2)_$(3)_timing.txt > $(BUILD_DIR)/$(1)/flow_$(2)_$(3).txt
+	@echo "$(1) $(2) at the $(3) corner:"
+	@awk '/^clock +wns_ns/{on = 1} /^flow unconstrained|^flow checked timing/{on = 0} on && !/^flow/' $(BUILD_DIR)/$(1)/$(2)_$(3)_timing.txt
 endef
-
-SHELL := /bin/bash
 
 # Slice
 synth-slice: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v
 
 $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT_TCL)
-	$(call synthesize,$(SLICE),$(SLICE_FILES),$(SLICE_INCLUDES),$(SLICE_SDC),,)
+	$(call synthesize,$(SLICE),$(SLICE_FILES),$(SLICE_INCLUDES),$(SLICE_SDC),,,$(SLICE_PARAMETERS))
 
-$(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v
+# Any change to a level's settings or to the hooks starts its layout anew
+FLOW_SETTINGS := flow/asap7.mk $(wildcard flow/scripts/*.tcl)
+
+$(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v flow/$(SLICE)/config.mk $(FLOW_SETTINGS) \
+  constraints/$(SLICE).flow.sdc $(SLICE_SDC)
 	$(call hand_over,$(SLICE))
 
 place-slice: $(call results,$(SLICE))/1_2_yosys.v
 	$(call orfs,$(SLICE)) place
 	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(SLICE))/2_floorplan.def $(call results,$(SLICE))/3_place.def
-	$(call report_timing,$(SLICE),3_place,$(SLOW_LIBS))
+	$(call report_stage,$(SLICE),3_place,slow,$(SLOW_LIBS),placement)
 
+# The slice goes to the final stage, whose database, SPEF and GDS the views
+# and the top's merge read
 route-slice: $(call results,$(SLICE))/1_2_yosys.v
-	$(call orfs,$(SLICE)) route
-	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(SLICE))/4_cts.def $(call results,$(SLICE))/5_route.def
+	$(call orfs,$(SLICE)) finish
+	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(SLICE))/3_place.def $(call results,$(SLICE))/6_final.def
+	$(call report_stage,$(SLICE),6_final,slow,$(SLOW_LIBS),$(call results,$(SLICE))/6_final.spef)
+	$(call report_stage,$(SLICE),6_final,fast,$(FAST_LIBS),$(call results,$(SLICE))/6_final.spef)
 
-# Abstract of the placed slice for the top's floorplan
-SLICE_LEF := $(BUILD_DIR)/$(SLICE)/abstract/$(SLICE).lef
+# Views of the routed slice for the top: the abstract and one timing model
+# for each corner, each written in a session with that corner alone
+SLICE_VIEWS := $(BUILD_DIR)/$(SLICE)/abstract
+SLICE_LEF := $(SLICE_VIEWS)/$(SLICE).lef
+SLICE_SLOW_LIB := $(SLICE_VIEWS)/$(SLICE)_slow.lib
+SLICE_FAST_LIB := $(SLICE_VIEWS)/$(SLICE)_fast.lib
+SLICE_TYPICAL_LIB := $(SLICE_VIEWS)/$(SLICE)_typical.lib
+VIEWS_SDC := constraints/$(SLICE).views.sdc
 
-$(call results,$(SLICE))/3_place.odb: $(call results,$(SLICE))/1_2_yosys.v
-	$(call orfs,$(SLICE)) place
+views-slice: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB)
 
-$(SLICE_LEF): $(call results,$(SLICE))/3_place.odb
+$(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef:
+	@test -f $@ || { echo "views: no routed slice at $@; run make route-slice first"; exit 1; }
+
+$(SLICE_LEF): $(call results,$(SLICE))/6_final.odb
 	mkdir -p $(dir $@)
-	ODB_FILE=$< LEF_FILE=$@ $(OPENROAD_EXE) -exit flow/scripts/write_abstract.tcl
+	ODB_FILE=$< LEF_FILE=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl
+
+define write_view
+	mkdir -p $(dir $@)
+	ODB_FILE=$(call results,$(SLICE))/6_final.odb SPEF_FILE=$(call results,$(SLICE))/6_final.spef \
+	VIEWS_SDC=$(VIEWS_SDC) LIB_FILES="$(1)" LIB_NAME=$(SLICE)_$(2) LIB_OUT=$@ \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/write_views.tcl > $(SLICE_VIEWS)/$(2).log 2>&1 || { tail $(SLICE_VIEWS)/$(2).log; exit 1; }
+	@echo "view $(2): insertion of each clock, rise and fall"; grep -E "^Clock | latency$$" $(SLICE_VIEWS)/$(2).log
+endef
+
+$(SLICE_SLOW_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(VIEWS_SDC)
+	$(call write_view,$(SLOW_LIBS),slow)
+
+$(SLICE_FAST_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(VIEWS_SDC)
+	$(call write_view,$(FAST_LIBS),fast)
+
+$(SLICE_TYPICAL_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(VIEWS_SDC)
+	$(call write_view,$(TYPICAL_LIBS),typical)
 
 # Top
 synth-top: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
@@ -103,23 +151,30 @@ synth-top: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
 $(BUILD_DIR)/$(TOP)/synth/$(TOP).v: $(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT_TCL)
 	$(call synthesize,$(TOP),$(TOP_FILES),$(TOP_INCLUDES),$(TOP_SDC),$(SLICE),$(SRAM_LIB))
 
-$(call results,$(TOP))/1_2_yosys.v: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
+$(call results,$(TOP))/1_2_yosys.v: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v flow/$(TOP)/config.mk $(FLOW_SETTINGS) \
+  constraints/$(TOP).flow.sdc $(TOP_SDC) $(SLICE_LEF)
 	$(call hand_over,$(TOP))
 
-place-top: $(call results,$(TOP))/1_2_yosys.v $(SLICE_LEF)
-	$(call orfs,$(TOP)) place
-	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/2_floorplan.def $(call results,$(TOP))/3_place.def
-	$(call report_timing,$(TOP),3_place,$(SLOW_LIBS) $(SRAM_LIB))
+TOP_MACRO_LIBS := SLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(SLICE_SLOW_LIB))" \
+  FAST_MACRO_LIBS="$(SRAM_LIB) $(abspath $(SLICE_FAST_LIB))" SLICE_LEF=$(abspath $(SLICE_LEF))
 
-route-top: $(call results,$(TOP))/1_2_yosys.v $(SLICE_LEF)
-	$(call orfs,$(TOP)) route
-	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/4_cts.def $(call results,$(TOP))/5_route.def
+place-top: $(call results,$(TOP))/1_2_yosys.v views-slice
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) place
+	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/2_floorplan.def $(call results,$(TOP))/3_place.def
+	$(call report_stage,$(TOP),3_place,slow,$(SLOW_LIBS) $(SRAM_LIB) $(SLICE_SLOW_LIB),placement)
+	$(call report_stage,$(TOP),3_place,fast,$(FAST_LIBS) $(SRAM_LIB) $(SLICE_FAST_LIB),placement)
+
+route-top: $(call results,$(TOP))/1_2_yosys.v views-slice
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) route
+	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/3_place.def $(call results,$(TOP))/5_route.def
+	$(call report_stage,$(TOP),5_route,slow,$(SLOW_LIBS) $(SRAM_LIB) $(SLICE_SLOW_LIB),extract)
+	$(call report_stage,$(TOP),5_route,fast,$(FAST_LIBS) $(SRAM_LIB) $(SLICE_FAST_LIB),extract)
 
 # DEF beside each saved database
 %.def: %.odb
-	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit flow/scripts/save_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/save_def.tcl
 
-# Floorplan and scan check of the placed levels
+# Floorplan and scan check: the routed slice, the placed top
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -128,7 +183,7 @@ CHECK_CMD = openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
-check-floorplan-slice: $(call results,$(SLICE))/3_place.def
+check-floorplan-slice: $(call results,$(SLICE))/6_final.def
 	CHECK_LEVEL=$(SLICE) CHECK_DEF=$< CHECK_CONFIG=flow/$(SLICE)/config.mk \
 	CHECK_LEFS="$(CELL_LEFS)" $(CHECK_CMD)
 
@@ -154,3 +209,47 @@ check-floorplan-fails: $(MOVED_DEF)
 	else \
 	  echo "check-floorplan-fails: the check did not catch the moved slice"; exit 1; \
 	fi
+
+# Flow checks of the last stage of each level against signoff/pending
+CHECK_FLOW = tclsh scripts/check_flow.tcl
+
+check-flow-slice:
+	$(CHECK_FLOW) $(SLICE) $(BUILD_DIR)/$(SLICE)/flow_6_final_slow.txt $(BUILD_DIR)/$(SLICE)/flow_6_final_fast.txt
+
+check-flow-top:
+	$(CHECK_FLOW) $(TOP) $(sort $(wildcard $(BUILD_DIR)/$(TOP)/flow_5_route_*.txt) \
+	  $(if $(wildcard $(BUILD_DIR)/$(TOP)/flow_5_route_*.txt),,$(wildcard $(BUILD_DIR)/$(TOP)/flow_3_place_*.txt)))
+
+# The flow check must fail on a report with a setup miss, an unconstrained
+# endpoint and an unmatched constraint
+check-flow-fails:
+	@echo "check-flow-fails: expecting the flow check to fail on tests/cases/flow_report_bad.txt"
+	@mkdir -p $(BUILD_DIR)/flow/cases
+	@$(CHECK_FLOW) $(SLICE) tests/cases/flow_report_bad.txt > $(BUILD_DIR)/flow/cases/flow_report_bad.log 2>&1; \
+	status=$$?; cat $(BUILD_DIR)/flow/cases/flow_report_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL setup" $(BUILD_DIR)/flow/cases/flow_report_bad.log \
+	  && grep -q "^FAIL unconstrained" $(BUILD_DIR)/flow/cases/flow_report_bad.log; then \
+	  echo "check-flow-fails: the check failed on the bad report, as it must"; \
+	else \
+	  echo "check-flow-fails: the check passed a bad report"; exit 1; \
+	fi
+
+# Equivalence of each level's last netlist with its RTL, scan held off and
+# the scan outputs left out
+equiv-slice:
+	$(call equivalence,$(SLICE),$(call results,$(SLICE))/6_final.v,scan_out scan_ring_out,,$(SLICE_PARAMETERS),$(SLICE_FILES),clk_div2 clk_div4 clk_ring,)
+
+# The top goes as far as placement, so its netlist comes from there, with
+# the slices and SRAMs compared at their pins
+TOP_NETLIST := $(call results,$(TOP))/3_place.v
+
+$(TOP_NETLIST): $(call results,$(TOP))/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/save_netlist.tcl
+
+# The ring chain reaches each slice's scan_ring_in through lockup latches
+# and top flops, which the RTL lacks, so that pin is tied low in both designs.
+# The slice's own proof covers it with scan held off.
+equiv-top: $(TOP_NETLIST)
+	$(call equivalence,$(TOP),$(TOP_NETLIST),scan_out,$(SLICE),,$(TOP_FILES),clk_tx clk_ring,$(SRAM_LIB),scan_ring_in)
+
+include flow/ci.mk

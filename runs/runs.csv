@@ -9,3 +9,17 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 003,usb4_tx_slice,route,0.008,0.000,0.029,,0,2071,,slow corner only; propagated clocks on global-route estimates; SDC not read again after the tree
 004,usb4_tx,place,-0.027,-0.116,0.019,0.098,,60728,38060,slice untimed (no Liberty); worst path from u_reset_seq.datapath_reset
 005,usb4_tx_slice,synth,,,,,,1797,11208,SKEW_DEPTH 31 (8: 7511 cells; 24: 10076)
+006a,usb4_tx_slice,synth,,,,,,1795.0,11146,SKEW_DEPTH 31 as a synthesis parameter; 3520 registers; SLVT 18 cells (0.2%)
+006b,usb4_tx_slice,route,0.011,0.000,-0.041,0.099,0,2285,,trial outline 69.12 x 51.84; utilization 68.2%; hold miss at FF on rst_div
+007,usb4_tx_slice,route,0.012,0.000,-0.041,0.099,0,2299,13639,outline 69.12 x 50.76; utilization 70.2%; rst_div budget window cannot be met; 1632 hold buffers
+008,usb4_tx,place,-0.012,-0.012,0.021,0.092,,44098,40032,slice views in both corners; outline 609.12 x 152.28; worst path the sequencer's phase count
+009a,usb4_tx,place,-0.260,-1.912,0.021,,,,,whole reset sequencer at the centre; port enables and rst_div far from their loads
+009b,usb4_tx,place,-0.260,-0.364,0.021,,,,,sequencer at the centre but the port enables; rst_div to slice 7 by slew buffers
+009c,usb4_tx,place,0.009,0.000,0.021,0.092,,44088,40032,sequencer state and phase count at the centre; clk_tx +45 ps div2 +9 ps div4 +43 ps
+010a,usb4_tx,place,-0.219,-0.754,0.021,,,,,new netlist (19180 cells) with run 009 settings; slot registers and rst_div on slew buffers
+010b,usb4_tx,place,0.036,0.000,0.021,,,44234,,slot bands above each slice
+010c,usb4_tx,place,0.061,0.000,0.021,,,,,no bands; full setup repair after placement resized 17039 cells; not kept
+010d,usb4_tx,place,-0.103,-1.637,0.021,,,,,bands with the credit and marker samplers; limited repair; constraints of the work tree
+010e,usb4_tx,place,-0.003,-0.003,0.020,,,,,samplers placed by their loads; chain 8 ended on the divider
+010f,usb4_tx,place,0.035,0.000,0.020,0.093,,44218,40596,chains 8 and 9 end at their pins; clk_tx +40 ps div2 +35 ps div4 +986 ps
+011,both,ci-flow,0.035,0.000,0.008,,0,,,clean build in 120 s; flow checks fail only on scan_en and phy clock ports without delays

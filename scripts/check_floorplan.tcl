@@ -80,20 +80,22 @@ check signal_pins [expr {$signal_high > 0 && $signal_high <= $limit}] \
   "highest signal pin M$signal_high, limit $top_layer"
 check supply_pins [expr {$supply_high == $supply_limit}] \
   "supply pins on M$supply_high, planned on M$supply_limit"
+# Highest layer of the signal wiring, read from the DEF's regular nets
 set wire_high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia]} {
-        set wire_high [expr {max($wire_high, [[$shape getTechLayer] getRoutingLevel])}]
-      }
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) M(\d+)} $line] {
+      set wire_high [expr {max($wire_high, $layer)}]
     }
   }
 }
+close $def_file
 check signal_wires [expr {$wire_high <= $limit}] "highest signal wire M$wire_high, limit $top_layer"
 check dont_use [expr {[string match *DFFHQx4* [setting DONT_USE_CELLS]]}] \
   "DONT_USE_CELLS bars DFFHQx4, which has no scan twin"
@@ -116,9 +118,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
+# The slice is judged after routing, when the tree and the repairs are in.
+# Two points either way cover the spread between routes of one netlist.
 if {$level eq "usb4_tx_slice"} {
   set target 70.0
-  set tolerance 5.0
+  set tolerance 2.0
   check utilization [expr {abs($utilization - $target) <= $tolerance}] \
     [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" $utilization $core_area $target $tolerance]
 } else {

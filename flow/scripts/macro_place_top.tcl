@@ -89,21 +89,59 @@ foreach port {0 1} {
   }
 }
 
-# Divider and clock roots above the channel between slices 3 and 4, where
-# clk_tx comes in from the south
+# Divider and the reset sequencer's state and phase count in a region 12 um
+# wide above the channel between slices 3 and 4, where clk_tx comes in from the south. Left free,
+# the phase count drifted toward port 0 and stretched its own next-state
+# loop across the die. The sequencer's other registers drive one port or
+# the slice row, and are placed by their loads.
 set root_x [expr {([[[lindex $slices 3] getBBox] xMax] + [[[lindex $slices 4] getBBox] xMin]) / 2}]
 set root_y [expr {[[[lindex $slices 3] getBBox] yMax] + round(2.16 * $unit)}]
-set half_width [expr {round(12.0 * $unit)}]
+set half_width [expr {round(6.0 * $unit)}]
 set region [odb::dbRegion_create $block clock_root]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$root_x - $half_width}] $root_y \
-  [expr {$root_x + $half_width}] [expr {$root_y + round(12.96 * $unit)}]
+  [expr {$root_x + $half_width}] [expr {$root_y + round(8.64 * $unit)}]
 set group [odb::dbGroup_create $region clock_root]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match u_clkdiv.* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match u_clkdiv.* $name] || [string match u_reset_seq.quarters* $name] || [string match u_reset_seq.state* $name]} {
     $group addInst $inst
     incr members
   }
 }
-puts "Clock root: $members cells of u_clkdiv kept above the centre channel"
+puts "Clock root: $members cells of the divider and the reset sequencer kept above the centre channel"
+
+# Slot registers of each lane in a band just above its slice, clear of the
+# slice's and the SRAMs' halos and of the clock root. These registers launch
+# the beats into the slice and sample its credits and markers, and the
+# crossing budgets allow them only a short wire to the slice pins.
+set halo [expr {round(2.16 * $unit)}]
+set inset [expr {round(4.32 * $unit)}]
+set band_bottom [expr {[[[lindex $slices 0] getBBox] yMax] + $halo}]
+set band_top [expr {round($sram_bottom * $unit) - $halo}]
+set lane 0
+foreach slice $slices {
+  set box [$slice getBBox]
+  set region [odb::dbRegion_create $block slot_$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$box xMin] + $inset}] $band_bottom [expr {[$box xMax] - $inset}] $band_top
+  set bands($lane) [odb::dbGroup_create $region slot_$lane]
+  set counts($lane) 0
+  incr lane
+}
+set widths {slot_data 64 slot_kind 2 slot_valid 1 lane_state 2}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_port([01])\.u_lane_map\.(\w+)\\?\[(\d+)\\?\]} [$inst getName] -> port register bit]} {
+    continue
+  }
+  if {![dict exists $widths $register]} {
+    continue
+  }
+  set lane [expr {4 * $port + $bit / [dict get $widths $register]}]
+  $bands($lane) addInst $inst
+  incr counts($lane)
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+  puts "Slot band: $counts($lane) slot registers above [[lindex $slices $lane] getName]"
+}

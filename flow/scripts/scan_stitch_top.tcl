@@ -42,10 +42,13 @@ foreach {inst root} [scan_flops $block] {
   }
 }
 
-# Chains 8 and 9 over each port's flops
+# Chains 8 and 9 over each port's flops, starting and ending at the port's
+# pins on the north edge, over the middle of its SRAM cluster
+set die_top [expr {[[$block getDieArea] yMax] / $unit}]
 foreach port {0 1} {
   set chain [expr {8 + $port}]
-  set order [scan_fix_end [scan_order [lindex $port_flops $port] 8]]
+  set pin_x [expr {$die_centre * (2 * $port + 1) / 2}]
+  set order [scan_ends_near [scan_order [lindex $port_flops $port] 8] $pin_x $die_top]
   set last [scan_link $block [scan_port_net $block "scan_in\[$chain\]"] [scan_elements $order] scan_top_$chain]
   scan_drive_port $block "scan_out\[$chain\]" $last
   puts "Scan: chain $chain, [llength $order] flops"

@@ -115,6 +115,38 @@ proc scan_fix_end {insts} {
   return $insts
 }
 
+# Move the flop nearest to a point to the front, and the nearest one that
+# may end a chain to the end, so that a chain starts and ends at its pins
+proc scan_ends_near {insts x y} {
+  set nearest ""
+  set last ""
+  foreach inst $insts {
+    lassign [scan_centre $inst] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+    if {[scan_may_end $inst] && ($last eq "" || $distance < $last_distance)} {
+      set last $inst
+      set last_distance $distance
+    }
+  }
+  if {$last eq ""} {
+    return $insts
+  }
+  set middle {}
+  foreach inst $insts {
+    if {$inst ne $nearest && $inst ne $last} {
+      lappend middle $inst
+    }
+  }
+  if {$nearest eq $last} {
+    return [concat $middle [list $last]]
+  }
+  return [concat [list $nearest] $middle [list $last]]
+}
+
 # Output net of a chain element, made if the pin is open
 proc scan_output_net {block iterm name} {
   set net [$iterm getNet]

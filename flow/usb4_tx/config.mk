@@ -3,17 +3,17 @@
 export DESIGN_NAME = usb4_tx
 include $(dir $(DESIGN_CONFIG))../asap7.mk
 
-export SDC_FILE = $(PROJECT_DIR)/constraints/usb4_tx.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/usb4_tx.flow.sdc
 
-# Hardened slice and stripe buffer SRAMs. The slice has no timing view yet,
-# so paths through its pins are not timed.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-  $(BUILD_DIR)/usb4_tx_slice/abstract/usb4_tx_slice.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# Hardened slice and stripe buffer SRAMs; the slice's timing views of both
+# corners come in through SLOW_MACRO_LIBS and FAST_MACRO_LIBS
+SLICE_LEF ?= $(BUILD_DIR)/usb4_tx_slice/abstract/usb4_tx_slice.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_LEF)
 
-# Outline of the plan: 660 x 170 um, a 4:1 rectangle
-export DIE_AREA = 0 0 660.096 170.1
-export CORE_AREA = 1.08 1.08 659.016 169.02
+# Outline of 609.12 x 152.28 um, a 4:1 rectangle over eight 69.12 um slices
+# and the 84 um SRAMs
+export DIE_AREA = 0 0 609.12 152.28
+export CORE_AREA = 1.08 1.08 608.04 151.2
 
 # Slices along the south edge, SRAM clusters at the port centres
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_top.tcl
@@ -28,3 +28,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Scan chains by placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch_top.tcl
+
+# SRAM clock pins leave the net before the tree and join its register
+# leaves after it, in the common post-tree hook
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_apart.tcl

@@ -3,11 +3,13 @@
 export DESIGN_NAME = usb4_tx_slice
 include $(dir $(DESIGN_CONFIG))../asap7.mk
 
-export SDC_FILE = $(PROJECT_DIR)/constraints/usb4_tx_slice.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/usb4_tx_slice.flow.sdc
 
-# Outline of the plan: 76 x 74 um at 70% utilization
-export DIE_AREA = 0 0 76.032 74.25
-export CORE_AREA = 0.864 1.08 75.168 73.17
+# Outline for 70% routed utilization at SKEW_DEPTH 31, wider than tall so
+# that eight slices and the SRAM band make a 4:1 die
+export DIE_AREA = 0 0 69.12 50.76
+export CORE_AREA = 0.864 1.08 68.256 49.68
+export PLACE_DENSITY = 0.72
 
 # Pins and power
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl

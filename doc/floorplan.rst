@@ -1,0 +1,136 @@
+Floorplan
+=========
+
+The die is a 4:1 rectangle. The eight lane slices stand in lane order along
+the south edge at an even pitch, and the north band holds the two ports'
+logic with their upright SRAMs. Every figure on this page follows from two
+numbers: the routed cell area of one slice, and the height of the SRAM.
+
+Slice outline
+-------------
+
+The slice must be 70% full after routing, counting cells and taps against
+its core. Its routed cell area is the synthesized area plus about 28% for the
+scan flops, the clock tree and the repair buffers. At ``SKEW_DEPTH`` = 31 the
+slice synthesizes to 1,795 um2, so you need a core of about
+1,795 x 1.28 / 0.70 = 3,283 um2.
+
+The slice is wider than it is tall, because eight widths and the channels
+must make four times the die's height. With a slice die of *w* by *h*, the
+die is
+
+=================  =====================================================
+dimension          sum
+=================  =====================================================
+width              8 *w* + 7 *c* + 2 *e*
+height             *s* + *h* + *g* + 84 + *t*
+=================  =====================================================
+
+where *c* is the channel between slices, *e* the margin at each end of the
+slice row, *s* the margin under the slices, *g* the gap between the slice
+row and the SRAMs, and *t* the margin above the SRAMs. Setting the width to
+four times the height gives
+
+    8 *w* + 7 *c* + 2 *e* = 4 (*s* + *h* + *g* + 84 + *t*)
+
+and with the margins below, *h* = 2 *w* - 87.48 um. The slice core is the die
+less 0.864 um at each side and 1.08 um at the top and the bottom, so the core
+area is (*w* - 1.728)(*h* - 2.16). On the 0.432 um grid, *w* = 69.12 um
+brings the core closest to 3,283 um2: it gives *h* = 50.76 um, which is 94
+rail pairs, and a core of 3,275 um2, so the slice comes out a little over
+70%.
+
+=====================================  ==========  ==============================
+figure                                 value       reason
+=====================================  ==========  ==============================
+slice die                              69.12 x     *w* on the 0.432 um grid of
+                                       50.76 um    the M4 and M5 tracks, *h* on
+                                                   0.54 um rail pairs
+slice core                             67.392 x    3,275 um2
+                                       48.6 um
+channel between slices *c*             6.048 um    14 steps of the grid; the
+                                                   specification allows 10 um
+end margin *e*                         6.912 um    ring and reset pins at the
+                                                   west and east edges
+margin under the slices *s*            2.16 um     core inset and one row group
+gap to the SRAMs *g*                   11.88 um    clock spine, slot registers
+                                                   and both macro halos
+SRAM height                            84 um       ``fakeram_256x128``
+margin above the SRAMs *t*             3.48 um     core inset and the SRAM's
+                                                   row snap
+die                                    609.12 x    aspect ratio 4.00
+                                       152.28 um
+=====================================  ==========  ==============================
+
+Run 007 gave the routed slice in this outline: 2,299 um2 of cells and taps
+in the 3,275 um2 core, a utilization of 70.2%. The floorplan check accepts
+70% within two points on the routed slice.
+
+Slice pins
+----------
+
+==========  ==============================================================
+edge        ports
+==========  ==============================================================
+north       ``in_data``, ``in_kind``, ``in_valid``, ``lane_state``,
+            ``in_credit``, ``in_marker``, ``clk_div2``, ``clk_div4``,
+            ``rst_div``
+south       ``phy_word``, ``phy_clk``, ``phy_active``, ``scan_in``,
+            ``scan_out``
+west        ``ring_in_valid``, ``ring_in_data``, ``clk_ring``, ``ring_rst``,
+            ``scan_ring_in``, ``scan_en``, ``test_mode``
+east        ``ring_out_valid``, ``ring_out_data``, ``scan_ring_out``
+==========  ==============================================================
+
+Buses are kept together in bit order along their edge. The signal pins are on
+M4 and M5, and the supply pins are the slice's M6 straps.
+
+Top placement
+-------------
+
+The macros are placed by ``flow/scripts/macro_place_top.tcl``, which finds
+them by master and name:
+
+* The slices stand at 2.16 um above the die's lower edge, from
+  ``u_slice0`` in the west to ``u_slice7`` in the east, at a pitch of
+  75.168 um.
+* Each port's four SRAMs stand upright at the top of the core, centred on the
+  port's quarter of the die (152.28 um and 456.84 um). The two western SRAMs
+  are mirrored (MY) so that their pins face east, the two eastern ones stand
+  in R0 with their pins facing west, and the buffer control and striper sit in
+  the 43.2 um between the pairs.
+* Each lane's slot registers (``slot_data``, ``slot_kind``, ``slot_valid``
+  and ``lane_state`` of its port and slot, 69 flops) are held in a band just
+  above its slice, between the slice's and the SRAMs' halos and 4.32 um in
+  from the slice's sides, so that the beats reach the slice pins over a
+  short wire. The registers that sample the slice's credits and markers are
+  placed by their loads, because their reader in the port controller is a
+  full cycle away.
+* The clock divider, the reset sequencer's state and its phase count are
+  held in a region 12 um wide above the channel between slices 3 and 4,
+  where ``clk_tx`` enters from the south. The sequencer's per-port enables
+  and its ``rst_div`` register are placed by their loads.
+
+The south pins of each lane lie under the slice pin that they serve, the
+transport pins and the ports' own scan chains on the north edge over the
+logic between each port's SRAM pairs, and the ring, reset and test pins on
+the west and east edges.
+
+Power grid
+----------
+
+The slice has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um on a 5.4 um pitch, and its M6 straps are its supply pins. The top
+adds M7 straps on a 10.8 um pitch that land on the slices' M6 pins, M5 and M6
+straps between the macros that cross the SRAMs' M4 supply pins, and an M8
+and M9 mesh on a 25 um pitch over the whole die. Both grids are built by
+``pdngen`` from ``flow/scripts/pdn_slice.tcl`` and ``pdn_top.tcl``, and the
+flow checks that every shape of VDD and VSS is joined.
+
+Checks
+------
+
+``make check-floorplan`` holds the routed slice and the placed top to this
+page: layers, pin edges, utilization, macro order, pitch, channels,
+orientation, SRAM clusters and scan chains. ``make check-floorplan-fails``
+shows that the check catches a slice moved 5 um out of its pitch.

@@ -1,0 +1,16 @@
+# Repair after the clock tree
+
+# Hang the SRAMs that were taken off before the tree on its leaves
+source [file join [file dirname [info script]] sram_clock_join.tcl]
+
+# Read the constraints again now that the tree is built, because the port
+# budgets count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold against the real budgets, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
