@@ -97,6 +97,37 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[10]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[10]}]
 
+# Crossings into the slices
+set slot_registers [get_cells {u_port*.u_lane_map.slot_data* u_port*.u_lane_map.slot_kind* u_port*.u_lane_map.slot_valid* u_port*.u_lane_map.lane_state*}]
+set beat_pins [get_pins {u_slice*/in_data[*] u_slice*/in_kind[*] u_slice*/in_valid u_slice*/lane_state[*]}]
+set div_released [get_cells u_reset_seq.div_released*]
+set rst_div_pins [get_pins u_slice*/rst_div]
+
+# Check hold on the beats one clk_tx launch cycle later, against the div2 edge
+# one cycle before the load. The slot registers load only while slot_step, the
+# registered phase_odd, is high, so they change on the clk_tx edges into phases
+# 1 and 3, which the assertion phase[0] == !div2_q in tx_clock_div puts on
+# falling div2 edges. Setup keeps its one clk_tx cycle. The flow keeps the
+# same-edge hold, because capture in test mode launches and samples on one edge.
+if {![info exists scan_en_free]} {
+  set_multicycle_path -hold -start 1 -from $slot_registers -to $beat_pins
+}
+
+# Give rst_div three clk_tx cycles for setup. div_released changes only on the
+# clk_tx edge that ends a phase-0 cycle, one cycle after a div4 edge and three
+# before the next. The sequencer raises rst_div on phase_zero, the assertion
+# rst_div || !$past(rst_div) || $past(phase_zero) in tx_reset_seq checks the
+# release, and phase[0] == !div2_q in tx_clock_div checks the phase count.
+set_multicycle_path -setup -start 3 -from $div_released -to $rst_div_pins
+
+# Move hold with it to the div4 edge one clk_tx cycle before the change, for the
+# reason above. The flow checks hold on the same edge (-start 2) for test mode.
+if {[info exists scan_en_free]} {
+  set_multicycle_path -hold -start 2 -from $div_released -to $rst_div_pins
+} else {
+  set_multicycle_path -hold -start 3 -from $div_released -to $rst_div_pins
+}
+
 # Collect each clock's registers, the slices aside
 set ring_registers {}
 set tx_registers {}

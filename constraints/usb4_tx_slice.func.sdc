@@ -42,22 +42,25 @@ if {![info exists scan_en_free]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Budget the beats. The top's clk_tx slot registers launch them, and the div2
-# edge one clk_tx cycle later samples them. div2 lands 0 to 115 ps after clk_tx.
+# Budget the beats. The top's slot registers change only on the clk_tx edges
+# one cycle after a div2 edge, and the next div2 edge samples them. div2 lands
+# 0 to 115 ps after clk_tx, and the top takes 30 to 100 ps to the pin.
 set div2_outside [at_mean_arrival div2]
 set beat_in [get_ports {in_data[*] in_kind[*] in_valid lane_state[*]}]
 set_input_delay {*}$div2_outside -max 783.5 $beat_in
-set_input_delay {*}$div2_outside -min -85 $beat_in
+set_input_delay {*}$div2_outside -min 598.5 $beat_in
 
 # Budget the credits and markers, which the top samples on clk_tx one clk_tx
 # cycle after the div2 edge
 set_output_delay {*}$div2_outside -max 868.5 [get_ports {in_credit in_marker}]
 set_output_delay {*}$div2_outside -min -10 [get_ports {in_credit in_marker}]
 
-# Budget the datapath reset, which the top's sequencer launches on clk_tx
+# Budget the datapath reset. The top's sequencer changes it only on the clk_tx
+# edge one cycle after a div4 edge, three cycles before the next. div4 lands
+# 40 ps before to 155 ps after clk_tx, and the top takes 30 to 300 ps to the pin.
 set div4_outside [at_mean_arrival div4]
-set_input_delay {*}$div4_outside -max 2350.5 [get_ports rst_div]
-set_input_delay {*}$div4_outside -min -125 [get_ports rst_div]
+set_input_delay {*}$div4_outside -max 1023.5 [get_ports rst_div]
+set_input_delay {*}$div4_outside -min 558.5 [get_ports rst_div]
 
 # Budget the PHY word against the forwarded clock at its pin
 set_output_delay -clock phy_clk -max 1030 [get_ports {phy_word[*] phy_active}]

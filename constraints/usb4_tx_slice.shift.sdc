@@ -31,18 +31,21 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Budget the div2 ports
+# Budget the div2 ports. In capture the top's slot registers can change on
+# the clk_tx edge that samples them, so the beats keep the same-edge minimum.
 set div2_outside [at_mean_arrival div2]
-set div2_in [get_ports {in_data[*] in_kind[*] in_valid lane_state[*] scan_in scan_en}]
-set_input_delay {*}$div2_outside -max 3000 $div2_in
-set_input_delay {*}$div2_outside -min 0 $div2_in
+set beat_in [get_ports {in_data[*] in_kind[*] in_valid lane_state[*]}]
+set_input_delay {*}$div2_outside -max 3000 $beat_in
+set_input_delay {*}$div2_outside -min -85 $beat_in
+set_input_delay {*}$div2_outside -max 3000 [get_ports {scan_in scan_en}]
+set_input_delay {*}$div2_outside -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$div2_outside -max 3000 [get_ports {in_credit in_marker scan_out}]
 set_output_delay {*}$div2_outside -min 0 [get_ports {in_credit in_marker scan_out}]
 
-# Budget the div4 ports
+# Budget the div4 ports, rst_div with its same-edge minimum as above
 set div4_outside [at_mean_arrival div4]
 set_input_delay {*}$div4_outside -max 3000 [get_ports rst_div]
-set_input_delay {*}$div4_outside -min 0 [get_ports rst_div]
+set_input_delay {*}$div4_outside -min -125 [get_ports rst_div]
 set_output_delay {*}$div4_outside -max 3000 [get_ports {phy_word[*] phy_active phy_clk}]
 set_output_delay {*}$div4_outside -min 0 [get_ports {phy_word[*] phy_active phy_clk}]
 

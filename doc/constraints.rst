@@ -100,6 +100,15 @@ divided nets and time the slice's logic at the full rate. ``scan_en`` has no
 port budget in the flow SDC, because it only switches at the shift clock.
 Synthesis reads the functional file.
 
+The crossings into the slices get their functional hold relief only at
+sign-off. In capture in test mode the slot registers and ``div_released``
+change on the same ``clk_tx`` edge that the slices sample on, so the flow
+SDC keeps the same-edge hold check on them. At the top the beats keep no
+exception and ``rst_div`` keeps the hold on the same edge, and the slice's
+flow SDC sets the minimum input delays of ``shift`` (-85 ps and -125 ps).
+Repair therefore pads these paths for test mode against the functional
+setup budgets.
+
 The slice's timing views, which the top is timed with, are written from
 ``constraints/usb4_tx_slice.views.sdc``, in one session for each corner. It
 holds the clocks on the pins and ``test_mode`` at 0, and nothing else. A
@@ -153,17 +162,22 @@ and 155 ps after ``clk_tx``. The top's share of a crossing is taken from
 at FF, whose setup is 30 ps and whose hold is at most 12 ps.
 
 *Beats into the slice* (``in_data``, ``in_kind``, ``in_valid``,
-``lane_state``). The top's slot register is loaded on a ``clk_tx`` edge in
-phase 1 or 3, and the slice's input register samples the beat at the next
-``div2`` edge, one ``clk_tx`` cycle later. The slot register sits just north
-of its slice, so its clock-to-output and the wire to the pin take at most
-100 ps at SS and at least 30 ps at FF. Counted from the ``div2`` edge before
-the launch, the beat arrives at the pin 683.5 + 100 = 783.5 ps later at the
-latest. For hold, ``clk_tx`` may launch the next beat up to 115 ps before
-``div2`` reaches the input register, so the beat can change 30 - 115 = -85 ps
-after that ``div2`` edge. The slice keeps 1367 - 783.5 - 41 = 542.5 ps for the
-path from pin to input register, and must delay that path by at least 85 ps
-plus the hold uncertainty at FF.
+``lane_state``). The top's slot registers change only on the ``clk_tx``
+edges into phases 1 and 3, which fall one ``clk_tx`` cycle after a rising
+``div2`` edge and one cycle before the next (see Exceptions). The slice's
+input register samples each beat at the next ``div2`` edge. The slot
+register sits just north of its slice, so its clock-to-output and the wire
+to the pin take at most 100 ps at SS and at least 30 ps at FF.
+
+For setup, count from the ``div2`` edge before the launch. With ``div2``
+landing as early as ``clk_tx``, the beat arrives at the pin
+683.5 + 100 = 783.5 ps later at the latest. The slice keeps
+1367 - 783.5 - 41 = 542.5 ps for the path from pin to input register.
+
+For hold, the beat that a ``div2`` edge samples is replaced on the
+``clk_tx`` edge one cycle later. ``clk_tx`` may reach the slot register
+115 ps before ``div2`` reaches the input register, so the next beat reaches
+the pin no earlier than 683.5 - 115 + 30 = 598.5 ps after that ``div2`` edge.
 
 *Credits and markers out* (``in_credit``, ``in_marker``). They leave
 ``div2`` registers and are sampled by top ``clk_tx`` registers one ``clk_tx``
@@ -174,13 +188,25 @@ The output delay against the next ``div2`` edge is therefore
 hold, the top register needs the value held 12 ps past the edge, less 2 ps of
 wire at the least, so the minimum output delay is -10 ps.
 
-*Datapath reset* (``rst_div``). The reset sequencer launches it from a
-``clk_tx`` register, and the slice registers it on ``div4``. The top times the
-path over one ``clk_tx`` cycle, the tightest pair of edges, and the wire from
-the die centre to the farthest slice takes up to 300 ps. The input delay
-against ``div4`` is 2734 - 683.5 + 300 = 2350.5 ps. ``div4`` may land 155 ps
-after ``clk_tx``, and the nearest slice sees the new value 30 ps after the
-launch at the earliest, so the minimum is 30 - 155 = -125 ps.
+*Datapath reset* (``rst_div``). The reset sequencer changes it only on the
+``clk_tx`` edge into phase 1, one ``clk_tx`` cycle after a rising ``div4``
+edge and three cycles before the next, and the slice registers it on
+``div4``. The register ``div_released`` sits at the die centre, so the wire
+to the farthest slice takes up to 300 ps at SS, and the nearest slice sees a
+change 30 ps after the edge at the earliest, at FF.
+
+For setup, count from the ``div4`` edge before the change. ``div4`` may land
+40 ps before ``clk_tx``, so the new value arrives at the pin
+683.5 + 40 + 300 = 1023.5 ps later at the latest, and the slice keeps
+2734 - 1023.5 - 82 = 1628.5 ps. For hold, ``div4`` may land 155 ps after
+``clk_tx``, so the value that a ``div4`` edge samples holds until
+683.5 - 155 + 30 = 558.5 ps after that edge.
+
+The ranges of 40 ps and 155 ps are the slot registers' window plus the
+window between the divided clocks. The sequencer's ``clk_tx`` leaf is not
+padded like the slot registers' leaves, but both budgets leave several
+hundred picoseconds, more than the 120 ps of skew that the specification
+allows at any crossing pair.
 
 *PHY word* (``phy_word``, ``phy_active``). These pins reach the die's ports
 beside ``phy_clk``. The top's budget is 1000 ps at the ports, and the top's
@@ -201,10 +227,10 @@ period, as at the top.
 ================================================  =======  ============  ==========  ==========
 ports                                             dir      clock         min (ps)    max (ps)
 ================================================  =======  ============  ==========  ==========
-``in_data``, ``in_kind``, ``in_valid``,           in       ``div2``      -85         783.5
+``in_data``, ``in_kind``, ``in_valid``,           in       ``div2``      598.5       783.5
 ``lane_state``
 ``in_credit``, ``in_marker``                      out      ``div2``      -10         868.5
-``rst_div``                                       in       ``div4``      -125        2350.5
+``rst_div``                                       in       ``div4``      558.5       1023.5
 ``phy_word``, ``phy_active``                      out      ``phy_clk``   -30         1030
 ``ring_in_*``, ``ring_out_*``, ``ring_rst``       in, out  ``clk_ring``  0           5000
 ``scan_in``, ``scan_out``                         in, out  ``div2``      0           683.5
@@ -212,9 +238,17 @@ ports                                             dir      clock         min (ps
 ================================================  =======  ============  ==========  ==========
 
 In ``shift`` the slice's ports get 3 ns against ``div2``, ``div4`` or
-``clk_ring``, and the ring ports 5 ns. The slice's sign-off configuration
-lists these budgets under ``[[timing.port]]``, so sign-off holds the SDC to
-them.
+``clk_ring``, and the ring ports 5 ns. The minima are 0 except on the beats
+and ``rst_div``. In capture the divider is bypassed and ``slot_step`` and
+``div_released`` hold whatever the chains left in them, so the top can change
+these inputs on the very edge that samples them. Their minima are then the
+same-edge figures of the clock plan, 30 - 115 = -85 ps for the beats and
+30 - 155 = -125 ps for ``rst_div``. The bypass leaves out the divider
+register's clock-to-output, so the divided clocks land earlier against
+``clk_tx`` in ``shift`` than in ``func``, which only adds hold margin.
+
+The slice's sign-off configuration lists these budgets under
+``[[timing.port]]``, so sign-off holds the SDC to them.
 
 The slice's inputs are timed against ``div2`` with the ``clk_tx`` cycle
 written into the delay, and the slice creates no ``clk_tx`` of its own. A
@@ -245,7 +279,9 @@ Exceptions
 ----------
 
 Each exception has its reason in a comment above it in the SDC. None lies
-inside one clock, so none needs a proof of sensitization.
+inside one clock. The multicycle paths into the slices cross between the
+ratio clocks, and their argument that no input sequence sensitizes them in
+fewer cycles than they are given follows below.
 
 *Case analysis.* ``test_mode`` is 0 in ``func`` and 1 in ``shift``. It
 selects the divider's bypass muxes and opens the clock gates' test enables.
@@ -273,6 +309,83 @@ timing. At the top they leave out the slices, because a slice's view counts
 as one register on every clock that reaches it, and would otherwise take the
 slice's ``div2`` and ``div4`` paths into the exception. The same bounds stand
 in ``shift``, since the same wires carry the handshake.
+
+*Multicycle paths into the slices.* These exceptions run from the named
+registers to the slices' pins, so no other path of the registers or the pins
+is moved. The top's ``func`` SDC has all three:
+
+====================  ===================  =========================================
+from                  to                   exception
+====================  ===================  =========================================
+slot registers        beat pins            ``set_multicycle_path -hold -start 1``
+``div_released``      ``rst_div`` pins     ``set_multicycle_path -setup -start 3``
+``div_released``      ``rst_div`` pins     ``set_multicycle_path -hold -start 3``
+====================  ===================  =========================================
+
+The slot registers are ``slot_data``, ``slot_kind``, ``slot_valid`` and
+``lane_state`` of each ``u_port*.u_lane_map``, 552 flops in all. The beat
+pins are ``in_data``, ``in_kind``, ``in_valid`` and ``lane_state`` of each
+``u_slice*``, and ``div_released`` is the register in ``u_reset_seq``. The
+flow SDC keeps the setup exception of ``rst_div`` with ``-hold -start 2``,
+which is the same-edge check, and has none on the beats.
+
+The launch clock is the fast one, so every multiplier counts ``clk_tx``
+cycles with ``-start``. Without exceptions OpenSTA checks setup from the
+``clk_tx`` edge one cycle before the capturing edge and hold on the
+coinciding edge. ``-hold -start 1`` moves the hold launch one ``clk_tx``
+cycle later, which checks the beat against the ``div2`` edge one cycle
+before its load, and leaves setup at one cycle. ``-setup -start 3`` moves
+the setup launch two cycles earlier, to three cycles before the ``div4``
+edge. A setup multiplier alone would move hold with it to two cycles after
+the coinciding edge, so hold needs ``-start 2`` to return to the coinciding
+edge and ``-start 3`` to reach the ``div4`` edge one cycle before the
+change. With ``-end`` the same multipliers would count ``div2`` or ``div4``
+cycles, and move hold by 1367 ps instead of 683.5 ps and setup by 5468 ps
+instead of 1367 ps.
+
+The argument for the beats:
+
+* The slot registers are loaded only in cycles where ``slot_step`` is high,
+  their reset included (``tx_lane_map``). ``slot_step`` is the registered
+  ``phase_odd`` (``tx_port``), so it is high in phases 0 and 2 and the
+  registers change only on the edges into phases 1 and 3.
+* The assertion ``phase[0] == !div2_q`` in ``tx_clock_div`` ties the phase
+  count to the divider. ``div2`` rises on the edges into phases 0 and 2 and
+  falls on those into phases 1 and 3, so a beat changes one ``clk_tx`` cycle
+  after the rising ``div2`` edge that sampled the previous beat and one
+  cycle before the next.
+* While the divider is stopped in phase 3, ``slot_step`` stays high and the
+  slot registers load on every edge, including the first rising ``div2``
+  edge after a restart. The port is held in reset from the start of the
+  sequence until 16 cycles after ``rst_div`` falls, so that load writes the
+  reset values that the registers already hold, and no beat changes.
+
+The argument for ``rst_div``:
+
+* ``div_released`` changes in two places. The sequencer clears it in the
+  state ``ASSERTING`` when ``phase_zero`` is set, and sets it in
+  ``STARTING`` when ``phase_zero`` is set, so it changes only on the edge
+  into phase 1. The assertion ``rst_div || !$past(rst_div) ||
+  $past(phase_zero)`` in ``tx_reset_seq`` checks the release. The rise is
+  held to ``phase_zero`` by the code alone.
+* The reset ``settled`` also clears it, in any phase. It acts only after the
+  synchronized reset has been high for 28 cycles, and from any reachable
+  state the sequencer has raised ``rst_div`` on ``phase_zero`` within five
+  cycles of the reset, so ``settled`` finds it raised. Only a power-up
+  state that no sequence reaches can raise it there, and the slices then
+  sample it again on every later ``div4`` edge while it stays high.
+* The divider and the phase count leave one rest state together (phase 3,
+  both divided clocks low) and step on the same condition, so phase 0
+  begins with the rising edge of both ``div2`` and ``div4``. The assertion
+  ``phase[0] == !div2_q`` checks the ``div2`` half of this. Every change of
+  ``rst_div`` therefore comes one ``clk_tx`` cycle after a ``div4`` edge and
+  three before the next.
+
+In ``shift`` the divider is bypassed, the phase count no longer names the
+edges that the slices sample on, and a capture cycle can change any of
+these registers on any edge. The ``shift`` SDC has no such exception, and
+the slice's minimum input delays in ``shift`` are the same-edge figures
+above. At 10 ns setup needs no relief there.
 
 No clock group or full false path is used. No ``set_disable_timing`` is
 needed, since the design has no combinational loop.

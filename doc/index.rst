@@ -5,6 +5,7 @@ USB4 v2 transmit block
    :maxdepth: 1
 
    spec
+   floorplan
    interface
    protocol_model
    constraints

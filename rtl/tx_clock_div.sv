@@ -108,5 +108,6 @@ module tx_clock_div (
   // Rules: the phase count names the divider's cycle, so odd phases start
   // on a falling div2 edge
   assert property (@(posedge clk_root) disable iff (clear !== 1'b0) phase[0] == !div2_q);
+  assert property (@(posedge clk_root) disable iff (clear !== 1'b0) (phase == 2'd0) == (div2_q && div4_q));
 
 endmodule

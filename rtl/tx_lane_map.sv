@@ -75,4 +75,10 @@ module tx_lane_map
   // Take a marker report from any slice, since all of them pulse together
   assign marker_sample = |marker_seen;
 
+  // Rules: the slot registers change only at a load
+  for (genvar slot = 0; slot < 4; slot++) begin : g_rules
+    assert property (@(posedge clk) $past(slot_step) || ((slot_valid[slot] === $past(slot_valid[slot])) && (lane_state[slot] === $past(lane_state[slot]))));
+    assert property (@(posedge clk) $past(slot_step) || ((slot_data[slot] === $past(slot_data[slot])) && (slot_kind[slot] === $past(slot_kind[slot]))));
+  end
+
 endmodule

@@ -3,7 +3,7 @@ include = ["signoff/usb4_tx.limits.toml", "signoff/usb4_tx.bumps.toml"]
 design = "design.json"
 related_clocks = [["clk_tx", "div2", "div4"]]
 
-# Folder of the slice's timing views, which -D slice_views=FOLDER can point elsewhere
+# Folder of the slice's abstract and timing views, which -D slice_views=FOLDER can point elsewhere
 [vars]
 slice_views = "build/usb4_tx_slice/abstract"
 
@@ -30,7 +30,7 @@ model = ["model/fakeram_256x128.sv"]
 # The hardened lane slice, as the slice's flow writes it
 [[macro]]
 name = "usb4_tx_slice"
-lef = "build/usb4_tx_slice/abstract/usb4_tx_slice.lef"
+lef = "$slice_views/usb4_tx_slice.lef"
 gds = "build/usb4_tx_slice/results/asap7/usb4_tx_slice/base/6_final.gds"
 lib = { slow = "$slice_views/usb4_tx_slice_slow.lib", typical = "$slice_views/usb4_tx_slice_typical.lib", fast = "$slice_views/usb4_tx_slice_fast.lib" }
 

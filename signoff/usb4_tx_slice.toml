@@ -25,7 +25,7 @@ model = ["model/fakeram_256x128.sv"]
 [[timing.port]]
 name = ["in_data*", "in_kind*", "in_valid", "lane_state*"]
 modes = ["func"]
-input_ns = [-0.085, 0.7835]
+input_ns = [0.5985, 0.7835]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -37,7 +37,20 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rst_div"]
 modes = ["func"]
-input_ns = [-0.125, 2.3505]
+input_ns = [0.5585, 1.0235]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The same inputs in scan shift, where capture can change them on the sampling edge
+[[timing.port]]
+name = ["in_data*", "in_kind*", "in_valid", "lane_state*"]
+modes = ["shift"]
+input_ns = [-0.085, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_div"]
+modes = ["shift"]
+input_ns = [-0.125, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

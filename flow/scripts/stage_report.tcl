@@ -78,7 +78,14 @@ foreach clock [lsort $clocks] {
   }
 }
 
-# Endpoints that no clock or budget reaches
+# Endpoints that no clock or budget reaches. A port that a generated clock
+# starts from forwards that clock and is not a data endpoint.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 with_output_to_variable setup_log {
   check_setup -verbose -unconstrained_endpoints
 }
@@ -87,7 +94,11 @@ foreach line [split $setup_log "\n"] {
   if {[regexp {unconstrained endpoint} $line]} {
     set listing 1
   } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
-    puts "flow unconstrained $endpoint"
+    if {$endpoint in $clock_ports} {
+      puts "flow forwarded clock $endpoint"
+    } else {
+      puts "flow unconstrained $endpoint"
+    }
   } else {
     set listing 0
   }
