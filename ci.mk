@@ -6,8 +6,19 @@ LEVELS := usb4_tx_slice usb4_tx
 
 .PHONY: ci ci-function ci-early ci-checks
 
-ci: ci-function ci-flow ci-early ci-checks
-	@echo "ci: every step passed"
+# Every step runs; the job fails at the end if any of them failed
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-flow ci-early ci-checks; do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Lock, design description and bench (mutants join once the bench passes)
 ci-function:

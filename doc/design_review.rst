@@ -49,9 +49,10 @@ First review
      - ``tx_reset_seq`` keeps the divider running while ``rst_div`` is high
        for four ``div4`` cycles, then stops it; on release it starts the
        divider first and enables the ports last (spec, "Resets").
-     - bench run ``resets``: each reset alone mid-traffic at its minimum
-       length, both together, at a random time, in each cycle of a transfer
-       between clocks, and an access in the first cycle after each reset.
+     - bench runs ``reset_tx``, ``reset_ring`` and ``reset_both``: each
+       reset alone mid-traffic at its minimum length, both together, at a
+       random time, in each cycle of a transfer between clocks, and an access
+       in the first cycle after each reset.
    * - R4
      - The divider register, clock cell, bypass mux and buffer put ``div2``
        about 156 ps behind ``clk_tx`` at every slice, and 226 ps of crossing
@@ -70,7 +71,7 @@ First review
      - The project's own model of the macro (a write replaces the word) is
        named as the macro's model, and the buffer captures read data only in
        the cycle after a read.
-     - bench run ``buffer``: the buffer wraps many times, and zeros are
+     - bench run ``stripe_buffer``: the buffer wraps many times, and zeros are
        written over ones in every bank.
    * - R6
      - The latency figure timed only the lane that carries the word's first
@@ -117,7 +118,8 @@ Second review
        waits for every credit, drives the new slot states at the next report
        (M1) and switches the map at the report after it (M2) (spec, "Lane
        changes").
-     - protocol model (:doc:`protocol_model`) and bench run ``lanes``.
+     - protocol model (:doc:`protocol_model`) and bench runs
+       ``lane_change`` and ``protocol``.
    * - S3
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in neither
        mode. With the divider bypassed, ``div2`` loses the divider's

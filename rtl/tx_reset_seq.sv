@@ -153,6 +153,6 @@ module tx_reset_seq
   // Rules
   assert property (@(posedge clk) disable iff (rst_sync !== 1'b0) (state != STOPPED) || (enabled == 2'b00));
   assert property (@(posedge clk) disable iff (rst_sync !== 1'b0) rst_div || !$past(rst_div) || $past(phase_zero));
-  assert property (@(posedge clk) disable iff (settled !== 1'b0) (rst_div == $past(rst_div)) || $past(phase_zero));
+  assert property (@(posedge clk) disable iff (rst_sync !== 1'b0) (rst_div == $past(rst_div)) || $past(phase_zero) || $past(settled));
 
 endmodule
