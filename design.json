@@ -73,7 +73,8 @@
       "+test=reset_both +seed=7",
       "+test=ring",
       "+test=stripe_buffer",
-      "+test=skew"
+      "+test=skew",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -79,7 +79,8 @@
       "+test=reset_both +seed=7 +period_ns=0.6835",
       "+test=ring +period_ns=0.6835",
       "+test=stripe_buffer +period_ns=0.6835",
-      "+test=skew +period_ns=0.6835"
+      "+test=skew +period_ns=0.6835",
+      "+test=protocol +period_ns=0.6835"
     ]
   },
   "spec": "doc/spec.rst",

@@ -310,6 +310,13 @@ the sequence, which the RTL keeps:
   ``clk_tx`` edge after the ``div2`` edge; the counters and the controller
   use the sample at the next edge.
 
+A change that trains a slot ends at the sixth marker report after the
+LANE_CFG value reaches the port, and one that trains none at the second. The
+value reaches the port about 50 ns after the ring write (or after the port is
+enabled, for the value that the ring sends after a reset), and a marker seen
+at the PHY trails its report by a few slots, so at the PHY a change that
+trains ends at most seven markers after its write.
+
 A port leaves reset with no active lane and every slot off, and issues no
 group until its first change reaches M2. The change to the LANE_CFG value
 that the ring sends after the reset trains the slots first, like any lane
@@ -355,9 +362,11 @@ request found no node. The register map is in :doc:`interface`.
 Configuration crosses from ``clk_ring`` into the datapath by a four-phase
 request and acknowledge handshake through ``sync_2ff`` synchronizers, with
 the data held stable from request to acknowledge. The ring side starts a
-transfer after every write to a datapath register, and again whenever the
-synchronized enable of the datapath rises, so that a datapath that leaves
-reset takes up the registers' values. Status bits cross to ``clk_ring``
+transfer after every write to a datapath register. A port that has left
+reset and holds no LANE_CFG value yet asks for one on a status bit, and the
+ring side then sends the register's value, so that a port that leaves reset
+takes up the latest value written. A slice's SKEW is sent again whenever the
+slice's datapath leaves reset. Status bits cross to ``clk_ring``
 through ``sync_2ff`` one bit each; a multi-bit status field reads coherently
 when the port reports no change in progress.
 

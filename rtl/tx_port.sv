@@ -63,6 +63,9 @@ module tx_port
   logic                      cfg_ack;
   logic                      target_three_lanes;
   logic                      target_reversed;
+  logic                      target_valid;
+  logic                      target_missing;
+  logic                      cfg_wanted;
 
   // Step strobes: groups enter the beat registers on the edges into phases
   // 0 and 2, the slot registers on the edges into phases 1 and 3. Each has
@@ -139,6 +142,7 @@ module tx_port
     .group_step         (group_step),
     .target_three_lanes (target_three_lanes),
     .target_reversed    (target_reversed),
+    .target_valid       (target_valid),
     .credit_sample      (credit_sample),
     .marker_sample      (marker_sample),
     .issue              (issue),
@@ -166,6 +170,7 @@ module tx_port
     .status_reversed    (reversed),
     .status_changing    (changing),
     .status_enabled     (!rst),
+    .status_wants_cfg   (cfg_wanted),
     .status_slot_states (state_request),
     .status_switch      (switch_marker),
     .cfg_request        (cfg_request),
@@ -182,7 +187,10 @@ module tx_port
     .cfg_reversed       (cfg_reversed),
     .cfg_ack            (cfg_ack),
     .target_three_lanes (target_three_lanes),
-    .target_reversed    (target_reversed)
+    .target_reversed    (target_reversed),
+    .target_valid       (target_valid),
+    .target_missing     (target_missing),
+    .wanting            (cfg_wanted)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module tx_port_ctrl
   // LANE_CFG value taken from the ring
   input  logic            target_three_lanes,
   input  logic            target_reversed,
+  input  logic            target_valid,
 
   // samples from the lane map
   input  logic [3:0]      credit_sample,
@@ -68,7 +69,7 @@ module tx_port_ctrl
   assign goal_slots = slots_of(goal_three_lanes, goal_reversed);
   assign new_slots = slots_of(target_three_lanes, target_reversed);
   assign joining = goal_slots & ~active_slots;
-  assign differs = !lanes_on | (three_lanes != target_three_lanes) | (reversed != target_reversed);
+  assign differs = target_valid & (!lanes_on | (three_lanes != target_three_lanes) | (reversed != target_reversed));
 
   // Count each slot's credits once a div2 cycle, from the sample of the edge before
   always_comb begin
@@ -202,7 +203,7 @@ module tx_port_ctrl
     if (rst) begin
       marker_count <= '0;
       switch_marker <= '0;
-    end else if (marker_sample) begin
+    end else if (group_step & marker_sample) begin
       marker_count <= marker_count + 8'd1;
       if (change == WAIT_M2) begin
         switch_marker <= marker_count;

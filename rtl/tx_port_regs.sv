@@ -19,6 +19,7 @@ module tx_port_regs
   input  logic        status_enabled,
   input  logic [7:0]  status_slot_states,
   input  logic [7:0]  status_switch,
+  input  logic        status_wants_cfg,
 
   // LANE_CFG transfer into clk_tx
   output logic        cfg_request,
@@ -27,7 +28,7 @@ module tx_port_regs
   input  logic        cfg_ack
 );
 
-  localparam int STATUS_BITS = 21;
+  localparam int STATUS_BITS = 22;
 
   logic                   reg_read;
   logic                   reg_write;
@@ -44,8 +45,8 @@ module tx_port_regs
   logic [STATUS_BITS-1:0] status_raw;
   logic [STATUS_BITS-1:0] status_sync;
   logic [15:0]            status_value;
-  logic                   enabled_sync;
-  logic                   enabled_seen;
+  logic                   wants_sync;
+  logic                   wants_seen;
   logic                   ack_sync;
   logic                   transfer_pending;
 
@@ -79,7 +80,7 @@ module tx_port_regs
   );
 
   // Bring the status bits over one by one
-  assign status_raw = {status_switch, status_slot_states, status_enabled, status_changing, status_reversed, status_lanes};
+  assign status_raw = {status_wants_cfg, status_switch, status_slot_states, status_enabled, status_changing, status_reversed, status_lanes};
 
   sync_2ff #(
     .WIDTH (STATUS_BITS)
@@ -90,7 +91,7 @@ module tx_port_regs
     .q   (status_sync)
   );
 
-  assign enabled_sync = status_sync[4];
+  assign wants_sync = status_sync[21];
   assign status_value = {status_sync[12:5], 2'b00, status_sync[4:3], 1'b0, status_sync[2], status_sync[1:0]};
 
   // Decode the access
@@ -149,12 +150,14 @@ module tx_port_regs
     end
   end
 
-  // Start a transfer after a LANE_CFG write and whenever the port is enabled
+  // Start a transfer after a LANE_CFG write and whenever the port starts to
+  // want one, which it does from its reset until the first transfer. A ring
+  // reset alone then sends nothing to a port that holds its configuration.
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
-      enabled_seen <= 1'b1;
+      wants_seen <= 1'b0;
     end else begin
-      enabled_seen <= enabled_sync;
+      wants_seen <= wants_sync;
     end
   end
 
@@ -181,7 +184,7 @@ module tx_port_regs
       end else if (cfg_request & ack_sync) begin
         cfg_request <= 1'b0;
       end
-      if (lane_cfg_store | (enabled_sync & !enabled_seen)) begin
+      if (lane_cfg_store | (wants_sync & !wants_seen)) begin
         transfer_pending <= 1'b1;
       end
     end
