@@ -7,10 +7,8 @@ set scan_en_free 1
 source [file join [file dirname [info script]] usb4_tx.func.sdc]
 
 # Give scan_en the shift mode's hold budget, so that repair pads it where the
-# trees differ. Its setup is judged by the shift mode at 10 ns, so the flow
-# asks for none beyond the clock edge.
+# trees differ. Its setup belongs to the shift mode at 10 ns: across the die at
+# the functional clk_tx period it would only drive needless repair here.
 set_input_delay {*}$tx_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$tx_outside -max 0 [get_ports scan_en]
-# The ring flops take scan_en too, but clk_ring has no period in common with
-# clk_tx at functional speed, so their setup is left to the shift mode
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring]
+set_false_path -setup -from [get_ports scan_en]

@@ -52,9 +52,12 @@ module tx_lane_map
     end
   end
 
+  // Load the beat on every slot step, valid or not: the slice reads it only
+  // with in_valid, and an enable from the beat registers would have to cross
+  // the band in the same cycle as the beat
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (slot_step & beat_valid & active_slots[slot]) begin
+      if (slot_step) begin
         slot_data[slot] <= crossed[slot];
         slot_kind[slot] <= beat_kind;
       end
