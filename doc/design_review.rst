@@ -129,7 +129,8 @@ Second review
      - medium
      - The ``shift`` mode leaves ``scan_en`` free, so capture and shift paths
        are both timed and repaired for hold at 100 MHz (spec, "Modes").
-     - sign-off in mode ``shift`` at SS and FF; not run yet.
+     - sign-off in mode ``shift`` at SS and FF: run at the slice (passed,
+       ``runs/020_slice_first_signoff.rst``); not run at the top yet.
    * - S4
      - The slice is hardened with ``div2`` and ``div4`` arriving together, but
        the top's separate trunks of about 330 um shift one against the other
@@ -140,5 +141,5 @@ Second review
      - The slice is hardened against a window of plus or minus 40 ps between
        ``div2`` and ``div4`` at its pins, in both modes, and the top's trunks
        are checked against it (spec, "Clock distribution").
-     - slice sign-off with the window in its constraints, and the flat-timing
-       script on the routed databases; not run yet.
+     - slice sign-off with the window in its constraints (passed, run 020);
+       the check of the top's trunks and flat timing are not run yet.
