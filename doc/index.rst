@@ -6,6 +6,7 @@ USB4 v2 transmit block
 
    spec
    floorplan
+   clocking
    interface
    protocol_model
    constraints

@@ -12,6 +12,7 @@ SHELL := /bin/bash
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 .PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
+.PHONY: cts-top grt-top gds-top report-clocks report-clocks-fails
 
 # Sources and constraints
 json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))' 2>/dev/null)
@@ -90,10 +91,19 @@ synth-slice: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v
 $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT_TCL)
 	$(call synthesize,$(SLICE),$(SLICE_FILES),$(SLICE_INCLUDES),$(SLICE_SDC),,,$(SLICE_PARAMETERS))
 
-# Any change to a level's settings or to the hooks starts its layout anew
-FLOW_SETTINGS := flow/asap7.mk $(wildcard flow/scripts/*.tcl)
+# A change to a level's settings or to its hooks starts its layout anew. The
+# top's clock tree hooks restart it from the tree only.
+FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+TOP_ONLY_SCRIPTS := $(addprefix flow/scripts/,macro_place_top.tcl top_pins.tcl pdn_top.tcl scan_stitch_top.tcl tapcell_top.tcl \
+  clock_root_keep.tcl sram_clock_apart.tcl clock_trunks.tcl clock_padding.tcl post_cts_top.tcl)
+TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,sram_clock_apart.tcl sram_clock_join.tcl clock_trunks.tcl \
+  clock_padding.tcl clock_model.tcl post_cts_top.tcl post_cts.tcl)
+REPORT_SCRIPTS := $(addprefix flow/scripts/,stage_report.tcl save_def.tcl save_netlist.tcl write_abstract.tcl \
+  write_views.tcl clock_model.tcl power_mesh_rc.tcl)
+SLICE_SETTINGS := flow/asap7.mk $(filter-out $(TOP_ONLY_SCRIPTS) $(REPORT_SCRIPTS),$(FLOW_SCRIPTS))
+TOP_SETTINGS := flow/asap7.mk $(filter-out $(TOP_CTS_SCRIPTS) $(REPORT_SCRIPTS),$(FLOW_SCRIPTS))
 
-$(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v flow/$(SLICE)/config.mk $(FLOW_SETTINGS) \
+$(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v flow/$(SLICE)/config.mk $(SLICE_SETTINGS) \
   constraints/$(SLICE).flow.sdc $(SLICE_SDC)
 	$(call hand_over,$(SLICE))
 
@@ -121,8 +131,10 @@ VIEWS_SDC := constraints/$(SLICE).views.sdc
 
 views-slice: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB)
 
+# A clean build routes the slice first. A routed slice is never rebuilt from
+# here, so that the top can go on while the slice is signed off.
 $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef:
-	@test -f $@ || { echo "views: no routed slice at $@; run make route-slice first"; exit 1; }
+	@test -f $@ || $(MAKE) --no-print-directory -f flow/flow.mk route-slice BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
 $(SLICE_LEF): $(call results,$(SLICE))/6_final.odb
 	mkdir -p $(dir $@)
@@ -151,7 +163,7 @@ synth-top: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
 $(BUILD_DIR)/$(TOP)/synth/$(TOP).v: $(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT_TCL)
 	$(call synthesize,$(TOP),$(TOP_FILES),$(TOP_INCLUDES),$(TOP_SDC),$(SLICE),$(SRAM_LIB))
 
-$(call results,$(TOP))/1_2_yosys.v: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v flow/$(TOP)/config.mk $(FLOW_SETTINGS) \
+$(call results,$(TOP))/1_2_yosys.v: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v flow/$(TOP)/config.mk $(TOP_SETTINGS) \
   constraints/$(TOP).flow.sdc $(TOP_SDC) $(SLICE_LEF)
 	$(call hand_over,$(TOP))
 
@@ -159,16 +171,100 @@ TOP_MACRO_LIBS := SLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(SLICE_SLOW_LIB))" \
   FAST_MACRO_LIBS="$(SRAM_LIB) $(abspath $(SLICE_FAST_LIB))" SLICE_LEF=$(abspath $(SLICE_LEF))
 
 place-top: $(call results,$(TOP))/1_2_yosys.v views-slice
-	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) place
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) place
 	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/2_floorplan.def $(call results,$(TOP))/3_place.def
 	$(call report_stage,$(TOP),3_place,slow,$(SLOW_LIBS) $(SRAM_LIB) $(SLICE_SLOW_LIB),placement)
 	$(call report_stage,$(TOP),3_place,fast,$(FAST_LIBS) $(SRAM_LIB) $(SLICE_FAST_LIB),placement)
 
-route-top: $(call results,$(TOP))/1_2_yosys.v views-slice
-	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) route
+# A change to the clock tree hooks drops the tree and every later stage, and
+# the stock flow then goes on from the placed design
+TOP_CTS_STAMP := $(BUILD_DIR)/$(TOP)/cts_hooks.stamp
+
+$(TOP_CTS_STAMP): $(TOP_CTS_SCRIPTS)
+	rm -f $(call results,$(TOP))/4_*.odb $(call results,$(TOP))/4_*.sdc
+	mkdir -p $(dir $@) && touch $@
+
+# A change to the router's settings drops global routing and what follows
+TOP_ROUTE_STAMP := $(BUILD_DIR)/$(TOP)/route_hooks.stamp
+
+$(TOP_ROUTE_STAMP): $(TOP_ROUTE_HOOKS)
+	rm -f $(call results,$(TOP))/5_*.odb $(call results,$(TOP))/5_*.sdc
+	mkdir -p $(dir $@) && touch $@
+
+TOP_SLOW_LIBS := $(SLOW_LIBS) $(SRAM_LIB) $(SLICE_SLOW_LIB)
+TOP_FAST_LIBS := $(FAST_LIBS) $(SRAM_LIB) $(SLICE_FAST_LIB)
+
+# Clock insertion and skew of a saved top stage at one corner, held to the
+# specification's limits: stage, corner, Liberty, slice model, parasitics
+define report_clocks
+	ODB_FILE=$(call results,$(TOP))/$(1).odb FLOW_SDC=constraints/$(TOP).flow.sdc \
+	RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	LIB_FILES="$(3)" SLICE_LIB=$(4) CORNER_NAME=$(2) PARASITICS="$(5)" \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/report_clocks.tcl > $(BUILD_DIR)/$(TOP)/clocks_$(1)_$(2)$(CLOCK_REPORT_TAG).txt 2>&1; \
+	status=$$?; grep -E "^(group|clk_tx|div2|div4|clk_ring|PASS|FAIL|NOTE|report_clocks)" $(BUILD_DIR)/$(TOP)/clocks_$(1)_$(2)$(CLOCK_REPORT_TAG).txt; test $$status -eq 0
+endef
+
+# Parasitics of a top stage for the clock report
+clock_parasitics = $(if $(filter 4_cts,$(1)),placement,$(if $(filter 5_1_grt,$(1)),global_route,extract))
+
+cts-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP)
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) cts
+	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/3_place.def $(call results,$(TOP))/4_cts.def
+	$(call report_stage,$(TOP),4_cts,slow,$(TOP_SLOW_LIBS),placement)
+	$(call report_stage,$(TOP),4_cts,fast,$(TOP_FAST_LIBS),placement)
+	-@$(call report_clocks,4_cts,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),placement)
+	-@$(call report_clocks,4_cts,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),placement)
+
+# Global route alone, to judge overflow and timing before detailed routing
+grt-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP) $(TOP_ROUTE_STAMP)
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) $(call results,$(TOP))/5_1_grt.odb
+	$(call report_stage,$(TOP),5_1_grt,slow,$(TOP_SLOW_LIBS),global_route)
+	$(call report_stage,$(TOP),5_1_grt,fast,$(TOP_FAST_LIBS),global_route)
+	-@$(call report_clocks,5_1_grt,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),global_route)
+	-@$(call report_clocks,5_1_grt,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),global_route)
+
+route-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP) $(TOP_ROUTE_STAMP)
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) route
 	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/3_place.def $(call results,$(TOP))/5_route.def
-	$(call report_stage,$(TOP),5_route,slow,$(SLOW_LIBS) $(SRAM_LIB) $(SLICE_SLOW_LIB),extract)
-	$(call report_stage,$(TOP),5_route,fast,$(FAST_LIBS) $(SRAM_LIB) $(SLICE_FAST_LIB),extract)
+	$(call report_stage,$(TOP),5_route,slow,$(TOP_SLOW_LIBS),extract)
+	$(call report_stage,$(TOP),5_route,fast,$(TOP_FAST_LIBS),extract)
+	-@$(call report_clocks,5_route,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),extract)
+	-@$(call report_clocks,5_route,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),extract)
+
+# The top's GDS takes in the routed slice's GDS
+gds-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP) $(TOP_ROUTE_STAMP)
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) SLICE_GDS=$(call results,$(SLICE))/6_final.gds finish
+	$(MAKE) -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) $(call results,$(TOP))/3_place.def $(call results,$(TOP))/6_final.def
+	$(call report_stage,$(TOP),6_final,slow,$(TOP_SLOW_LIBS),extract)
+	$(call report_stage,$(TOP),6_final,fast,$(TOP_FAST_LIBS),extract)
+	-@$(call report_clocks,6_final,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),extract)
+	-@$(call report_clocks,6_final,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),extract)
+
+# Clock report of the latest top stage at both corners; fails if a limit is
+# exceeded at either
+CLOCK_STAGE ?= $(lastword $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(if $(wildcard $(call results,$(TOP))/$(stage).odb),$(stage))))
+
+report-clocks:
+	@test -n "$(CLOCK_STAGE)" || { echo "report-clocks: the top has no clock tree yet; run make cts-top"; exit 1; }
+	@failed=0; \
+	$(call report_clocks,$(CLOCK_STAGE),slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),$(call clock_parasitics,$(CLOCK_STAGE))) || failed=1; \
+	$(call report_clocks,$(CLOCK_STAGE),fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),$(call clock_parasitics,$(CLOCK_STAGE))) || failed=1; \
+	test $$failed -eq 0
+
+# The clock report must fail on a limit set below the measured insertion
+report-clocks-fails:
+	@test -n "$(CLOCK_STAGE)" || { echo "report-clocks-fails: the top has no clock tree yet; run make cts-top"; exit 1; }
+	@echo "report-clocks-fails: expecting the report to fail with a clk_tx insertion limit of 100 ps"
+	@if TX_INSERTION_LIMIT=100 $(MAKE) --no-print-directory -f flow/flow.mk BUILD_DIR=$(BUILD_DIR) CLOCK_REPORT_TAG=_bad_limit report-clocks \
+	  > $(BUILD_DIR)/$(TOP)/clocks_bad_limit.log 2>&1; then \
+	  cat $(BUILD_DIR)/$(TOP)/clocks_bad_limit.log; echo "report-clocks-fails: the report passed a limit below the measured insertion"; exit 1; \
+	fi; \
+	grep -E "^(FAIL|report_clocks: )" $(BUILD_DIR)/$(TOP)/clocks_bad_limit.log; \
+	if grep -q "^FAIL tx_insertion" $(BUILD_DIR)/$(TOP)/clocks_bad_limit.log; then \
+	  echo "report-clocks-fails: the report failed on the low limit, as it must"; \
+	else \
+	  echo "report-clocks-fails: the report failed, but not on the insertion limit"; exit 1; \
+	fi
 
 # DEF beside each saved database
 %.def: %.odb
@@ -239,11 +335,11 @@ check-flow-fails:
 equiv-slice:
 	$(call equivalence,$(SLICE),$(call results,$(SLICE))/6_final.v,scan_out scan_ring_out,,$(SLICE_PARAMETERS),$(SLICE_FILES),clk_div2 clk_div4 clk_ring,)
 
-# The top goes as far as placement, so its netlist comes from there, with
-# the slices and SRAMs compared at their pins
-TOP_NETLIST := $(call results,$(TOP))/3_place.v
+# The top's last netlist is the routed one, with the slices and SRAMs
+# compared at their pins
+TOP_NETLIST := $(call results,$(TOP))/5_route.v
 
-$(TOP_NETLIST): $(call results,$(TOP))/3_place.odb
+$(TOP_NETLIST): $(call results,$(TOP))/5_route.odb
 	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/save_netlist.tcl
 
 # The ring chain reaches each slice's scan_ring_in through lockup latches

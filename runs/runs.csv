@@ -23,3 +23,14 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 010e,usb4_tx,place,-0.003,-0.003,0.020,,,,,samplers placed by their loads; chain 8 ended on the divider
 010f,usb4_tx,place,0.035,0.000,0.020,0.093,,44218,40596,chains 8 and 9 end at their pins; clk_tx +40 ps div2 +35 ps div4 +986 ps
 011,both,ci-flow,0.035,0.000,0.008,,0,,,clean build in 120 s; flow checks fail only on scan_en and phy clock ports without delays
+012a,usb4_tx,cts,,,,,,,,trunks in a session on the placed database; divider output stages stripped by buffer removal; div2 553 ps at the slice pins; div4 40 ps ahead of div2
+012b,usb4_tx,cts,,,,,,,,divider registers SDFHx4 with their own clock inverter; div2 418 ps at the pins; pin window -7 to +2 ps; not padded
+012c,usb4_tx,cts,-0.152,-0.471,0.028,,,,,first flow build with padding; all clock checks pass; misses are scan_en and div_stop into the divider (-80 ps)
+013,usb4_tx,cts,0.004,0.000,0.018,,,44570,,divider control registers on their own tree; scan_en setup dropped in the work-tree SDC; padding ahead of the tap buffers
+014a,usb4_tx,grt,,,,1353,,,,stopped on congestion (overflow: congested gcell edges); no rows under the slices; PHY buffers in the channels; 274% at (599.6 2.3)
+014b,usb4_tx,grt,,,,5752,,,,keep-out 0.54 with the platform tap script; first route fit; repair added 6890 buffers against crosstalk and the reroute overflowed
+014c,usb4_tx,route,-0.270,-0.549,0.023,0,16,,,rows under the slices at 0.27 um; 16 M4 end-of-line violations at four pin pairs; slack figures are scan_en paths of the old flow SDC
+014d,usb4_tx,route,-0.097,-0.196,0.014,0,0,44418,,two rows of keep-out (0.54 um); slack figures are scan_en paths of the old flow SDC
+015,usb4_tx,final,0.011,0.000,0.011,0,0,44655,32100,clean build to GDS with the work-tree constraints; all clock checks pass at SS and FF; equivalent to the RTL
+020,usb4_tx_slice,signoff,0.142,0.000,0.005,,0,2264,11146,sign-off groups logic timing layout decks; power and ir stopped on an assertion
+021,usb4_tx,bench,,,,,,,,bench 11 runs pass; mutants 21 of 30 (70%) over all modules

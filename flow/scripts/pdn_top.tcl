@@ -26,10 +26,14 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Slices: the M7 straps land on their M6 supply pins
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells usb4_tx_slice
+# Slices: the M7 straps land on their M6 supply pins. A halo of 0.2 um
+# stops the core's M6 straps short of the slices, because a strap piece that
+# ended under a slice's corner broke the M6 spacing to it.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells usb4_tx_slice -halo {0.2 0.2 0.2 0.2}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: the M5 straps cross their M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.16 2.16 2.16 2.16}
+# SRAMs: the M5 straps cross their M4 supply pins. The halo follows the
+# rows' keep-out, which is narrower above and below a macro than beside it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -7,7 +7,7 @@ read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(ODB_FILE)]]
 scan $stage %d stage_number
-set routed [expr {$stage_number >= 5}]
+set routed [expr {$stage_number >= 5 && $stage ne "5_1_grt"}]
 puts "flow stage $stage"
 puts "flow corner $::env(CORNER_NAME)"
 
@@ -17,8 +17,15 @@ switch -- $::env(PARASITICS) {
   placement {
     estimate_parasitics -placement
   }
+  global_route {
+    estimate_parasitics -global_routing
+  }
   extract {
+    # Pass the extraction through a SPEF file, which every timer reads
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef_file [file rootname $::env(ODB_FILE)]_$::env(CORNER_NAME)_stage.spef
+    write_spef $spef_file
+    read_spef $spef_file
   }
   default {
     read_spef $::env(PARASITICS)

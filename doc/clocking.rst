@@ -1,0 +1,147 @@
+Clock tree of the top
+=====================
+
+``clk_tx`` enters at the south edge in the channel between slices 3 and 4
+and reaches the divider ``u_clkdiv`` just north of the slice row. There it
+passes a copy of the divided clocks' output stage (``u_tx_buf``,
+``u_tx_mux``, ``u_tx_out``), while ``div2`` and ``div4`` leave the divider
+registers through the same three cells. From the three outputs, three alike
+trunks run along a spine just north of the slices to a tap above every
+slice. The tree builder then works only on the ``clk_tx`` taps and on
+``clk_ring``, and the ``clk_tx`` taps are padded so that ``div2`` inside each
+slice lands a little after ``clk_tx`` at the slot registers above it.
+
+The trunks and the padding are built by hooks of the flow:
+
+======================================  =========================================
+script                                  step
+======================================  =========================================
+``flow/scripts/clock_root_keep.tcl``    before the floorplan: keeps the
+                                        divider's output stages whole
+``flow/scripts/clock_trunks.tcl``       before the tree: divider outputs,
+                                        trunks, taps, sinks moved to their taps
+``flow/scripts/clock_padding.tcl``      after the tree: padding of the
+                                        ``clk_tx`` taps, then the flow's repair
+``scripts/report_clocks.tcl``           clock report of a saved stage
+======================================  =========================================
+
+Trunks
+------
+
+The three trunks are alike, each one row apart on the spine. Every cell is a
+``BUFx12f`` of the low threshold flavour. The trunk wires take the default
+width, because the router writes wider clock wires on this kit at the least
+width anyway.
+
+=================  =====================================  ==================
+cell               stands at                              wire that feeds it
+=================  =====================================  ==================
+root               centre of the slice taps               13 um from the
+                                                          divider
+port repeater      halfway from the centre to each port   75 um
+pair branch        each port's centre                     75 um
+slice branch       each slice pair's centre               75 um
+slice tap          above each slice                       38 um
+=================  =====================================  ==================
+
+Each slice tap stands halfway between the slice's ``clk_div2`` and
+``clk_div4`` pins, which lie 33.4 um apart, so both pins hang on equal
+wires from their taps. Each divider register is an ``SDFHx4`` with a clock
+inverter of its own and its logic loads behind one buffer, so only the
+register's clock-to-output and that inverter are left between ``clk_tx`` and
+the divided clocks (about 80 ps at the slow corner).
+
+``clk_tx`` registers by tap
+---------------------------
+
+======================================  ============  =============================
+registers                               tap           padded to
+======================================  ============  =============================
+``slot_data``, ``slot_kind``,           slice tap     ``div2`` inside the slice,
+``slot_valid``, ``lane_state`` of the                 middle of the model's
+lane                                                  insertion, less 57.5 ps
+rest of each port, SRAMs,               port tap      mean of the slot targets
+credit and marker samplers
+reset sequencer, phase count            trunk root    mean of the slot targets
+``div_stop``, ``div_clear``             trunk root    equal setup slack into the
+                                                      divider and into themselves
+divider registers                       ``clk_tx``    not padded
+                                        pin
+======================================  ============  =============================
+
+The padding inserts ``BUFx2`` ahead of each tap's buffer, one at a time, and
+times the tap's registers after each. The slice's insertion is read from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of its slow
+timing model at the slew on its pin. The SRAM clock pins are taken off before
+the tree builder and joined to the leaf of the nearest register of their
+port afterwards.
+
+Note that the divider registers and the two registers that start and stop
+them stay outside the ``clk_tx`` band, 312 ps and 145 to 215 ps apart at the
+slow corner, because the divider takes ``clk_tx`` from the pin. Their paths
+are timed as usual and meet setup and hold, and the clock report lists them
+apart.
+
+Building and checking
+---------------------
+
+==============================  ================================================
+target                          result
+==============================  ================================================
+``make cts-top``                tree and repair, stage and clock reports of
+                                ``4_cts``
+``make grt-top``                global routing, judged before detailed routing
+``make route-top``              detailed routing and filler cells (``5_route``)
+``make gds-top``                final report and the GDS with the slices merged
+``make report-clocks``          clock report of the latest stage at both corners
+``make report-clocks-fails``    the same with a 100 ps limit, which must fail
+==============================  ================================================
+
+A change to a clock hook drops the tree and every later stage, and a change
+to the router's settings drops global routing and what follows. The clock
+report times one corner a session with extracted parasitics, without the
+derates, and fails on any of these checks:
+
+=========================  =====================================================
+check                      limit
+=========================  =====================================================
+``tx_insertion``           latest full-rate register or SRAM pin, 650 ps
+``divided_insertion``      latest divided-clock register inside a slice, 765 ps
+``skew_*``                 spread of each clock's registers, 120 ps
+``beats``                  ``div2`` 0 to 115 ps after ``clk_tx`` at each slot
+                           register pair
+``credits``                ``clk_tx`` at the samplers within 120 ps of ``div2``
+``rst_div``                ``div4`` within 120 ps of ``clk_tx`` at
+                           ``div_released``
+``pin_window``             ``div4`` within 40 ps of ``div2`` at every slice's
+                           pins
+=========================  =====================================================
+
+You can set the limits with ``TX_INSERTION_LIMIT``,
+``DIVIDED_INSERTION_LIMIT``, ``SKEW_LIMIT``, ``PIN_WINDOW_LIMIT`` and
+``BEAT_WINDOW``.
+
+Results
+-------
+
+From the routed top of run 015, extracted parasitics. The figures inside the
+slices rest on the slices' timing models, and those at the SRAMs on the
+SRAM's typical-only view, so they are estimates.
+
+===========================================  ==================  ==================
+figure                                       slow corner         fast corner
+===========================================  ==================  ==================
+``clk_tx``, registers and SRAMs              480 to 549 ps       252 to 313 ps
+``div2`` inside the slices                   532 to 578 ps       289 to 317 ps
+``div4`` inside the slices                   479 to 490 ps       266 to 276 ps
+``clk_ring``, top and slices                 368 to 393 ps       218 to 237 ps
+beats, ``div2`` after ``clk_tx``             +30 to +86 ps       +10 to +41 ps
+credits, ``clk_tx`` after ``div2``           -93 to -37 ps       -45 to -14 ps
+``rst_div``, ``div4`` after ``clk_tx``       -6 to +5 ps         +11 to +20 ps
+``div4`` less ``div2`` at the slice pins     -7 to +5 ps         -5 to +6 ps
+divider registers                            22 ps               12 ps
+``div_stop``, ``div_clear``                  334 ps              171 ps
+===========================================  ==================  ==================
+
+The report does not check the shift mode, where the bypass multiplexers put
+``clk_tx`` on both divided nets, nor the forwarded ``phy{s}_clk`` outputs.
