@@ -8,7 +8,7 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Placed top level, slices along the south edge, SRAM clusters at each port's centre](doc/images/usb4_tx_placed.png)
+![Routed top level (run 015), slices along the south edge, SRAM clusters at each port's centre](doc/images/usb4_tx_routed.png)
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
@@ -24,7 +24,13 @@ lists every run. Nothing is signed off yet.
 | slice DRC, LVS, routing, crossings, equivalence | clean | clean (stock-block DRC markers aside) | same run |
 | slice utilization | 70% | 70.1% of a 69.12 x 50.76 um die | run 011 (`runs/011_ci_flow.rst`) |
 | channels between slices | <= 10 um | 6.048 um | `doc/floorplan.rst`, run 011 |
-| top setup at SS, clk_tx 0.6835 ns | >= 0 | +42 ps, placed, ideal clocks, flow timer | flow of 9eec373 |
+| top setup at SS / FF, routed (flow's report) | >= 0 | +11 / +168 ps | run 015 (`runs/015_top_gds.rst`) |
+| top hold at SS / FF, routed (flow's report) | >= 0 | +24 / +11 ps | run 015 |
+| top router violations, overflow | 0 | 0, 0 | run 015 |
+| insertion to full-rate flops, SS / FF | <= 650 ps | 549 / 313 ps | run 015, `doc/clocking.rst` |
+| insertion to divided-clock flops, SS / FF | <= 765 ps | 578 / 317 ps (slice part from its timing model: estimate) | run 015 |
+| skew within clk_tx | <= 120 ps | 69 ps, but the four divider registers 145 to 312 ps apart (missed) | run 015 |
+| skew at crossing pairs (beats, credits, rst_div, div2/div4) | <= 120 ps | at most 93 ps | run 015 |
 | SLVT share | <= 35% | slice 0.2%, top 1.9% | runs 006a, 002b |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench run `workload`, e343e45 |
 | latency, transport to PHY word (`latency_ns`) | <= 23 ns | 19.82 (RTL simulation) | bench run `latency`, e343e45 |
@@ -32,9 +38,8 @@ lists every run. Nothing is signed off yet.
 | mutants caught, over all modules / control logic | 85% / 70% | 70% (21 of 30) / passed | run 021 |
 | slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,208 cells | run 005 |
 | top own size | about 30,000 cells | 19,112 cells | run 008 |
-| insertion 650 / 765 ps, skew 120 ps | limits | not reported yet | |
 | static IR drop, 2% top and 1% slice | limits | not run | |
-| top routed timing, both modes and corners | >= 0 | not signed off | |
+| top sign-off, both modes and corners | SIGNOFF PASS | not run | |
 
 ## Status
 
@@ -45,11 +50,14 @@ all passing on the RTL, with the three figures above), the constraints of
 both modes at both levels with a written reason for every exception, and
 the flow of both levels: the slice routes to GDS at 70% utilization and
 passes the sign-off command's logic, timing, layout and deck checks; the top
-is placed on the designed floorplan and meets setup at SS with ideal clocks.
+is built on the designed floorplan with the plan's own clock trunks, routes
+with no violation, meets setup and hold at SS and FF by the flow's report,
+and is equivalent to the RTL.
 
-Open: the top's own clock trunks, routing and sign-off; the insertion, skew,
-IR-drop and flat-timing reports from the routed databases; coverage; the
-scan shift simulation; and the hand-off views of the top. The first mutant draw
+Open: the sign-off command's run on the top; the skew of the divider's own
+registers against the rest of clk_tx; IR drop; flat timing across the
+hierarchy; the routed-database latency report; coverage; the scan shift
+simulation; and the hand-off views of the top. The first mutant draw
 caught 70% of the mutants over all modules against a bar of 85%; the
 survivors need better tests. No full sign-off run has been made at either
 level, and power and IR drop have not run. Both
