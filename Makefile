@@ -2,5 +2,6 @@
 include flow/flow.mk
 include model/murphi/model.mk
 include tb/tb.mk
+include scan.mk
 include ci.mk
 -include checks.mk

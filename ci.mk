@@ -38,9 +38,9 @@ ci-early:
 	  $(SIGNOFF) run signoff/$$level.toml --early $$def --out $(CI_OUT)/early_$$level || exit 1; \
 	done
 
-# Floorplan, scan and threshold-flavour targets
-ci-checks: check-floorplan
+# Floorplan, scan chains and threshold-flavour targets on the routed levels
+ci-checks: check-floorplan scan-sim scan-sim-fails
 	@for level in $(LEVELS); do \
 	  echo "ci: SLVT share of $$level"; \
-	  tclsh scripts/check_vt.tcl $(BUILD_DIR)/$$level/synth/$$level.v || exit 1; \
+	  tclsh scripts/check_vt.tcl $(BUILD_DIR)/$$level/results/asap7/$$level/base/6_final.v || exit 1; \
 	done
