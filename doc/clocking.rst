@@ -63,8 +63,8 @@ lane                                                  insertion, less 57.5 ps
 rest of each port, SRAMs,               port tap      mean of the slot targets
 credit and marker samplers
 reset sequencer, phase count            trunk root    mean of the slot targets
-``div_stop``, ``div_clear``             trunk root    equal setup slack into the
-                                                      divider and into themselves
+``div_stop``, ``div_clear``             trunk root    50 ps ahead of the mean of
+                                                      the slot targets
 divider registers                       ``clk_tx``    not padded
                                         pin
 ======================================  ============  =============================
@@ -76,11 +76,22 @@ timing model at the slew on its pin. The SRAM clock pins are taken off before
 the tree builder and joined to the leaf of the nearest register of their
 port afterwards.
 
-Note that the divider registers and the two registers that start and stop
-them stay outside the ``clk_tx`` band, 312 ps and 145 to 215 ps apart at the
-slow corner, because the divider takes ``clk_tx`` from the pin. Their paths
-are timed as usual and meet setup and hold, and the clock report lists them
-apart.
+The two registers that start and stop the divider (``div_stop`` and
+``div_clear``) are ordinary ``clk_tx`` registers, but their paths end at the
+divider registers, which take ``clk_tx`` from the pin about 480 ps before the
+band. They get a tree of their own, padded to 50 ps ahead of the band, and a
+strong flop each. That keeps them within the 120 ps skew limit of the rest of
+``clk_tx`` and leaves their paths into the divider about 18 ps of setup slack
+at the slow corner.
+
+Note that the divider's own two registers stay 430 to 530 ps ahead of the
+rest of ``clk_tx`` at the slow corner, because the divider takes ``clk_tx``
+from the pin. They launch ``div2`` and ``div4``, so the clock report lists
+them as the divided clocks' source. Their paths from ``div_stop`` and
+``div_clear`` are timed as usual and meet setup and hold. No tree of this
+structure can bring them into the band, since the divided clocks, which
+follow them by the trunk and the slice's own tree, would then pass the
+765 ps insertion limit.
 
 Building and checking
 ---------------------
@@ -124,23 +135,22 @@ You can set the limits with ``TX_INSERTION_LIMIT``,
 Results
 -------
 
-From the routed top of run 015, extracted parasitics. The figures inside the
+From the routed top of run 016, extracted parasitics. The figures inside the
 slices rest on the slices' timing models, and those at the SRAMs on the
 SRAM's typical-only view, so they are estimates.
 
 ===========================================  ==================  ==================
 figure                                       slow corner         fast corner
 ===========================================  ==================  ==================
-``clk_tx``, registers and SRAMs              480 to 549 ps       252 to 313 ps
-``div2`` inside the slices                   532 to 578 ps       289 to 317 ps
-``div4`` inside the slices                   479 to 490 ps       266 to 276 ps
-``clk_ring``, top and slices                 368 to 393 ps       218 to 237 ps
-beats, ``div2`` after ``clk_tx``             +30 to +86 ps       +10 to +41 ps
-credits, ``clk_tx`` after ``div2``           -93 to -37 ps       -45 to -14 ps
-``rst_div``, ``div4`` after ``clk_tx``       -6 to +5 ps         +11 to +20 ps
-``div4`` less ``div2`` at the slice pins     -7 to +5 ps         -5 to +6 ps
+``clk_tx``, registers and SRAMs              456 to 551 ps       231 to 310 ps
+``div2`` inside the slices                   530 to 574 ps       287 to 316 ps
+``div4`` inside the slices                   477 to 492 ps       266 to 276 ps
+``clk_ring``, top and slices                 366 to 395 ps       219 to 239 ps
+beats, ``div2`` after ``clk_tx``             +33 to +86 ps       +11 to +42 ps
+credits, ``clk_tx`` after ``div2``           -92 to -35 ps       -48 to -11 ps
+``rst_div``, ``div4`` after ``clk_tx``       -10 to +5 ps        +8 to +19 ps
+``div4`` less ``div2`` at the slice pins     -8 to +4 ps         -7 to +5 ps
 divider registers                            22 ps               12 ps
-``div_stop``, ``div_clear``                  334 ps              171 ps
 ===========================================  ==================  ==================
 
 The report does not check the shift mode, where the bypass multiplexers put

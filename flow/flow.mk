@@ -92,16 +92,16 @@ $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRI
 	$(call synthesize,$(SLICE),$(SLICE_FILES),$(SLICE_INCLUDES),$(SLICE_SDC),,,$(SLICE_PARAMETERS))
 
 # A change to a level's settings or to its hooks starts its layout anew. The
-# top's clock tree hooks restart it from the tree only.
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
-TOP_ONLY_SCRIPTS := $(addprefix flow/scripts/,macro_place_top.tcl top_pins.tcl pdn_top.tcl scan_stitch_top.tcl tapcell_top.tcl \
-  clock_root_keep.tcl sram_clock_apart.tcl clock_trunks.tcl clock_padding.tcl post_cts_top.tcl)
+# top's clock tree hooks restart it from the tree only. Scripts that only
+# report or write views restart nothing.
+SHARED_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_util.tcl tapcell.tcl post_resize.tcl)
+SLICE_SCRIPTS := $(addprefix flow/scripts/,slice_pins.tcl pdn_slice.tcl scan_stitch_slice.tcl post_cts.tcl sram_clock_join.tcl)
 TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,sram_clock_apart.tcl sram_clock_join.tcl clock_trunks.tcl \
   clock_padding.tcl clock_model.tcl post_cts_top.tcl post_cts.tcl)
-REPORT_SCRIPTS := $(addprefix flow/scripts/,stage_report.tcl save_def.tcl save_netlist.tcl write_abstract.tcl \
-  write_views.tcl clock_model.tcl power_mesh_rc.tcl)
-SLICE_SETTINGS := flow/asap7.mk $(filter-out $(TOP_ONLY_SCRIPTS) $(REPORT_SCRIPTS),$(FLOW_SCRIPTS))
-TOP_SETTINGS := flow/asap7.mk $(filter-out $(TOP_CTS_SCRIPTS) $(REPORT_SCRIPTS),$(FLOW_SCRIPTS))
+TOP_SCRIPTS := $(addprefix flow/scripts/,clock_root_keep.tcl macro_place_top.tcl tapcell_top.tcl top_pins.tcl pdn_top.tcl \
+  power_mesh_rc.tcl scan_stitch_top.tcl)
+SLICE_SETTINGS := flow/asap7.mk $(SHARED_SCRIPTS) $(SLICE_SCRIPTS)
+TOP_SETTINGS := flow/asap7.mk $(SHARED_SCRIPTS) $(TOP_SCRIPTS)
 
 $(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v flow/$(SLICE)/config.mk $(SLICE_SETTINGS) \
   constraints/$(SLICE).flow.sdc $(SLICE_SDC)

@@ -84,20 +84,13 @@ foreach cell [get_cells -filter "ref_name == usb4_tx_slice" *] {
 }
 set slices [lsort -integer -index 0 $slices]
 
-# clk_tx sinks by group. The divider's own registers take clk_tx from the pin
-# and are the reference of the divided clocks, and the registers that start
-# and stop them are clocked between the two on purpose, so both are listed
-# apart from the domain.
-set control {}
-foreach pin [get_fanin -to [get_pins {u_clkdiv.div2_q$_DFFE_PP_/D u_clkdiv.div4_q$_DFFE_PP_/D}] -startpoints_only] {
-  if {![string match u_clkdiv.div* [get_full_name $pin]]} {
-    dict set control [get_full_name $pin] 1
-  }
-}
+# clk_tx sinks by group. The divider's own two registers take clk_tx from the
+# pin and launch div2 and div4, so they are the source of the divided clocks
+# and are listed apart. The registers that start and stop them are clk_tx
+# registers like the rest.
 set slot_widths {slot_data 64 slot_kind 2 slot_valid 1 lane_state 2 credit_sample 1 marker_seen 1}
 set pin_net [get_nets -of_objects [get_ports clk_tx]]
 set divider {}
-set divider_control {}
 set tx_all {}
 foreach pin [all_registers -clock clk_tx -clock_pins] {
   set name [get_full_name $pin]
@@ -108,10 +101,6 @@ foreach pin [all_registers -clock clk_tx -clock_pins] {
   set at [arrival $pin]
   if {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name $pin_net]} {
     lappend divider $at
-    continue
-  }
-  if {[dict exists $control $name]} {
-    lappend divider_control $at
     continue
   }
   lappend tx_all $at
@@ -136,7 +125,6 @@ proc group_line {name values} {
   puts [format "%-22s %6d %9.1f %9.1f %9.1f" $name [llength $values] $low $high [expr {$high - $low}]]
 }
 group_line "clk_tx divider" $divider
-group_line "clk_tx divider control" $divider_control
 foreach group [lsort -dictionary [dict keys $tx_groups]] {
   group_line "clk_tx $group" [dict get $tx_groups $group]
 }
@@ -173,7 +161,7 @@ check divided_insertion [expr {$divided_high <= $divided_insertion_limit}] \
 
 # Skew within each domain
 check skew_clk_tx [expr {$tx_high - $tx_low <= $skew_limit}] \
-  [format "%.1f to %.1f ps over %d registers and SRAMs, the divider's own registers aside" $tx_low $tx_high [llength $tx_all]]
+  [format "%.1f to %.1f ps over %d registers and SRAMs, the divider's two registers aside" $tx_low $tx_high [llength $tx_all]]
 foreach clock {div2 div4} {
   set values {}
   foreach item [dict values [dict get $slice_clock $clock]] {
@@ -226,14 +214,11 @@ lassign [span $windows] low high
 check pin_window [expr {$low >= -$pin_window && $high <= $pin_window}] \
   [format "div4 reaches the slice pins %.1f to %.1f ps after div2, window %s ps" $low $high $pin_window]
 
-# The divider's own paths, timed by setup and hold but outside the domain's
-# skew
+# The divider registers stand ahead of the band by the plan's clock
+# structure, and their paths are timed by setup and hold
 lassign [span $divider] divider_low divider_high
-lassign [span $divider_control] control_low control_high
-puts [format "NOTE divider: control registers %.1f to %.1f ps after the divider registers,\
-  the rest of clk_tx %.1f to %.1f ps after the control registers" \
-  [expr {$control_low - $divider_high}] [expr {$control_high - $divider_low}] \
-  [expr {$tx_low - $control_high}] [expr {$tx_high - $control_low}]]
+puts [format "NOTE divider: its two registers at %.1f to %.1f ps, %.1f to %.1f ps ahead of the rest of clk_tx" \
+  $divider_low $divider_high [expr {$tx_low - $divider_high}] [expr {$tx_high - $divider_low}]]
 
 # Figures for the records
 puts [format "clocks %s insertion_tx %.1f insertion_divided %.1f skew_tx %.1f" $corner $tx_high $divided_high [expr {$tx_high - $tx_low}]]

@@ -114,38 +114,17 @@ dict for {name target} $targets {
   pad_tap $name $target
 }
 
-# The registers that start and stop the divider sit between the divider
-# registers, clocked from the pin, and the sequencer on the padded centre
-# tree. Move them by half the difference of the worst setup slack into the
-# divider and into themselves, so that both sides keep the same margin. The
-# constraints are read again for their derates.
+# The registers that start and stop the divider belong to clk_tx, but their
+# paths end at the divider registers, which take clk_tx from the pin about
+# 480 ps before the band. Place them 50 ps ahead of the band: that keeps them
+# within the 120 ps skew limit of the band's latest register, SRAM leaves
+# and routing included, and gives back 50 ps to the paths into the divider.
+# Hold from them into the phase count then needs no buffer.
+set control_target [expr {$band - 50.0}]
+pad_tap clk_tx_tree_control $control_target
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-proc worst_setup {pins} {
-  set worst 1e9
-  foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set control_sinks [tree_sinks [$block findNet clk_tx_tree_control]]
-set control_inputs {}
-foreach pin $control_sinks {
-  lappend control_inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == D"]
-}
-set into_divider [worst_setup [get_pins {u_clkdiv.div2_q$_DFFE_PP_/D u_clkdiv.div4_q$_DFFE_PP_/D}]]
-set into_control [worst_setup $control_inputs]
-set control_shift [expr {max(0.0, ($into_divider - $into_control) / 2.0)}]
-puts [format "Clock padding: setup slack %.1f ps into the divider, %.1f ps into its control registers" \
-  $into_divider $into_control]
-
-if {$control_shift > 0} {
-  pad_tap clk_tx_tree_control [expr {[mean_arrival $control_sinks] + $control_shift}]
-}
 
 # Keep the padding as built
 if {[llength $::clock_pad_cells] > 0} {

@@ -188,9 +188,8 @@ dict for {clock pin} {div2 clk_div2 div4 clk_div4} {
 
 # Registers that start or stop the divider. The divider registers take
 # clk_tx straight from the pin, about 480 ps before the rest of clk_tx, so
-# these get a tree of their own from the root. The padding sets it between
-# the two, so that their paths into the divider and from the sequencer keep
-# the same setup margin.
+# these get a tree of their own from the root, which the padding sets just
+# ahead of the band.
 set divider_inputs [get_pins {u_clkdiv.div2_q$_DFFE_PP_/D u_clkdiv.div4_q$_DFFE_PP_/D}]
 set control {}
 foreach pin [get_fanin -to $divider_inputs -startpoints_only] {
@@ -200,6 +199,15 @@ foreach pin [get_fanin -to $divider_inputs -startpoints_only] {
   }
 }
 puts "Clock trunks: divider control registers [dict keys $control]"
+
+# A strong flop for each, since its path into the divider has the band's
+# clock insertion against none
+foreach name [dict keys $control] {
+  set inst [$block findInst $name]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $inst swapMaster $flop_master
+  }
+}
 
 # clk_tx sinks by group: each lane's slot registers on the slice tap, the
 # rest of each port on a tree from the port tap, and the divider's phase
