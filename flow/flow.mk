@@ -27,10 +27,11 @@ TOP_SDC ?= constraints/$(TOP).func.sdc
 # trial of a size before the RTL's default moves; empty in a normal build
 SLICE_PARAMETERS ?=
 
-# Liberty of each corner: every threshold flavour
+# Liberty of each corner: every threshold flavour. Where the kit holds two
+# releases of one library, the older one is taken, as the platform does.
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,LVT RVT SLVT,\
-  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) \
+  $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)))) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
@@ -283,7 +284,7 @@ check-floorplan-slice: $(call results,$(SLICE))/6_final.def
 	CHECK_LEVEL=$(SLICE) CHECK_DEF=$< CHECK_CONFIG=flow/$(SLICE)/config.mk \
 	CHECK_LEFS="$(CELL_LEFS)" $(CHECK_CMD)
 
-check-floorplan-top: $(call results,$(TOP))/3_place.def $(SLICE_LEF)
+check-floorplan-top: $(call results,$(TOP))/6_final.def $(SLICE_LEF)
 	CHECK_LEVEL=$(TOP) CHECK_DEF=$< CHECK_CONFIG=flow/$(TOP)/config.mk \
 	CHECK_LEFS="$(CELL_LEFS) $(SLICE_LEF)" $(CHECK_CMD)
 
@@ -349,3 +350,4 @@ equiv-top: $(TOP_NETLIST)
 	$(call equivalence,$(TOP),$(TOP_NETLIST),scan_out,$(SLICE),,$(TOP_FILES),clk_tx clk_ring,$(SRAM_LIB),scan_ring_in)
 
 include flow/ci.mk
+include flow/views.mk
