@@ -18,6 +18,8 @@ file                                        use
 ``constraints/usb4_tx_slice.shift.sdc``     slice, scan shift mode, sign-off
 ``constraints/usb4_tx_slice.flow.sdc``      slice, placement, clock tree and repair
 ``constraints/usb4_tx_slice.views.sdc``     slice, timing views for the top
+``constraints/usb4_tx.views.sdc``           top, timing views for chip integration
+``constraints/usb4_tx.clocks.sdc``          top, the clocks that a parent creates
 ==========================================  =====================================================
 
 Every file sources the sign-off helper ``/opt/signoff/sdc.tcl`` for
