@@ -94,7 +94,7 @@ proc pad_tap {name target} {
       $inst setDoNotTouch 0
     }
     set pad [insert_buffer -load_pins $input -buffer_cell BUFx2_ASAP7_75t_R -location $location \
-      -buffer_name ${name}_pad -net_name ${name}_pad]
+      -buffer_name ${name}_pad -net_name ${name}_padded]
     foreach inst $held {
       $inst setDoNotTouch 1
     }

@@ -13,11 +13,12 @@ proc pin_centre {iterm} {
 }
 
 # Place one trunk cell centred on (x, y) in microns, driven by net input,
-# and return the net that it drives
+# and return the net that it drives. The net takes the name, and the cell
+# the name with _buffer, since a netlist cannot give both one name.
 proc trunk_cell {name master x y input} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setLocation [expr {round($x * $unit - [$master getWidth] / 2.0)}] [expr {round($y * $unit)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
@@ -228,7 +229,7 @@ foreach group {centre control port0 port1} {
 set counts [dict create]
 foreach iterm [$clk_tx_net getITerms] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [$inst getName] eq "clk_tx_trunk_root"} {
+  if {![$iterm isInputSignal] || [$inst getName] eq "clk_tx_trunk_root_buffer"} {
     continue
   }
   set name [$inst getName]
