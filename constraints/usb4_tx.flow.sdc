@@ -4,7 +4,30 @@
 # on the shift paths too. The crossings into the slices keep their same-edge
 # hold check, since capture in test mode can change them on the sampling edge.
 set scan_en_free 1
+set test_mode_free 1
 source [file join [file dirname [info script]] usb4_tx.func.sdc]
+
+# With test_mode free, keep clk_tx off the bypass inputs of the divided
+# clocks' multiplexers, so that the functional clocks stay as in the
+# functional mode
+set bypass_inputs [get_pins {u_clkdiv.u_div2_mux.u_cell/B1 u_clkdiv.u_div4_mux.u_cell/B1}]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_tx] $bypass_inputs
+
+# Once the tree is built, add the test clock on the clk_tx pin. It reaches
+# every register, through the bypass multiplexers where the divided clocks
+# run, as in scan shift and capture, so that repair fixes the test mode's
+# hold too. Its setup belongs to the shift mode at 10 ns.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_clock -name clk_test -period 10000 -add [get_ports clk_tx]
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk_test] \
+    [get_pins {u_clkdiv.u_div2_mux.u_cell/A1 u_clkdiv.u_div4_mux.u_cell/A1}]
+  set_clock_groups -logically_exclusive -group [get_clocks clk_test] \
+    -group [get_clocks {clk_tx div2 div4 phy*_clk}]
+  set_clock_uncertainty -hold 8 [get_clocks clk_test]
+  set_false_path -setup -from [get_clocks clk_test] -to [get_clocks clk_test]
+  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
+  set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]
+}
 
 # Give scan_en the shift mode's hold budget, so that repair pads it where the
 # trees differ. Its setup belongs to the shift mode at 10 ns: across the die at
@@ -12,3 +35,8 @@ source [file join [file dirname [info script]] usb4_tx.func.sdc]
 set_input_delay {*}$tx_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$tx_outside -max 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# The shift mode also times scan_en against clk_ring, whose registers sit
+# about 150 ps ahead of clk_tx's, so that budget sets its hold
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_ring] -max 0 -add_delay [get_ports scan_en]

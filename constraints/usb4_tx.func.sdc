@@ -9,10 +9,10 @@ create_clock -name clk_tx -period 683.5 [get_ports clk_tx]
 # ahead of the test bypass mux, because a generated clock on the register's own
 # output stops the tree builder. The divider's first clk_tx edge raises both.
 set div2_root [get_pins -of_objects [get_cells u_clkdiv.u_div2_buf.u_cell] -filter "direction == output"]
-create_generated_clock -name div2 -source [get_ports clk_tx] -divide_by 2 $div2_root
+create_generated_clock -name div2 -source [get_ports clk_tx] -master_clock clk_tx -divide_by 2 $div2_root
 # Same stage for div4, which clocks the PHY words
 set div4_root [get_pins -of_objects [get_cells u_clkdiv.u_div4_buf.u_cell] -filter "direction == output"]
-create_generated_clock -name div4 -source [get_ports clk_tx] -divide_by 4 $div4_root
+create_generated_clock -name div4 -source [get_ports clk_tx] -master_clock clk_tx -divide_by 4 $div4_root
 
 # Forward div4 on each PHY clock pin
 for {set slice 0} {$slice < 8} {incr slice} {
@@ -38,8 +38,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# Select the divider outputs over the test bypass
-set_case_analysis 0 [get_ports test_mode]
+# Select the divider outputs over the test bypass. The flow SDC leaves
+# test_mode free, so that repair sees the bypass too.
+if {![info exists test_mode_free]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Functional mode keeps every scan flop on its data input. The flow SDC leaves
 # scan_en free so that shift paths are repaired for hold.

@@ -6,6 +6,13 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_tx -period 10000 [get_ports clk_tx]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 
+# Forward the test clock on each PHY clock pin, as div4 is in functional
+# mode. As data these pins would be held to the port budget of a register
+# output, which a clock that has passed the whole tree cannot meet.
+for {set slice 0} {$slice < 8} {incr slice} {
+  create_generated_clock -name phy${slice}_clk -source [get_ports clk_tx] -master_clock clk_tx -divide_by 1 [get_ports phy${slice}_clk]
+}
+
 # Set uncertainty
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -31,7 +38,7 @@ set_load 5 [all_outputs]
 set tx_outside [at_mean_arrival clk_tx]
 set tx_inputs [get_ports {tp0_valid tp0_data[*] tp1_valid tp1_data[*] rst_tx_n scan_en}]
 lappend tx_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set tx_outputs [get_ports {tp0_credit tp1_credit phy*_word[*] phy*_active phy*_clk}]
+set tx_outputs [get_ports {tp0_credit tp1_credit phy*_word[*] phy*_active}]
 lappend tx_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$tx_outside -max 3000 $tx_inputs
 set_input_delay {*}$tx_outside -min 0 $tx_inputs

@@ -111,6 +111,16 @@ them by master and name:
   where ``clk_tx`` enters from the south. The sequencer's per-port enables
   and its ``rst_div`` register are placed by their loads.
 
+The bands and the clock root region guide global placement only. They are
+dropped once the clock tree is built, so that the repair buffers of their
+registers are legalized like any other cell.
+
+Standard-cell rows are cut around every macro with a halo of 2.16 um at its
+sides, and no row is kept within 0.54 um of a macro's upper or lower edge
+(``flow/scripts/tapcell_top.tcl``). One row pair under the slices' lower
+edge is left out on purpose: with rows closer than that, the router met
+end-of-line spacing faults at the slices' south pins (run 014).
+
 The south pins of each lane lie under the slice pin that they serve, the
 transport pins and the ports' own scan chains on the north edge over the
 logic between each port's SRAM pairs, and the ring, reset and test pins on
@@ -130,7 +140,7 @@ flow checks that every shape of VDD and VSS is joined.
 Checks
 ------
 
-``make check-floorplan`` holds the routed slice and the placed top to this
+``make check-floorplan`` holds the routed slice and the routed top to this
 page: layers, pin edges, utilization, macro order, pitch, channels,
 orientation, SRAM clusters and scan chains. ``make check-floorplan-fails``
 shows that the check catches a slice moved 5 um out of its pitch.

@@ -89,7 +89,6 @@ set slices [lsort -integer -index 0 $slices]
 # and are listed apart. The registers that start and stop them are clk_tx
 # registers like the rest.
 set slot_widths {slot_data 64 slot_kind 2 slot_valid 1 lane_state 2 credit_sample 1 marker_seen 1}
-set pin_net [get_nets -of_objects [get_ports clk_tx]]
 set divider {}
 set tx_all {}
 foreach pin [all_registers -clock clk_tx -clock_pins] {
@@ -99,7 +98,7 @@ foreach pin [all_registers -clock clk_tx -clock_pins] {
     continue
   }
   set at [arrival $pin]
-  if {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name $pin_net]} {
+  if {[string match {u_clkdiv.div[24]_q*} $name]} {
     lappend divider $at
     continue
   }

@@ -1,5 +1,5 @@
 # USB4 v2 transmit block, top level
-include = ["signoff/usb4_tx.limits.toml", "signoff/usb4_tx.bumps.toml"]
+include = ["signoff/usb4_tx.limits.toml", "signoff/usb4_tx.bumps.toml", "signoff/usb4_tx.coverage.toml"]
 design = "design.json"
 related_clocks = [["clk_tx", "div2", "div4"]]
 
@@ -72,10 +72,10 @@ reason = "status bits, each a single clk_tx register (the port's enable comes fr
 
 # Scan and test inserted by the flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_ring_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; each slice's scan_ring_in is reached by the ring chain through top flops and lockup latches that the RTL lacks, and it feeds only the slice's scan inputs, which the slice's own equivalence proves unused with scan_en at 0"
 
 [[allow]]
 what = "latch"

@@ -104,6 +104,35 @@ foreach clock {div2 div4} {
     }
   }
 }
+
+# One buffer behind the clk_tx pin for every load of the pin's net: the
+# divider registers, the clk_tx copy of the output stage and the bypass
+# inputs. No register then hangs on the pin's net, and the divided clocks,
+# the clk_tx trunk and the test bypass all keep the same start.
+set pin_net [[[$block findInst u_clkdiv.u_tx_buf.u_cell] findITerm A] getNet]
+set root_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] clk_tx_root_buffer]
+$root_buffer setLocation {*}[[$block findInst u_clkdiv.u_tx_buf.u_cell] getLocation]
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_tx_root]
+$root_net setSigType CLOCK
+set pin_loads {}
+foreach iterm [$pin_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend pin_loads $iterm
+  }
+}
+foreach iterm $pin_loads {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  move_sink $iterm $root_net
+  $inst setDoNotTouch $held
+}
+[$root_buffer findITerm A] connect $pin_net
+[$root_buffer findITerm Y] connect $root_net
+puts "Clock trunks: [llength $pin_loads] loads of the clk_tx pin behind clk_tx_root_buffer"
+lappend divider_cells $root_buffer
+
 foreach inst $divider_cells {
   $inst setDoNotTouch 1
 }

@@ -66,6 +66,37 @@ foreach slice $slices {
 }
 set elements [lsort -real -index 0 $elements]
 
+# A synchronizer flop must hand over to a flop of its own clock, never to a
+# lockup latch or to the chain's output. Each one goes just ahead of the
+# nearest top flop that may end a chain.
+set kept {}
+set moved {}
+foreach item $elements {
+  set inst [lindex $item 1 0]
+  if {![[$inst getMaster] isBlock] && ![scan_may_end $inst]} {
+    lappend moved $item
+  } else {
+    lappend kept $item
+  }
+}
+foreach item $moved {
+  set best -1
+  for {set k 0} {$k < [llength $kept]} {incr k} {
+    set other [lindex $kept $k]
+    if {[[[lindex $other 1 0] getMaster] isBlock] || ![scan_may_end [lindex $other 1 0]]} {
+      continue
+    }
+    set distance [expr {abs([lindex $other 0] - [lindex $item 0])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  set kept [linsert $kept $best $item]
+}
+set elements $kept
+puts "Scan: [llength $moved] synchronizer flops of the ring chain each placed ahead of a flop that may end it"
+
 # A DLLx1 lockup latch, open while the source clock is low, stands at every
 # change between the top's clock tree and a slice's, where the two trees'
 # insertion delays differ by more than hold allows

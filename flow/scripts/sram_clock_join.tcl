@@ -42,10 +42,27 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     error "SRAM clock: no leaf of $root for [$inst getName]"
   }
-  $pin connect $best
+  # Give the SRAM a buffer of its own beside its pin, driven from the net
+  # above the leaf and alike to the leaf's buffer, so that it lands with that
+  # leaf's registers. Hung on the leaf itself, its pin and wire slowed the
+  # leaf's clock edges past the slew limit.
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$joined]
+  set side [expr {$x - [[$inst getBBox] xMin] / $unit < [[$inst getBBox] xMax] / $unit - $x ? -3.0 : 3.0}]
+  $buffer setLocation [expr {round(($x + $side) * $unit)}] [expr {round($y * $unit)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$joined]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
   odb::dbProperty_destroy $property
-  puts [format "SRAM clock: %s on %s, %.1f um from its flop" [$inst getName] [$best getName] $best_distance]
+  puts [format "SRAM clock: %s beside %s, %.1f um from its flop" [$inst getName] [$best getName] $best_distance]
   incr joined
+}
+if {$joined > 0} {
+  global_connect
 }
 if {$joined > 0} {
   puts "SRAM clock: $joined SRAMs joined to the register tree"

@@ -53,6 +53,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch_top.tcl
 # before the tree and join its register leaves after it.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_top.tcl
+
+# Repair setup with 20 ps to spare: the transport inputs' hold buffers left
+# setup 7 ps short after routing, against the placement estimates
+export SETUP_SLACK_MARGIN = 20
 CLOCK_TAP_NETS = clk_ring clk_tx_tree_centre clk_tx_tree_control clk_tx_tree_port0 clk_tx_tree_port1 \
   $(foreach lane,0 1 2 3 4 5 6 7,clk_tx_tap_slice$(lane))
 export CTS_ARGS = -clk_nets {$(CLOCK_TAP_NETS)} -max_skew 30
