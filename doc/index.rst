@@ -12,3 +12,4 @@ USB4 v2 transmit block
    constraints
    design_review
    integration
+   timing_reports

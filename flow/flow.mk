@@ -351,3 +351,4 @@ equiv-top: $(TOP_NETLIST)
 
 include flow/ci.mk
 include flow/views.mk
+include flow/reports.mk

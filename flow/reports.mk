@@ -1,0 +1,97 @@
+# Flat timing and the latency report of the routed block
+
+.PHONY: flat-timing flat-timing-fails report-latency
+
+FLAT_BUILD ?= $(BUILD_DIR)/flat
+FLAT_THREADS ?= 4
+
+# Routed databases; FLAT_TOP_DIR and FLAT_SLICE_DIR can name copies of
+# them elsewhere
+FLAT_TOP_DIR ?= $(call results,$(TOP))
+FLAT_SLICE_DIR ?= $(call results,$(SLICE))
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/6_final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/6_final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_DIR)/6_final.spef
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+# Setup uncertainty added for the run that must fail
+FLAT_FAIL_UNCERTAINTY ?= 200
+
+flat_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(SRAM_LIB)
+
+flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+
+define flat_check_inputs
+	@for file in $(flat_inputs); do \
+	  test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
+	done
+endef
+
+flat_environment = FLAT_MODE=$(1) FLAT_CORNER=$(2) LIB_FILES="$(call flat_libs,$(2))" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=constraints/$(TOP).$(1).sdc \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_SDC=constraints/$(SLICE).$(1).sdc \
+  SLICE_FIGURES=$(FLAT_BUILD)/slice_$(1)_$(2).txt
+
+# One flat session after the slice alone: mode, corner, log tag, extra
+# settings. Its status is that of the flat session.
+flat_run = rm -f $(FLAT_BUILD)/slice_$(1)_$(2).txt; \
+  $(call flat_environment,$(1),$(2)) $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_slice_alone.tcl \
+    > $(FLAT_BUILD)/slice_$(1)_$(2).log 2>&1; \
+  $(call flat_environment,$(1),$(2)) $(4) $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+    > $(FLAT_BUILD)/flat_$(1)_$(2)$(3).log 2>&1
+
+flat-timing:
+	$(flat_check_inputs)
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  echo "flat-timing: $(mode) mode at the $(corner) corner, log $(FLAT_BUILD)/flat_$(mode)_$(corner).log"; \
+	  $(call flat_run,$(mode),$(corner),,) || failed=1; \
+	  grep -E "^(FAIL|NOTE|compare|flat_timing: [0-9])" $(FLAT_BUILD)/flat_$(mode)_$(corner).log; )) \
+	test $$failed -eq 0
+
+# The report must fail once every setup uncertainty is widened, and on the
+# crossings between the top and the slices, which pass without it
+flat-timing-fails:
+	$(flat_check_inputs)
+	@mkdir -p $(FLAT_BUILD)
+	@echo "flat-timing-fails: expecting the flat timing to fail with $(FLAT_FAIL_UNCERTAINTY) ps more setup uncertainty"
+	@if $(call flat_run,func,slow,_added,FLAT_ADDED_UNCERTAINTY=$(FLAT_FAIL_UNCERTAINTY)); then \
+	  echo "flat-timing-fails: the report passed with the added uncertainty"; exit 1; \
+	fi; \
+	grep -E "^(FAIL|flat_timing: [0-9])" $(FLAT_BUILD)/flat_func_slow_added.log; \
+	if grep -q -E "^FAIL (beats|returns) setup" $(FLAT_BUILD)/flat_func_slow_added.log; then \
+	  echo "flat-timing-fails: the report failed on the crossings, as it must"; \
+	else \
+	  echo "flat-timing-fails: the report failed, but not on the crossings"; exit 1; \
+	fi
+
+# Latency: the bench's latency run, in Verilator (verilator) or in the
+# four-state simulator (four_state), and the routed clocks of both corners
+LATENCY_BENCH ?= verilator
+LATENCY_BENCH_BUILD := $(FLAT_BUILD)/bench
+LATENCY_LOG ?= $(LATENCY_BENCH_BUILD)/tb/$(LATENCY_BENCH)/latency.log
+LATENCY_LIMIT_NS ?= 23
+LATENCY_SOURCES := $(wildcard rtl/*.sv model/*.sv tb/*.sv) tb/tb.mk tools/sim.mk
+
+# A failing run still leaves its log, whose verdict the report reads
+$(LATENCY_BENCH_BUILD)/tb/%/latency.log: $(LATENCY_SOURCES)
+	-$(MAKE) --no-print-directory -f tb/tb.mk BUILD_DIR=$(LATENCY_BENCH_BUILD) TB_RUNS=latency \
+	  $(if $(filter four_state,$*),sim-four-state,sim)
+
+latency_clocks = $(call flat_environment,func,$(1)) LATENCY_CLOCKS=$(FLAT_BUILD)/latency_clocks_$(1).txt \
+  $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/latency_clocks.tcl > $(FLAT_BUILD)/latency_clocks_$(1).log 2>&1 \
+  || { tail -5 $(FLAT_BUILD)/latency_clocks_$(1).log; exit 1; }
+
+report-latency: $(LATENCY_LOG)
+	$(flat_check_inputs)
+	@mkdir -p $(FLAT_BUILD)
+	@rm -f $(FLAT_BUILD)/latency_clocks_slow.txt $(FLAT_BUILD)/latency_clocks_fast.txt
+	@echo "report-latency: routed clock arrivals at the slow and fast corners"
+	@$(call latency_clocks,slow)
+	@$(call latency_clocks,fast)
+	@LATENCY_LOG=$(LATENCY_LOG) LATENCY_LIMIT_NS=$(LATENCY_LIMIT_NS) \
+	LATENCY_CLOCKS="$(FLAT_BUILD)/latency_clocks_slow.txt $(FLAT_BUILD)/latency_clocks_fast.txt" \
+	tclsh scripts/report_latency.tcl | tee $(FLAT_BUILD)/latency.txt; exit $${PIPESTATUS[0]}
