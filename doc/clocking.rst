@@ -2,7 +2,8 @@ Clock tree of the top
 =====================
 
 ``clk_tx`` enters at the south edge in the channel between slices 3 and 4
-and reaches the divider ``u_clkdiv`` just north of the slice row. There it
+and reaches the divider ``u_clkdiv`` just north of the slice row, where one
+buffer (``clk_tx_root_buffer``) drives every load of the pin. There it
 passes a copy of the divided clocks' output stage (``u_tx_buf``,
 ``u_tx_mux``, ``u_tx_out``), while ``div2`` and ``div4`` leave the divider
 registers through the same three cells. From the three outputs, three alike
@@ -73,8 +74,11 @@ The padding inserts ``BUFx2`` ahead of each tap's buffer, one at a time, and
 times the tap's registers after each. The slice's insertion is read from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of its slow
 timing model at the slew on its pin. The SRAM clock pins are taken off before
-the tree builder and joined to the leaf of the nearest register of their
-port afterwards.
+the tree builder. Afterwards each gets a buffer of its own beside its pin,
+alike to the leaf buffer of the nearest register of its port and driven from
+the net above that leaf, so that it lands with that leaf's registers. Hung
+on the leaf itself, an SRAM pin slowed the leaf's clock edges past the slew
+limit of sign-off.
 
 The two registers that start and stop the divider (``div_stop`` and
 ``div_clear``) are ordinary ``clk_tx`` registers, but their paths end at the

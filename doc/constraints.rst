@@ -95,11 +95,17 @@ Flow constraints
 
 Placement, the clock tree and repair should use ``constraints/LEVEL.flow.sdc``
 as ``SDC_FILE`` of the level's flow configuration. It reads the functional
-file with the functional clocks and ``test_mode`` at 0, but leaves
-``scan_en`` free, so the repair step fixes hold on the shift paths as well.
-``test_mode`` stays held, because a free select would put ``clk_tx`` onto the
-divided nets and time the slice's logic at the full rate. ``scan_en`` has no
-port budget in the flow SDC, because it only switches at the shift clock.
+file with the functional clocks, but leaves ``scan_en`` free, so the repair
+step fixes hold on the shift paths as well. At the top it also leaves
+``test_mode`` free and keeps ``clk_tx`` off the bypass inputs of the divided
+clocks' multiplexers, so the functional clocks are the same as in ``func``.
+Once the tree is built it adds ``clk_test``, a 10 ns clock on the ``clk_tx``
+pin that reaches every register, through the bypass multiplexers where the
+divided clocks run, as in shift and capture. It is logically exclusive with
+the functional clocks and has no setup check against itself, so repair
+fixes only its hold. ``scan_en`` has a hold budget against ``clk_tx`` and
+against ``clk_ring``, as in ``shift``, and no setup budget, because it only
+switches at the shift clock.
 Synthesis reads the functional file.
 
 The crossings into the slices get their functional hold relief only at
