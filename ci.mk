@@ -27,7 +27,7 @@ ci-function:
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$$level || exit 1; \
 	done
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Constraints and taps of each level on the database that the flow placed
 ci-early:

@@ -313,9 +313,11 @@ CHECK_FLOW = tclsh scripts/check_flow.tcl
 check-flow-slice:
 	$(CHECK_FLOW) $(SLICE) $(BUILD_DIR)/$(SLICE)/flow_6_final_slow.txt $(BUILD_DIR)/$(SLICE)/flow_6_final_fast.txt
 
+TOP_FLOW_REPORTS = $(firstword $(foreach stage,6_final 5_route 3_place,\
+  $(if $(wildcard $(BUILD_DIR)/$(TOP)/flow_$(stage)_*.txt),$(stage))))
+
 check-flow-top:
-	$(CHECK_FLOW) $(TOP) $(sort $(wildcard $(BUILD_DIR)/$(TOP)/flow_5_route_*.txt) \
-	  $(if $(wildcard $(BUILD_DIR)/$(TOP)/flow_5_route_*.txt),,$(wildcard $(BUILD_DIR)/$(TOP)/flow_3_place_*.txt)))
+	$(CHECK_FLOW) $(TOP) $(sort $(wildcard $(BUILD_DIR)/$(TOP)/flow_$(TOP_FLOW_REPORTS)_*.txt))
 
 # The flow check must fail on a report with a setup miss, an unconstrained
 # endpoint and an unmatched constraint
@@ -336,12 +338,9 @@ check-flow-fails:
 equiv-slice:
 	$(call equivalence,$(SLICE),$(call results,$(SLICE))/6_final.v,scan_out scan_ring_out,,$(SLICE_PARAMETERS),$(SLICE_FILES),clk_div2 clk_div4 clk_ring,)
 
-# The top's last netlist is the routed one, with the slices and SRAMs
+# The top's last netlist is the final one, with the slices and SRAMs
 # compared at their pins
-TOP_NETLIST := $(call results,$(TOP))/5_route.v
-
-$(TOP_NETLIST): $(call results,$(TOP))/5_route.odb
-	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/save_netlist.tcl
+TOP_NETLIST := $(call results,$(TOP))/6_final.v
 
 # The ring chain reaches each slice's scan_ring_in through lockup latches
 # and top flops, which the RTL lacks, so that pin is tied low in both designs.
