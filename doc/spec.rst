@@ -488,11 +488,20 @@ A reset of ``rst_tx_n`` alone:
   with the same reset;
 * ignores ``tp{p}_valid`` until the port is enabled;
 * sets every slot to off with no active lane, and the slot credit counters
-  to 8; ``phy_active`` is low and ``phy_word`` zero from the first word after
-  the slices see ``rst_div``;
+  to 8; ``phy_active`` is low and ``phy_word`` zero from the word that the
+  first ``div4`` edge sampling ``rst_div`` presents;
 * leaves the ring and its registers working; after the port is enabled the
   ring side sends the LANE_CFG and SKEW values again, and the port moves to
   them by the lane-change sequence.
+
+The first reset after power-up can differ. The sequencer leaves an unknown
+power-up state by stopping the divider once the synchronized reset has been
+high for 28 cycles, and the divider may not have run before that. The slices
+then see ``rst_div`` only when the divider starts on the release. Until then
+their registers, ``phy_word`` and ``phy_active`` included, hold unknown values
+while ``phy{s}_clk`` stays low. STATUS can show any slot state, and
+a SKEW write can be refused, so you must release ``rst_tx_n`` once before you
+write SKEW. The first PHY word after that release is already zero.
 
 ``rst_ring_n``
 ~~~~~~~~~~~~~~

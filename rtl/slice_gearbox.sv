@@ -8,6 +8,7 @@ module slice_gearbox
   input  logic                 clk_div2,
   input  logic                 clk_div4,
   input  logic                 rst,
+  input  logic                 rst_div,
 
   // delayed beat
   input  logic                 in_valid,
@@ -161,9 +162,11 @@ module slice_gearbox
     end
   end
 
-  // Register the word on div4
+  // Register the word on div4. The reset pin clears it as well as the
+  // registered copy, because after power-up the copy holds no valid value
+  // until the first div4 edge, and that edge already presents a word.
   always_ff @(posedge clk_div4) begin
-    if (rst) begin
+    if (rst || rst_div) begin
       phy_word_q <= '0;
       phy_active_q <= 1'b0;
     end else begin

@@ -206,6 +206,7 @@ module usb4_tx_slice
     .clk_div2   (clk_div2),
     .clk_div4   (clk_div4),
     .rst        (rst_gear_q),
+    .rst_div    (rst_div),
     .in_valid   (coded_valid),
     .in_data    (delayed_data),
     .in_active  (delayed_active),
@@ -258,5 +259,7 @@ module usb4_tx_slice
     else $error("beat sent to a slot that is not in the data state");
   assert property (@(posedge clk_div2) disable iff (rst_frame_q) !(in_credit && in_marker))
     else $error("credit and marker in one cycle");
+  assert property (@(posedge clk_div4) rst_div |=> (phy_word == '0) && !phy_active)
+    else $error("PHY word sent on a div4 edge that sampled rst_div");
 
 endmodule
