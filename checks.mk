@@ -16,7 +16,7 @@ xcheck:
 	@mkdir -p $(XCHECK_BUILD)
 	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_BUILD)/files.f
 	@echo "xcheck: four-state reset run of usb4_tx"
-	$(call sim_run,$(XCHECK_BUILD)/files.f,usb4_tx_xcheck,1,) > $(XCHECK_BUILD)/run.log 2>&1 || { grep XCHECK $(XCHECK_BUILD)/run.log; exit 1; }
+	(ulimit -f 200000; $(call sim_run,$(XCHECK_BUILD)/files.f,usb4_tx_xcheck,1,)) > $(XCHECK_BUILD)/run.log 2>&1 || { grep XCHECK $(XCHECK_BUILD)/run.log; exit 1; }
 	@grep XCHECK $(XCHECK_BUILD)/run.log
 	@grep -q '^XCHECK PASS' $(XCHECK_BUILD)/run.log
 
@@ -25,7 +25,7 @@ xcheck-fails:
 	@mkdir -p $(XCHECK_BUILD)
 	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_BUILD)/files.f
 	@echo "xcheck: run without the datapath reset, which must fail"
-	@if $(call sim_run,$(XCHECK_BUILD)/files.f,usb4_tx_xcheck,1,+skip_tx_reset) > $(XCHECK_BUILD)/bad.log 2>&1; then \
+	@if (ulimit -f 200000; $(call sim_run,$(XCHECK_BUILD)/files.f,usb4_tx_xcheck,1,+skip_tx_reset)) > $(XCHECK_BUILD)/bad.log 2>&1; then \
 	  echo "xcheck-fails: the check passed a run without reset"; exit 1; \
 	fi
 	@grep -m 2 'XCHECK unknown' $(XCHECK_BUILD)/bad.log

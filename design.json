@@ -74,6 +74,7 @@
       "+test=ring",
       "+test=stripe_buffer",
       "+test=skew",
+      "+test=skew_range",
       "+test=protocol"
     ]
   },

@@ -80,6 +80,7 @@
       "+test=ring +period_ns=0.6835",
       "+test=stripe_buffer +period_ns=0.6835",
       "+test=skew +period_ns=0.6835",
+      "+test=skew_range +period_ns=0.6835",
       "+test=protocol +period_ns=0.6835"
     ]
   },

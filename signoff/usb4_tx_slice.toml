@@ -1,5 +1,5 @@
 # USB4 v2 transmit block, lane slice
-include = "signoff/usb4_tx_slice.limits.toml"
+include = ["signoff/usb4_tx_slice.limits.toml", "signoff/usb4_tx_slice.coverage.toml"]
 design = "designs/usb4_tx_slice.json"
 related_clocks = [["div2", "div4"]]
 

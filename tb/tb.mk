@@ -49,7 +49,7 @@ TB_DESIGN_FILES := \
 TB_FILES := model/usb4_tx_model_pkg.sv tb/usb4_tx_tb_pkg.sv tb/usb4_tx_tb.sv
 
 # Runs, each with its own plusargs; reset_both also starts from random register contents here
-TB_RUNS := workload two_lane latency lane_change reset_tx reset_ring reset_both ring stripe_buffer skew protocol
+TB_RUNS := workload two_lane latency lane_change reset_tx reset_ring reset_both ring stripe_buffer skew skew_range protocol
 TB_ARGS_reset_both := +seed=7
 TB_VERILATOR_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 

@@ -21,6 +21,11 @@ module usb4_tx_tb;
   localparam real LATENCY_LIMIT_NS = 23.0;
   localparam int CHANGE_MARKERS = 7;
 
+  // clk_tx cycles from the fall of rst_tx_n until the port's reset has acted,
+  // and until the sequence has stopped the divider
+  localparam real RESET_ACTS_CYCLES = 4.5;
+  localparam int SEQUENCE_CYCLES = 28;
+
   // run settings
   string test_name;
   int seed;
@@ -149,6 +154,7 @@ module usb4_tx_tb;
   realtime ring_fall_time;
   realtime ring_release_time;
   int tx_epoch;
+  bit datapath_live;
   bit monitoring;
   bit junk_words;
 
@@ -167,6 +173,7 @@ module usb4_tx_tb;
   int initial_run [2];
   bit word_driven [2];
   longint words_sent [2];
+  bit mirror;
 
   function automatic bit [127:0] pattern_word(int port);
     pattern_count[port]++;
@@ -182,12 +189,13 @@ module usb4_tx_tb;
       // the DUT samples the word driven in the last cycle
       if (word_driven[p]) boards[p].stamp($realtime);
 
-      // credits, cleared by the sender's own reset
-      if (rst_tx_n !== 1'b1) begin
+      // Credits, cleared by the sender's own reset. After a short pulse the
+      // port keeps returning credits until the synchronized reset acts.
+      if (rst_tx_n !== 1'b1 || $realtime < tx_fall_time + RESET_ACTS_CYCLES * period_ns) begin
         credits[p] = 0;
         credit_pulses[p] = 0;
         initial_run[p] = 0;
-        if (tp_credit[p] === 1'b1 && monitoring && $realtime > tx_fall_time + 4 * period_ns)
+        if (tp_credit[p] === 1'b1 && monitoring && rst_tx_n !== 1'b1 && $realtime > tx_fall_time + 4 * period_ns)
           fail($sformatf("tp%0d_credit high while rst_tx_n is low", p));
       end else if (tp_credit[p] === 1'b1) begin
         if (monitoring && $realtime < tx_release_time + 30 * period_ns)
@@ -206,9 +214,15 @@ module usb4_tx_tb;
     end
   end
 
+  // In a mirrored run port 1 sends whatever port 0 sends in the same cycle
   always @(negedge clk_tx) begin
+    bit [127:0] mirrored;
+    bit mirrored_valid;
+    mirrored_valid = 0;
     for (int p = 0; p < 2; p++) begin
       bit [127:0] word;
+      bit mirrored_port;
+      mirrored_port = mirror && p == 1;
       tp_valid[p] <= 1'b0;
       word_driven[p] = 0;
       if (rst_tx_n === 1'b1 && credits[p] > 0 && monitoring) begin
@@ -216,8 +230,8 @@ module usb4_tx_tb;
           word = send_words[p].pop_front();
           boards[p].add_word(word, send_tags[p].pop_front());
           word_driven[p] = 1;
-        end else if (sustained[p] && random.range(1, 100) <= send_percent[p]) begin
-          word = pattern_word(p);
+        end else if (sustained[p] && (mirrored_port ? mirrored_valid : random.range(1, 100) <= send_percent[p])) begin
+          word = mirrored_port ? mirrored : pattern_word(p);
           boards[p].add_word(word, -1);
           word_driven[p] = 1;
         end
@@ -227,8 +241,13 @@ module usb4_tx_tb;
           credits[p]--;
           words_sent[p]++;
         end
+        if (p == 0) begin
+          mirrored = word;
+          mirrored_valid = word_driven[0];
+        end
       end else if (junk_words && ((rst_tx_n !== 1'b1 && $realtime > tx_fall_time + 5 * period_ns) ||
-                                  (rst_tx_n === 1'b1 && $realtime < tx_release_time + 30 * period_ns))) begin
+                                  (rst_tx_n === 1'b1 && $realtime < tx_release_time + 30 * period_ns &&
+                                   $realtime > tx_fall_time + 5 * period_ns))) begin
         // protocol violation on purpose: the port must ignore these
         tp_valid[p] <= 1'b1;
         tp_data[p] <= 128'hDEAD_0000_0000_0000_0000_0000_0000_BEEF ^ random.word();
@@ -241,10 +260,20 @@ module usb4_tx_tb;
     send_tags[port].push_back(tag);
   endtask
 
+  // the same word for both ports
+  task automatic queue_mirrored_word(int tag);
+    bit [127:0] word = random.word();
+    for (int p = 0; p < 2; p++) begin
+      send_words[p].push_back(word);
+      send_tags[p].push_back(tag);
+    end
+  endtask
+
   // PHY monitors
 
   realtime rise_time [8];
   realtime previous_rise [8];
+  realtime longest_gap [8];
   longint rises [8];
   bit restart_check [8];
   bit [109:0] last_word [8];
@@ -256,9 +285,10 @@ module usb4_tx_tb;
       previous_rise[s] = rise_time[s];
       rise_time[s] = $realtime;
       rises[s]++;
+      if (rises[s] > 1 && rise_time[s] - previous_rise[s] > longest_gap[s]) longest_gap[s] = rise_time[s] - previous_rise[s];
       if (restart_check[s]) begin
         restart_check[s] = 0;
-        if (rises[s] > 1 && rise_time[s] - previous_rise[s] < 6 * period_ns)
+        if (rises[s] > 1 && rise_time[s] - previous_rise[s] < 4.5 * period_ns)
           fail($sformatf("phy%0d_clk kept running through rst_tx_n", s));
       end
     end
@@ -266,13 +296,39 @@ module usb4_tx_tb;
     always @(negedge phy_clk[s]) begin
       last_word[s] = phy_word[s];
       last_active[s] = phy_active[s] === 1'b1;
-      if (monitoring && rst_tx_n === 1'b1) begin
+      if (monitoring && datapath_live) begin
         receivers[s / 4].push(s % 4, phy_word[s], phy_active[s] === 1'b1, rise_time[s]);
         boards[s / 4].take(receivers[s / 4]);
       end else if (monitoring && rise_time[s] > tx_fall_time + 20 * period_ns) begin
         reset_words_checked++;
         if (phy_word[s] !== 110'b0 || phy_active[s] !== 1'b0)
           fail($sformatf("phy%0d sends %h active %b during rst_tx_n", s, phy_word[s], phy_active[s]));
+      end
+    end
+  end
+
+  // A divided clock is high for two clk_tx cycles, and stops low
+  int clock_high_cycles [8];
+
+  always @(negedge clk_tx) begin
+    for (int s = 0; s < 8; s++) begin
+      clock_high_cycles[s] = (phy_clk[s] === 1'b1) ? clock_high_cycles[s] + 1 : 0;
+      if (monitoring && clock_high_cycles[s] == 3) fail($sformatf("phy%0d_clk high for more than two clk_tx cycles", s));
+    end
+  end
+
+  // The two ports are the same design on the same clocks and resets. With
+  // the same words, configuration and start, slices s and s + 4 send the
+  // same PHY words.
+  longint mirror_words;
+
+  always @(negedge phy_clk[0]) begin
+    if (mirror && monitoring && datapath_live) begin
+      for (int s = 0; s < 4; s++) begin
+        mirror_words++;
+        if (phy_word[s] !== phy_word[s + 4] || phy_active[s] !== phy_active[s + 4])
+          fail($sformatf("mirrored ports differ: phy%0d %h active %b, phy%0d %h active %b", s, phy_word[s], phy_active[s], s + 4,
+                         phy_word[s + 4], phy_active[s + 4]));
       end
     end
   end
@@ -305,11 +361,34 @@ module usb4_tx_tb;
     ring_busy = 1;
   endtask
 
+  // The simulator copies a task into every place that calls it, so the
+  // transfer and the epoch change, called from many places, each run in a
+  // process of their own and are called through events. This keeps the
+  // bench's compile time in minutes.
+  bit [31:0] transfer_requests [$];
+  bit [31:0] transfer_replies [$];
+  event transfer_start;
+  event transfer_end;
+
   // send flits back to back and collect as many flits from ring_out
   task automatic ring_transfer(input bit [31:0] requests [$], output bit [31:0] replies [$]);
+    take_ring();
+    transfer_requests = requests;
+    -> transfer_start;
+    @(transfer_end);
+    replies = transfer_replies;
+    ring_busy = 0;
+  endtask
+
+  initial forever begin
+    @(transfer_start);
+    run_transfer(transfer_requests, transfer_replies);
+    -> transfer_end;
+  end
+
+  task automatic run_transfer(input bit [31:0] requests [$], output bit [31:0] replies [$]);
     longint sent_cycles [$];
     int waited;
-    take_ring();
     ring_outputs.delete();
     ring_output_cycles.delete();
     foreach (requests[i]) begin
@@ -339,7 +418,6 @@ module usb4_tx_tb;
         fail($sformatf("ring flit %h took %0d clk_ring cycles", requests[i], ring_output_cycles[i] - sent_cycles[i]));
       end
     end
-    ring_busy = 0;
   endtask
 
   // registers as the bench expects them
@@ -424,9 +502,10 @@ module usb4_tx_tb;
           end else error_register[position][0] = 1'b1;
           expected = config_register[port];
         end else begin
+          // a value written during rst_tx_n is taken when the datapath leaves reset
           if (accept) begin
             skew_register[slice] = value & 16'h001F;
-            datapath_skew[slice] = skew_register[slice];
+            if (rst_tx_n === 1'b1) datapath_skew[slice] = skew_register[slice];
           end
           else if (value[4:0] >= skew_depth) error_register[position][1] = 1'b1;
           else error_register[position][0] = 1'b1;
@@ -622,7 +701,21 @@ module usb4_tx_tb;
 
   // resets
 
+  event epoch_start;
+  event epoch_end;
+
   task automatic start_epochs();
+    -> epoch_start;
+    @(epoch_end);
+  endtask
+
+  initial forever begin
+    @(epoch_start);
+    change_epoch();
+    -> epoch_end;
+  end
+
+  task automatic change_epoch();
     check_frame_starts();
     for (int s = 0; s < 8; s++) datapath_skew[s] = skew_register[s];
     for (int p = 0; p < 2; p++) begin
@@ -643,18 +736,40 @@ module usb4_tx_tb;
 
   task automatic assert_tx_reset();
     rst_tx_n = 1'b0;
+    datapath_live = 0;
     tx_fall_time = $realtime;
+    for (int s = 0; s < 8; s++) longest_gap[s] = 0;
   endtask
 
+  // rst_tx_n low until released, once the slices are off and the ring has seen it
+  task automatic hold_datapath();
+    @(negedge clk_tx);
+    #(period_ns / 4);
+    $display("%0t: rst_tx_n low, datapath held", $realtime);
+    assert_tx_reset();
+    #(100.0);
+  endtask
+
+  // A pulse shorter than the sequence runs it after the pin has risen, so
+  // the next epoch opens only once the slices are held
   task automatic release_tx_reset();
+    bit stopped = $realtime - tx_fall_time >= SEQUENCE_CYCLES * period_ns;
     for (int s = 0; s < 8; s++) begin
-      if (monitoring && rises[s] > 0 && (last_word[s] != 0 || last_active[s]))
+      if (stopped && monitoring && tx_epoch > 0 && rises[s] > 0 && (last_word[s] != 0 || last_active[s]))
         fail($sformatf("last word of phy%0d before its clock stopped is %h, active %b", s, last_word[s], last_active[s]));
-      restart_check[s] = 1;
+      restart_check[s] = stopped;
+    end
+    if (!stopped) begin
+      rst_tx_n = 1'b1;
+      tx_release_time = $realtime;
+      #(tx_fall_time + SEQUENCE_CYCLES * period_ns - $realtime);
     end
     start_epochs();
-    rst_tx_n = 1'b1;
-    tx_release_time = $realtime;
+    if (stopped) begin
+      rst_tx_n = 1'b1;
+      tx_release_time = $realtime;
+    end
+    datapath_live = 1;
   endtask
 
   // rst_tx_n low for a number of clk_tx cycles, starting a quarter cycle after a falling edge
@@ -770,6 +885,7 @@ module usb4_tx_tb;
 
   task automatic start_block(int lanes0, int map0, int lanes1, int map1);
     bit [15:0] depth_status;
+    bit early_writes;
     rst_tx_n = 1'b0;
     rst_ring_n = 1'b0;
     tx_fall_time = 0;
@@ -787,6 +903,18 @@ module usb4_tx_tb;
     if (skew_depth < 8 || skew_depth > 31) fail($sformatf("SKEW_DEPTH %0d outside 8 to 31", skew_depth));
     if (lanes0 != 2 || map0 != 0) prepare_write(port_node(0), ADDRESS_CONFIG, value_of(lanes0, map0), 1);
     if (lanes1 != 2 || map1 != 0) prepare_write(port_node(1), ADDRESS_CONFIG, value_of(lanes1, map1), 1);
+
+    // A power-up state can skip the sequence that resets the slices, which
+    // refuse SKEW unless they are off, so cycle rst_tx_n once before writing it
+    early_writes = 0;
+    for (int s = 0; s < 8; s++) early_writes |= early_skew[s] == -1;
+    if (early_writes) begin
+      if (batch_requests.size() > 0) ring_flush();
+      @(negedge clk_tx);
+      release_tx_reset();
+      wait_enabled(200);
+      hold_datapath();
+    end
     for (int s = 0; s < 8; s++)
       if (early_skew[s] == -1) prepare_write(slice_node(s), ADDRESS_CONFIG, 16'(skew_depth - 1), 1);
     if (batch_requests.size() > 0) ring_flush();
@@ -880,11 +1008,13 @@ module usb4_tx_tb;
 
   // runs
 
-  // sustained three-lane traffic on both ports, throughput over whole marker intervals
+  // sustained three-lane traffic on both ports, throughput over whole marker
+  // intervals, then lone words and bursts; port 1 mirrors port 0 throughout
   task automatic run_workload();
     longint first_interval;
     real rate [2];
     real lowest;
+    mirror = 1;
     start_block(3, 0, 3, 0);
     for (int p = 0; p < 2; p++) begin
       sustained[p] = 1;
@@ -904,8 +1034,17 @@ module usb4_tx_tb;
     $display("FIGURE port_gbps %.2f", lowest);
     stop_traffic();
     drain(3000);
+
+    // lone words and bursts, which close partial groups
+    for (int burst = 0; burst < 60; burst++) begin
+      repeat (random.range(1, 5)) queue_mirrored_word(-1);
+      tx_cycles(random.range(1, 40));
+    end
+    drain(2000);
     check_port_status(0, 3, 0);
     check_port_status(1, 3, 0);
+    $display("%0t: %0d PHY words compared between the mirrored ports", $realtime, mirror_words);
+    if (mirror_words == 0) fail("no PHY word was compared between the ports");
   endtask
 
   // two lanes, normal on port 0 with gaps, reversed on port 1 sustained
@@ -1053,6 +1192,7 @@ module usb4_tx_tb;
   endtask
 
   task automatic run_reset_tx();
+    int short_pulses [3] = '{2, 9, 20};
     start_block(3, 0, 2, 1);
     for (int p = 0; p < 2; p++) begin
       sustained[p] = 1;
@@ -1075,6 +1215,26 @@ module usb4_tx_tb;
       tx_reset_at_phase(phase);
       wait_enabled(200);
       tx_cycles(20 + 7 * phase);
+    end
+
+    // shorter pulses, which still run the whole sequence
+    foreach (short_pulses[i]) begin
+      wait_enabled(200);
+      tx_cycles(30 + 5 * i);
+      pulse_tx_reset(short_pulses[i]);
+      wait_enabled(200);
+      for (int s = 0; s < 8; s++)
+        if (longest_gap[s] < 4.5 * period_ns)
+          fail($sformatf("phy%0d_clk did not stop for a rst_tx_n pulse of %0d cycles", s, short_pulses[i]));
+    end
+
+    // a reset in each part of the release: divider held, divider started, enable pending
+    for (int delay = 1; delay < 40; delay += 3) begin
+      wait_enabled(200);
+      tx_cycles(20);
+      pulse_tx_reset(32);
+      tx_cycles(delay);
+      pulse_tx_reset(32);
     end
 
     // every clk_ring cycle of the transfer that resends LANE_CFG after enable
@@ -1400,6 +1560,124 @@ module usb4_tx_tb;
     if (slots_behind(0, 3) != skew_depth - 1) fail("port 0 slot 3 does not run at the deepest skew");
     stop_traffic();
     drain(3000);
+
+    skew_rounds(LONG_ROUNDS, 1);
+  endtask
+
+  // Delays of the long rounds, scaled to the line's depth, slice 0 first.
+  // Slots 2 and 3 carry a lane in alternate rounds, and every delay from 1
+  // to 30 reaches data on some lane.
+  localparam int LONG_ROUNDS = 6;
+  localparam int ROUND_DELAYS [LONG_ROUNDS][8] = '{
+    '{30,  3,  0, 17, 22, 13, 10,  0},
+    '{ 1, 30, 26,  0,  5, 24,  0, 30},
+    '{18,  9,  0, 30, 30,  4, 23,  0},
+    '{ 7, 20, 15,  0, 11, 28,  0, 29},
+    '{25, 14,  0,  6,  2, 19, 30,  0},
+    '{12, 27, 30,  0, 16,  8,  0, 21}
+  };
+
+  task automatic release_datapath();
+    @(negedge clk_tx);
+    #(period_ns / 4);
+    release_tx_reset();
+    $display("%0t: rst_tx_n released", $realtime);
+  endtask
+
+  // every slot that joins shows training on its slice's STATUS and refuses SKEW meanwhile
+  task automatic watch_training(bit [7:0] joining, real limit_ns);
+    bit [15:0] status;
+    bit [7:0] seen = 0;
+    realtime start = $realtime;
+    while (seen != joining && $realtime - start < limit_ns) begin
+      for (int s = 0; s < 8; s++) begin
+        if (!joining[s] || seen[s]) continue;
+        ring_read(slice_node(s), ADDRESS_STATUS, status);
+        if (status[1:0] == 2'b10) fail($sformatf("slice %0d STATUS %h shows data before it showed training", s, status));
+        if (status[1:0] == 2'b01) begin
+          prepare_write(slice_node(s), ADDRESS_CONFIG, 16'((skew_register[s] + 7) % skew_depth), 0);
+          prepare_read(slice_node(s), ADDRESS_ERROR);
+          prepare_write(slice_node(s), ADDRESS_ERROR, 16'h0001, 0);
+          ring_flush();
+        end
+        seen[s] = status[1:0] != 2'b00;
+      end
+      #(40.0);
+    end
+    if (seen != joining) fail($sformatf("slices %b never left off on STATUS", joining & ~seen));
+    else $display("%0t: slices %b showed training and refused SKEW", $realtime, joining);
+  endtask
+
+  task automatic wait_aligned(bit [7:0] joining, real limit_ns);
+    realtime start = $realtime;
+    bit [7:0] aligned;
+    do begin
+      #(50.0);
+      for (int s = 0; s < 8; s++) aligned[s] = receivers[s / 4].slots[s % 4].aligned;
+    end while ((aligned & joining) != joining && $realtime - start < limit_ns);
+    if ((aligned & joining) != joining) fail($sformatf("slices %b sent no marker within %.0f ns", joining & ~aligned, limit_ns));
+  endtask
+
+  // Rounds of skew delays, written while the datapath is held in reset, with
+  // port 0 and port 1 on opposite maps of three lanes. A short round ends once
+  // the joining slots have sent a marker, and its delays step every slice
+  // through the whole range. A long round runs the lanes to data with the
+  // sweep's table. After the long rounds the ring is reset: the datapath
+  // keeps its delays through that, and takes the register's default at the
+  // next datapath reset.
+  task automatic skew_rounds(int rounds, bit long_rounds);
+    int map [2];
+    int delay;
+    lane_config_t setting;
+    bit [7:0] joining;
+    for (int p = 0; p < 2; p++) begin
+      sustained[p] = long_rounds;
+      send_percent[p] = 70;
+    end
+    for (int round = 0; round <= rounds; round++) begin
+      if (round == rounds && !long_rounds) break;
+      if (round == rounds) begin
+        $display("%0t: ring reset with the last delays in the datapath", $realtime);
+        pulse_ring_reset(8, 0);
+        ring_cycles(4);
+        #(1000.0);
+      end else begin
+        map[0] = (round + 1) % 2;
+        map[1] = round % 2;
+      end
+      hold_datapath();
+      joining = 0;
+      for (int s = 0; s < 8; s++) begin
+        delay = long_rounds ? ROUND_DELAYS[round % LONG_ROUNDS][s] * (skew_depth - 1) / 30 : (round + 4 * s) % skew_depth;
+        if (round < rounds) prepare_write(slice_node(s), ADDRESS_CONFIG, 16'(delay), 1);
+        setting.lanes = 3;
+        setting.map = map[s / 4];
+        joining[s] = slots_of(setting)[s % 4];
+      end
+      for (int p = 0; p < 2; p++) prepare_write(port_node(p), ADDRESS_CONFIG, value_of(3, map[p]), 1);
+      ring_flush();
+      $display("%0t: skew round %0d, maps %0d and %0d, slices 0 to 7 at delays %0d %0d %0d %0d %0d %0d %0d %0d", $realtime, round,
+               map[0], map[1], skew_register[0], skew_register[1], skew_register[2], skew_register[3], skew_register[4], skew_register[5],
+               skew_register[6], skew_register[7]);
+      release_datapath();
+      wait_enabled(300);
+      if (long_rounds) begin
+        watch_training(joining, 6000);
+        for (int p = 0; p < 2; p++) wait_config(p, 3, map[p], 8000);
+        #(300.0);
+      end else begin
+        wait_aligned(joining, 3000);
+        #(200.0);
+      end
+    end
+    stop_traffic();
+    drain(3000);
+  endtask
+
+  // every slice through every delay, to the first marker
+  task automatic run_skew_range();
+    start_block(2, 0, 2, 0);
+    skew_rounds(skew_depth, 0);
   endtask
 
   // counterexamples of the lane-change protocol model, as cases on the ports
@@ -1514,14 +1792,19 @@ module usb4_tx_tb;
       datapath_skew[s] = 0;
       restart_check[s] = 0;
       rise_time[s] = 0;
+      longest_gap[s] = 0;
+      clock_high_cycles[s] = 0;
     end
     tx_cycle = 0;
     ring_cycle = 0;
     errors = 0;
     tx_epoch = 0;
+    datapath_live = 0;
     monitoring = 0;
     junk_words = 0;
     verdict_given = 0;
+    mirror = 0;
+    mirror_words = 0;
     ring_busy = 0;
     ring_latency_errors = 0;
     reset_words_checked = 0;
@@ -1564,7 +1847,7 @@ module usb4_tx_tb;
     // watchdog, about twice the simulated time of the longest run
     fork
       begin
-        #(60000.0);
+        #(150000.0);
         verdict_given = 1;
         $display("ERROR watchdog: run did not end");
         $display("BENCH FAIL");
@@ -1583,6 +1866,7 @@ module usb4_tx_tb;
       "ring": run_ring();
       "stripe_buffer": run_stripe_buffer();
       "skew": run_skew();
+      "skew_range": run_skew_range();
       "protocol": run_protocol();
       default: fail($sformatf("no test named %s", test_name));
     endcase

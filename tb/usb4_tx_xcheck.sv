@@ -110,9 +110,15 @@ module usb4_tx_xcheck;
     rst_tx_n = 1'b1;
     $display("XCHECK resets released");
 
-    // Let the sequencer run the divider up and enable the ports
-    #100;
-    $display("XCHECK checking the control outputs for 2 us");
+    // Check from the first div4 edge after the release, which presents the
+    // first PHY word. From a power-up start the divider has not run before it.
+    // The wait is bounded, since without a reset the clock may never rise.
+    fork
+      @(posedge phy_clk[0]);
+      #200;
+    join_any
+    disable fork;
+    $display("XCHECK checking the control outputs for 2 us from the first PHY clock edge");
     repeat (2000) begin
       @(negedge clk_tx);
       check_controls("after reset");

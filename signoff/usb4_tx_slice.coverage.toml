@@ -1,0 +1,1 @@
+# Coverage exclusions of the lane slice
