@@ -14,12 +14,16 @@ set edge_clearance 2.0
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-# Read the straps from a DEF of the top if one is given. Without it, replay
-# the flow's outline and power grid script on an empty floorplan.
-if {[llength $argv] > 0} {
-  set source_text "the power grid in [lindex $argv 0]"
-  puts "bumps: reading [lindex $argv 0]"
-  read_def [lindex $argv 0]
+# Read the straps from a DEF of the top if one is given in BUMP_DEF, with
+# the LEF files of its cells and macros in BUMP_LEFS. Without it, replay the
+# flow's outline and power grid script on an empty floorplan.
+if {[info exists ::env(BUMP_DEF)]} {
+  set source_text "the power grid of the routed top"
+  puts "bumps: reading $::env(BUMP_DEF)"
+  foreach lef $::env(BUMP_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(BUMP_DEF)
 } else {
   set source_text "the outline in $config and the grid of $grid_script"
   puts "bumps: replaying $source_text"
