@@ -35,3 +35,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 020,usb4_tx_slice,signoff,0.142,0.000,0.005,,0,2264,11146,sign-off groups logic timing layout decks; power and ir stopped on an assertion
 021,usb4_tx,bench,,,,,,,,bench 11 runs pass; mutants 21 of 30 (70%) over all modules
 016,usb4_tx,final,0.018,0.000,0.010,0,0,,,divider control registers 50 ps ahead of the band; all ten clock checks pass at SS and FF
+023,usb4_tx,final,0.021,0.000,0.008,0,0,,,layout checks of sign-off pass after five rounds; clocks 16 of 16

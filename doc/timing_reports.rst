@@ -1,0 +1,231 @@
+Flat timing and latency reports
+===============================
+
+The top is placed, routed and signed off with the slices as timing models.
+A model hides what happens on both sides of a slice pin at once: the
+top's clock tree against the slice's own, the wire on each side of a crossing,
+and the constraints that each level wrote for its own half of the path. Two
+reports of the project time the routed block across that boundary. The flat
+timing links the slice netlist under every ``u_slice`` instance and times the
+whole block at one corner and in one mode. The latency report adds the routed
+clock arrivals to the latency and lane alignment that the testbench measures
+with ideal clocks.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in the layout tool, one corner and one mode a
+session, as the stage and clock reports do. It reads:
+
+=====================================  ==========================================================
+input                                  source
+=====================================  ==========================================================
+Liberty                                every file of the corner (``SLOW_LIBS`` or ``FAST_LIBS``)
+                                       and ``fakeram_256x128``
+netlists                               the top's and the slice's ``6_final.v``
+parasitics                             the top's ``6_final.spef``, and the slice's once for each
+                                       instance with ``read_spef -path u_sliceN``
+constraints                            ``constraints/usb4_tx.MODE.sdc`` as it is, and the
+                                       exceptions of ``constraints/usb4_tx_slice.MODE.sdc``
+=====================================  ==========================================================
+
+Clocks, port budgets, the 5% derates and the uncertainty come from the top's
+SDC alone, and the clocks are propagated into the slices. Two things are
+derived by the script rather than written by hand:
+
+* Exceptions of the top that name slice pins with ``-from`` or ``-to`` (the
+  beats and ``rst_div`` multicycle paths) are applied with ``-through`` on the
+  same pins. Flat, these pins lie inside paths, and ``-to`` on them would
+  match nothing.
+* The slice's SDC is read in a separate Tcl interpreter that runs none of its
+  commands. Its ``set_false_path``, ``set_multicycle_path``, ``set_max_delay``
+  and ``set_min_delay`` lines are kept and applied once for each instance. A
+  slice port becomes the instance's pin, and a slice clock becomes whatever
+  clock of the top reaches the pin on which the slice SDC creates it.
+  ``all_registers -clock`` becomes the registers behind that pin. Any other
+  command of the slice SDC that the script cannot place fails the report.
+
+The slice's extra ``div2`` to ``div4`` uncertainty stands for the 40 ps window
+between its clock pins, so it is not applied, because the propagated clocks
+show the real window. In ``shift`` both divided clocks carry ``clk_tx``, so
+the slice's ``div2`` and ``div4`` register lists merge, and the report says
+so. Note also that the top's ``at_mean_arrival`` now finds the slices'
+registers, so a port budget on ``div2`` (or on ``clk_tx`` in ``shift``) counts
+from the mean arrival inside the slices rather than from the ideal edge.
+
+Before the flat session, ``scripts/flat_slice_alone.tcl`` times the slice by
+itself with its own SDC, the same corner and mode, and writes its figures for
+comparison.
+
+Checks
+~~~~~~
+
+Each check prints a ``PASS`` or ``FAIL`` line, and a named group prints its
+worst path. The report ends with ``flat_timing: N passed, M failed`` and exits
+with 1 on any failure.
+
+=====================  ==============================================================
+check                  fails when
+=====================  ==============================================================
+``linked``             a cell is in no Liberty file and no netlist
+``slices``             no ``usb4_tx_slice`` instance, or one without contents
+``parasitics``         a driver with loads has no parasitics
+``top_sdc``            a constraint of the top matches nothing in the flat design
+``slice_sdc``          the slice's SDC cannot be read for its exceptions
+``slice_exceptions``   an exception of the slice cannot be placed or matches nothing
+``constrained``        an endpoint is unconstrained or a register is unclocked
+``group``              a path group (each clock, and ``path delay``) has negative
+                       setup or hold slack
+``beats``              slot registers of ``u_port*.u_lane_map`` through the
+                       ``in_data``, ``in_kind``, ``in_valid`` and ``lane_state``
+                       pins into the slice
+``rst_div``            ``u_reset_seq.div_released`` through each ``rst_div`` pin
+``returns``            ``in_credit`` and ``in_marker`` of each slice into the top's
+                       samplers
+``div2_div4``          registers behind ``clk_div2`` to those behind ``clk_div4`` in
+                       each slice (the gearbox)
+``div4_div2``          the reverse, which the reset registers use
+``inside``             every path from a slice register to a register of the same
+                       slice
+``slice_alone``        the figures of the slice timed alone are missing
+=====================  ==============================================================
+
+A named group fails on negative setup or hold slack in any slice, and also
+when it finds no path at all, since it could not be timed then. Only
+``div4_div2`` may be empty. The ``compare`` lines set the worst ``inside``,
+``div2_div4`` and ``div4_div2`` slack flat against the slice alone.
+
+Running
+~~~~~~~
+
+``make flat-timing`` runs both modes at both corners, four sessions of about
+10 s and 1.2 GB each on 4 threads, and fails if any of them fails. The logs
+are ``build/flat/flat_MODE_CORNER.log``. By default it reads the live
+databases of the flow. To time another copy, give the folders or each file:
+
+==========================  ==================================================
+variable                    default
+==========================  ==================================================
+``FLAT_TOP_DIR``            ``build/usb4_tx/results/asap7/usb4_tx/base``
+``FLAT_SLICE_DIR``          ``build/usb4_tx_slice/results/asap7/usb4_tx_slice/base``
+``FLAT_TOP_NETLIST``        ``$(FLAT_TOP_DIR)/6_final.v``, and so on for the
+                            SPEF files and the slice
+``FLAT_MODES``              ``func shift``
+``FLAT_CORNERS``            ``slow fast``
+``FLAT_THREADS``            4
+==========================  ==================================================
+
+``make flat-timing-fails`` runs ``func`` at the slow corner with 200 ps added
+to every setup uncertainty of the top's SDC (``FLAT_FAIL_UNCERTAINTY``). It
+passes only if the report fails and the ``beats`` or ``returns`` group is
+among the failures, because those cross the boundary and pass without the
+margin.
+
+Latency and lane alignment
+--------------------------
+
+The specification counts latency from the ``clk_tx`` edge that samples a
+transport word to the ``div4`` edge that presents the PHY word carrying a
+lane's first byte of it. The testbench measures it with ideal clocks, where
+both edges leave the ``clk_tx`` pin at once and a register's output changes
+on its edge. The routed block adds three delays, and the report adds them to
+the simulated figure:
+
+=============================================  ==============================================
+figure                                         source
+=============================================  ==============================================
+latency in ns and ``clk_tx`` cycles, by port   the bench's ``latency`` run (simulation)
+alignment in PHY words, by port                the same run (simulation)
+lanes and map of each port                     the same run (simulation)
+``clk_tx`` at the transport input registers    routed database, early arrival
+``div4`` at each lane's PHY word registers     routed database, late arrival
+clock-to-output to the ``phy{s}_word`` pins    routed database, late arrival
+=============================================  ==============================================
+
+The latency of a lane is the port's simulated figure plus the late arrival of
+its PHY word at the pins, less the early ``clk_tx`` arrival at the registers
+behind ``tp{p}_data``. Arrivals keep the SDC's derates, so the figure bounds
+the latency from above. The bench gives one figure for each port, the worst
+of its active lanes, so every lane of the port gets that figure with its own
+routed part. The active slots follow from the lanes and the map that the log
+reports (normal: slots 0, 1, 2, reversed: 1, 0, 3).
+
+Alignment has two parts. The bench gives the index difference in PHY words,
+whose limit is one. The routed part is the spread of PHY word presentation
+over the port's active lanes, latest late arrival less earliest early
+arrival, which must stay under one ``div4`` period, so that the pins show the
+index difference that the bench saw.
+
+``make report-latency`` runs the bench's latency run in
+``build/flat/bench`` (Verilator by default, the four-state simulator with
+``LATENCY_BENCH=four_state``), then one timing session at each corner with
+``scripts/latency_clocks.tcl``, and combines them in
+``scripts/report_latency.tcl``. ``LATENCY_LOG`` can name the log of an
+earlier run instead. The report fails when the run did not end in ``BENCH
+PASS``, when a figure is missing, or when a limit is exceeded, and ends with
+``report_latency: N passed, M failed``. ``LATENCY_LIMIT_NS`` defaults to the
+specification's 23 ns.
+
+Results
+-------
+
+These figures come from the routed top and slice of run 023 (commit 5e4cdf6
+and the slice of run 022), with the flow's SPEF files. The SRAM paths rest on
+the SRAM's typical-only view, so they are estimates.
+
+Flat timing, worst slack in ps, setup over hold:
+
+==============  ===================  ===================  ===================  ===================
+group           func, SS             func, FF             shift, SS            shift, FF
+==============  ===================  ===================  ===================  ===================
+``beats``       +91.6 / +883.2       +372.0 / +777.5      +9038.8 / +324.9     +9376.5 / +154.2
+``rst_div``     +1134.3 / +1086.0    +1549.1 / +870.8     +8755.3 / +528.0     +9227.5 / +247.7
+``returns``     +127.9 / +190.1      +404.1 / +82.3       +9290.1 / +79.8      +9501.3 / +29.3
+``div2_div4``   +859.0 / +63.3       +1068.7 / +15.3      +9288.7 / +78.5      +9490.7 / +22.7
+``div4_div2``   +537.7 / +92.7       +926.4 / +33.2       +8926.9 / +107.4     +9307.8 / +40.2
+``inside``      +258.7 / +32.2       +803.8 / +6.9        +1037.1 / +32.2      +1207.0 / +6.9
+all paths       **-394.7** / +26.4   +158.5 / +6.9        met / **-23.4**      met / **-15.0**
+checks          44 passed, 1 failed  45 passed            24 passed, 1 failed  24 passed, 1 failed
+==============  ===================  ===================  ===================  ===================
+
+Every named crossing passes. The three failures are port budgets, and each
+comes from the reference that the constraints give a port, the mean clock
+arrival over the registers, which moves into the slices when they are read
+flat:
+
+* ``func`` at SS, ``div2`` setup -394.7 ps from ``scan_in[4]`` to the first
+  scan flop of ``u_slice4``. Flat, the mean ``div2`` arrival lies inside the
+  slices, while the top with the slices as models counts from the ideal
+  edge and meets the same path.
+* ``shift`` at SS and FF, ``clk_tx`` hold -23.4 ps and -15.0 ps from the
+  transport inputs into ``u_port0.u_ingress``. In shift mode the slices'
+  registers carry ``clk_tx`` too, which moves the mean later. Sign-off of
+  the top meets hold there in both modes.
+
+With 200 ps added to the setup uncertainty, ``beats`` and ``returns`` setup
+fail and ``make flat-timing-fails`` passes.
+
+Latency from the Verilator run of the bench (the four-state run gave the same
+figures), port 0 on three lanes and port 1 on two, both on the normal map:
+
+======  ==================  ============  ===========  ===========  =================  =================
+port    simulated           alignment     latency SS   latency FF   spread SS          spread FF
+======  ==================  ============  ===========  ===========  =================  =================
+0       19.82 ns, 29.0 cy.  1 PHY word    20.15 ns     19.98 ns     145.1 ps           71.2 ps
+1       19.14 ns, 28.0 cy.  0 PHY words   19.46 ns     19.29 ns     145.9 ps           71.7 ps
+======  ==================  ============  ===========  ===========  =================  =================
+
+The routed part is +327 ps at SS and +156 ps at FF on port 0. The spread is
+almost all the derate between early and late arrival of the same path, since
+the late arrivals of a port's lanes differ by 2.5 ps at most. Every check of
+the latency report passed.
+
+Not checked
+~~~~~~~~~~~
+
+* The sessions read the flow's SPEF files. Sign-off extracts afresh, so its
+  figures can differ by a few picoseconds.
+* The latency run covers the normal map only, so the slots of the reversed
+  map (slot 3) are timed but not exercised by the bench.
+* The flat report does not judge slew, capacitance or the clock tree, which
+  the stage and clock reports cover.

@@ -1,0 +1,32 @@
+name,figure,value
+usb4_tx,bench_lane_align_words,1
+usb4_tx,bench_latency_ns,19.82
+usb4_tx,cell_area_um2,4984.38
+usb4_tx,core_area_um2,91116.8
+usb4_tx,die_area_um2,92756.8
+usb4_tx,excepted_endpoints,776
+usb4_tx,exceptions,14
+usb4_tx,hold_slack_ns,-0.084583
+usb4_tx,max_delays_ns,0.6835
+usb4_tx,multicycles,7
+usb4_tx,period_ns,0.6835
+usb4_tx,setup_slack_ns,0.004796
+usb4_tx,synth_cells,19161
+usb4_tx,timed_endpoints,35605
+usb4_tx,wire_length_um,326769
+usb4_tx_slice,bench_lane_align_words,1
+usb4_tx_slice,bench_latency_ns,20.5
+usb4_tx_slice,bench_port_gbps,120.7
+usb4_tx_slice,cell_area_um2,2279.44
+usb4_tx_slice,core_area_um2,3275.25
+usb4_tx_slice,die_area_um2,3508.53
+usb4_tx_slice,excepted_endpoints,44
+usb4_tx_slice,exceptions,11
+usb4_tx_slice,hold_slack_ns,0.005587
+usb4_tx_slice,max_delays_ns,1.367
+usb4_tx_slice,period_ns,1.367
+usb4_tx_slice,power_mw,5.89626
+usb4_tx_slice,setup_slack_ns,0.133112
+usb4_tx_slice,synth_cells,11144
+usb4_tx_slice,timed_endpoints,17915
+usb4_tx_slice,wire_length_um,59586.6
