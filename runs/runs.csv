@@ -36,3 +36,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 021,usb4_tx,bench,,,,,,,,bench 11 runs pass; mutants 21 of 30 (70%) over all modules
 016,usb4_tx,final,0.018,0.000,0.010,0,0,,,divider control registers 50 ps ahead of the band; all ten clock checks pass at SS and FF
 023,usb4_tx,final,0.021,0.000,0.008,0,0,,,layout checks of sign-off pass after five rounds; clocks 16 of 16
+025,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,SIGNOFF PASS; IR 0.20%
+025,usb4_tx,signoff,0.020,0.000,0.006,0,0,5109,19161,28 checks pass; IR 2.19% VDD 3.86% VSS against 2% (missed)

@@ -1,19 +1,21 @@
 name,figure,value
 usb4_tx,bench_lane_align_words,1
-usb4_tx,bench_latency_ns,19.82
-usb4_tx,cell_area_um2,4984.38
+usb4_tx,bench_latency_ns,20.5
+usb4_tx,bench_port_gbps,120.7
+usb4_tx,cell_area_um2,5108.66
 usb4_tx,core_area_um2,91116.8
 usb4_tx,die_area_um2,92756.8
 usb4_tx,excepted_endpoints,776
 usb4_tx,exceptions,14
-usb4_tx,hold_slack_ns,-0.084583
+usb4_tx,hold_slack_ns,0.005884
 usb4_tx,max_delays_ns,0.6835
 usb4_tx,multicycles,7
 usb4_tx,period_ns,0.6835
-usb4_tx,setup_slack_ns,0.004796
+usb4_tx,power_mw,136.665
+usb4_tx,setup_slack_ns,0.02035
 usb4_tx,synth_cells,19161
-usb4_tx,timed_endpoints,35605
-usb4_tx,wire_length_um,326769
+usb4_tx,timed_endpoints,35595
+usb4_tx,wire_length_um,398933
 usb4_tx_slice,bench_lane_align_words,1
 usb4_tx_slice,bench_latency_ns,20.5
 usb4_tx_slice,bench_port_gbps,120.7
