@@ -427,15 +427,24 @@ the slice ``div2`` and ``div4``.
 Power feed points
 -----------------
 
-The top is fed from C4 bumps on a 50 um pitch for each rail, the VSS array
-offset by half a pitch in both directions from the VDD array. Each pad sits
-centred on an M9 strap of its own rail, and each bump is modelled as three
-points on that strap under the 16 um pad, at the pad's centre and 7 um to
-either side. ``scripts/bump_sources.tcl`` writes them to
-``signoff/usb4_tx.bumps.toml``, which the top's configuration includes. Run
-it in OpenROAD from the project's root::
+The top is fed from C4 bumps on a 50 um pitch for each rail, in three rows
+that both rails share, centred on the die's height. Along each row the rails
+alternate, each VSS pad about half a pitch east of a VDD pad, and the array
+is centred on the die's width. Each pad sits centred on an M9 strap of its
+own rail, and each bump is modelled as points 1.6 um apart along each strap
+of its rail that lies wholly under the 16 um pad.
+``scripts/bump_sources.tcl`` writes them to ``signoff/usb4_tx.bumps.toml``,
+which the top's configuration includes. Run it in OpenROAD from the
+project's root, with the routed top's DEF and the LEF files of its cells and
+macros if you have them::
 
-    openroad -exit scripts/bump_sources.tcl [build/usb4_tx/results/asap7/usb4_tx/base/2_floorplan.def]
+    LEF=$FLOW_HOME/platforms/asap7/lef
+    BUMP_DEF=build/usb4_tx/results/asap7/usb4_tx/base/6_final.def \
+    BUMP_LEFS="$LEF/asap7sc7p5t_28_L_1x_220121a.lef $LEF/asap7sc7p5t_28_SL_1x_220121a.lef \
+      $LEF/fakeram_256x128.lef build/usb4_tx_slice/abstract/usb4_tx_slice.lef" \
+      openroad -exit scripts/bump_sources.tcl
+
+The script reads the technology LEF and the RVT cells itself.
 
 Given the DEF of the top, it reads the straps from the layout. Without it,
 it replays the outline of the top's flow configuration and the top's power

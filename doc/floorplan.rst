@@ -131,9 +131,12 @@ Power grid
 
 The slice has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
 0.288 um on a 5.4 um pitch, and its M6 straps are its supply pins. The top
-adds M7 straps on a 10.8 um pitch that land on the slices' M6 pins, M5 and M6
-straps between the macros that cross the SRAMs' M4 supply pins, and an M8
-and M9 mesh on a 25 um pitch over the whole die. Both grids are built by
+adds M7 straps of 0.544 um on a 5.4 um pitch that land on the slices' M6
+pins, M5 and M6 straps between the macros that cross the SRAMs' M4 supply
+pins, and an M8 and M9 mesh of 1.8 um straps on a 12.5 um pitch for each rail
+over the whole die. M7 straps cannot be wider (the layer's width table ends
+at 0.544 um), and M8 and M9 straps stay below both the 2 um maximum width and
+the 1.805 um width that calls for two cuts. Both grids are built by
 ``pdngen`` from ``flow/scripts/pdn_slice.tcl`` and ``pdn_top.tcl``, and the
 flow checks that every shape of VDD and VSS is joined.
 

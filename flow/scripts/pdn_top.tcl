@@ -13,9 +13,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M7 is at its widest width (the layer's width table ends at 0.544 um), so
+# the straps stand at a 5.4 um pitch. M8 and M9 straps are 1.8 um wide,
+# below the 2 um maximum width and the 1.805 um width that asks for two cuts,
+# at a 12.5 um pitch, so that a bump's pad lies over a strap of its rail
+# wherever it sits (run 026: the straps of 1.6 um at a 25 um pitch and
+# 10.8 um of M7 gave 3.86% of drop).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 2.2 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 2.2 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
