@@ -13,3 +13,4 @@ USB4 v2 transmit block
    design_review
    integration
    timing_reports
+   eco

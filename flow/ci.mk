@@ -2,7 +2,7 @@
 
 CI_CORES ?= 8
 CI_FLOW_LOG := $(BUILD_DIR)/flow/ci_flow.log
-CI_BUILD_STEPS := synth-slice route-slice views-slice synth-top gds-top
+CI_BUILD_STEPS := synth-slice route-slice views-slice synth-top gds-top eco-top
 
 .PHONY: ci-flow
 
@@ -14,7 +14,7 @@ ci-flow:
 	@mkdir -p $(dir $(CI_FLOW_LOG)) && : > $(CI_FLOW_LOG)
 	@start=$$(date +%s); failed=""; \
 	for step in synth-slice route-slice views-slice check-flow-slice equiv-slice \
-	  synth-top gds-top check-flow-top equiv-top; do \
+	  synth-top gds-top eco-top check-flow-top equiv-top; do \
 	  begin=$$(date +%s); \
 	  echo "ci-flow: $$step"; \
 	  if $(MAKE) --no-print-directory -f flow/flow.mk $$step NUM_CORES=$(CI_CORES) BUILD_DIR=$(BUILD_DIR); then \

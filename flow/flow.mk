@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 .PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
-.PHONY: cts-top grt-top gds-top report-clocks report-clocks-fails
+.PHONY: cts-top grt-top gds-top eco-top eco-top-apply picture report-clocks report-clocks-fails
 
 # Sources and constraints
 json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))' 2>/dev/null)
@@ -240,6 +240,47 @@ gds-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP) $(TOP_R
 	$(call report_stage,$(TOP),6_final,fast,$(TOP_FAST_LIBS),extract)
 	-@$(call report_clocks,6_final,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),extract)
 	-@$(call report_clocks,6_final,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),extract)
+
+# Hold ECO on the routed top. Ends under ECO_HOLD_MARGIN ps of hold at FF
+# in the stage report's own extraction get one cell of their path moved to a
+# slower threshold voltage, where the worst setup path through it keeps
+# ECO_SETUP_MARGIN ps at SS after the swap. Each corner is read in a session of its own.
+# The swapped design replaces 6_1_fill.odb (the routed one is kept as
+# 6_1_fill_routed.odb), and the stock flow's final report and GDS merge are
+# run again from it.
+ECO_HOLD_MARGIN ?= 1
+ECO_SETUP_MARGIN ?= 10
+ECO_DIR = $(BUILD_DIR)/$(TOP)/eco
+
+define hold_eco_session
+	ODB_FILE=$(call results,$(TOP))/6_final.odb SPEF_FILE=$(call results,$(TOP))/6_final_$(1)_stage.spef \
+	FLOW_SDC=constraints/$(TOP).flow.sdc RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl LIB_FILES="$(2)" \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_CANDIDATES=$(ECO_DIR)/candidates.txt ECO_ODB=$(ECO_DIR)/6_1_fill_eco.odb \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/hold_eco_$(3).tcl > $(ECO_DIR)/$(3).log 2>&1 || { tail $(ECO_DIR)/$(3).log; exit 1; }
+	grep "^hold_eco" $(ECO_DIR)/$(3).log
+endef
+
+eco-top: gds-top
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(call hold_eco_session,fast,$(TOP_FAST_LIBS),find)
+	@if [ ! -s $(ECO_DIR)/candidates.txt ]; then echo "eco-top: no end under $(ECO_HOLD_MARGIN) ps of hold at FF; the layout stays"; exit 0; fi; \
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-top-apply BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+
+eco-top-apply:
+	$(call hold_eco_session,slow,$(TOP_SLOW_LIBS),apply)
+	test -f $(call results,$(TOP))/6_1_fill_routed.odb || cp $(call results,$(TOP))/6_1_fill.odb $(call results,$(TOP))/6_1_fill_routed.odb
+	cp $(ECO_DIR)/6_1_fill_eco.odb $(call results,$(TOP))/6_1_fill.odb
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) SLICE_GDS=$(call results,$(SLICE))/6_final.gds do-6_report do-gds
+	$(call report_stage,$(TOP),6_final,slow,$(TOP_SLOW_LIBS),extract)
+	$(call report_stage,$(TOP),6_final,fast,$(TOP_FAST_LIBS),extract)
+	-@$(call report_clocks,6_final,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),extract)
+	-@$(call report_clocks,6_final,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),extract)
+
+# Picture of the routed top for the README
+picture: $(call results,$(TOP))/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/images/usb4_tx_routed.png
 
 # Clock report of the latest top stage at both corners; fails if a limit is
 # exceeded at either

@@ -1,0 +1,43 @@
+Hold ECO of the routed top
+==========================
+
+Hold repair runs before detailed routing, on estimated wires. Once the top
+is routed and extracted, an end can read a fraction of a picosecond short of
+hold at FF while its path has too little setup slack at SS for another hold
+buffer. ``make eco-top`` mends such ends on the routed database, after
+``make gds-top``, without moving a wire:
+
+#. A session at FF reads the final database with the parasitics that the
+   flow's stage report extracted, and lists each end under
+   ``ECO_HOLD_MARGIN`` (1 ps) of hold with the cells of its path, from the
+   end back to the start (``flow/scripts/hold_eco_find.tcl``).
+#. A session at SS takes each end's candidates in that order and gives the
+   first one the same cell at the next slower threshold voltage (SLVT to
+   LVT, LVT to RVT). The swap stands only if the worst setup path through
+   the cell still has ``ECO_SETUP_MARGIN`` (10 ps) at SS; otherwise it is
+   taken back and the next candidate is tried
+   (``flow/scripts/hold_eco_apply.tcl``).
+#. The swapped database replaces ``6_1_fill.odb``, the routed one is kept as
+   ``6_1_fill_routed.odb``, and the stock flow's final report and GDS merge
+   run again from it. The stage reports and the clock report follow at both
+   corners.
+
+A swap keeps the cell's footprint and pins, so placement, routing and the
+extracted parasitics stay as they are. Each corner is read in a session of
+its own, because with both corners loaded a generated clock takes the slow
+corner's latency at FF too, and the hold figures of such a session are
+wrong. Where no end is under the margin, the layout stays as ``make gds-top``
+left it, so the target can run twice. ``make signoff`` runs it after the
+flow.
+
+The ECO of run 026 swapped one cell on the path from ``tp0_valid`` to
+``u_port0.u_ingress.sender_credits[3]``:
+
+========================  =================  =================
+cell ``_33187_``          hold at FF         setup at SS
+========================  =================  =================
+AND2x2, LVT (routed)      -0.3 ps            +21.0 ps
+AND2x2, RVT (after ECO)   +1.9 ps            +11.4 ps
+========================  =================  =================
+
+These are the flow's stage reports of the top's worst end at each corner.
