@@ -44,3 +44,38 @@ ci-checks: check-floorplan scan-sim scan-sim-fails
 	  echo "ci: SLVT share of $$level"; \
 	  tclsh scripts/check_vt.tcl $(BUILD_DIR)/$$level/results/asap7/$$level/base/6_final.v || exit 1; \
 	done
+
+# Full sign-off, outside CI: every level rebuilt from a clean build to GDS
+# with the top's hold ECO, the sign-off command in full on each level (the
+# slice first, since the top reads its report), then the project's own
+# checks and reports. Every step runs; the target fails at the end if any
+# of them failed.
+SIGNOFF_CORES ?= 8
+SIGNOFF_STEPS := signoff-build signoff-slice signoff-top ci-checks xcheck report-clocks flat-timing report-latency views
+
+.PHONY: signoff signoff-build signoff-slice signoff-top
+
+signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES); then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed="$$failed $$step"; echo "signoff: $$step FAILED"; \
+	    if [ $$step = signoff-build ]; then break; fi; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed steps passed; failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-build:
+	rm -rf $(BUILD_DIR)/$(SLICE) $(BUILD_DIR)/$(TOP)
+	$(MAKE) --no-print-directory -f flow/flow.mk synth-slice route-slice views-slice synth-top eco-top \
+	  NUM_CORES=$(SIGNOFF_CORES) BUILD_DIR=$(BUILD_DIR)
+
+signoff-slice:
+	$(SIGNOFF) run signoff/usb4_tx_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	$(SIGNOFF) run signoff/usb4_tx.toml -j $(SIGNOFF_CORES)
