@@ -8,7 +8,7 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Routed top level (run 015), slices along the south edge, SRAM clusters at each port's centre](doc/images/usb4_tx_routed.png)
+![Routed top level of run 026 (M3 to M6, drawn by scripts/layout_picture.py): slices along the south edge, SRAM pairs and port logic along the north edge](doc/images/usb4_tx_routed.png)
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
@@ -16,8 +16,9 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 Figures come from the commits and runs named in the table; `runs/runs.csv`
 lists every run, and `runs/signoff.csv` the sign-off command's recorded
-figures. The slice is signed off (SIGNOFF PASS, commit 638297c). The top is
-not; its status is below.
+figures. Both levels pass the sign-off command: the slice in run 025 (commit
+638297c), the top in run 026 (commit e744234). The design is not yet signed
+off as a whole; its status is below.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -28,17 +29,18 @@ not; its status is below.
 | slice power at TT | none | 5.90 mW | run 025 |
 | slice utilization | 70% | 70.1% of a 69.12 x 50.76 um die | run 025 |
 | channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
-| top setup / hold, flow report, SS | >= 0 | +15.7 / +25.2 ps | run 025 layout (`make gds-top`) |
-| top setup / hold, flow report, FF | >= 0 | +161.8 / +3.6 ps | same |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | not passed: every check passes but IR drop (see Status) | run 025 |
-| top IR drop | <= 2% | 2.19% VDD, 3.86% VSS (missed) | run 025, `--only power,ir` |
-| top power at TT | none | 136.7 mW | run 025 |
-| insertion to full-rate flops, SS / FF | <= 650 ps | 530 / 295 ps | run 025 layout, `make report-clocks` |
-| insertion to divided-clock flops, SS / FF | <= 765 ps | 585 / 320 ps (slice part from its model) | same |
-| skew within clk_tx, SS / FF | <= 120 ps | 54 / 53 ps, the divider's two registers aside (listed) | same |
-| skew at crossing pairs | <= 120 ps | at most 88 ps | same |
-| flat timing, named crossings, both modes, SS and FF | >= 0 | all met; three port budgets fail flat only (listed) | `make flat-timing`, run 023 |
-| latency, routed (`make report-latency`) | <= 23 ns | 20.85 ns SS, 20.67 ns FF | run 023 |
+| top setup / hold, sign-off, worst | >= 0 | +17.0 ps (func SS) / +4.0 ps (FF) | run 026 |
+| top setup / hold, flow report after the hold ECO | >= 0 | +11.4 ps SS / +1.9 ps FF | run 026 (`make eco-top`) |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 026, commit e744234 |
+| top IR drop | <= 2% | 1.26% VDD (8.8 mV), 1.33% VSS (9.3 mV), SRAMs at 8.09 mW | run 026 |
+| top power at TT | none | 137.4 mW | run 026 |
+| top DRC | 0 | 0 (178,827 stock-block markers not judged) | run 026 |
+| insertion to full-rate flops, SS / FF | <= 650 ps | 544 / 304 ps | run 026 layout, `make report-clocks` |
+| insertion to divided-clock flops, SS / FF | <= 765 ps | 591 / 322 ps (slice part from its model) | same |
+| skew within clk_tx, SS / FF | <= 120 ps | 64 / 61 ps, the divider's two registers aside (listed) | same |
+| skew at crossing pairs | <= 120 ps | at most 87 ps | same |
+| flat timing, named crossings, both modes, SS and FF | >= 0 | all met; three port budgets fail flat only (listed) | `make flat-timing`, run 026 layout |
+| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.79 ns FF | run 026 layout, bench of e744234 |
 | latency in RTL simulation (`latency_ns`) | <= 23 ns | 20.50 ns | bench of 638297c |
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
@@ -46,7 +48,7 @@ not; its status is below.
 | mutants, top: all / control | 26 of 30 / 14 of 20 | 28 / 17 | bench of 638297c |
 | mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 025 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
-| SLVT share | <= 35% | slice 0.0%, top 4.1% (routed) | `scripts/check_vt.tcl`, run 025 layout |
+| SLVT share | <= 35% | slice 0.0%, top 4.2% (routed) | `scripts/check_vt.tcl`, run 026 layout |
 | slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 025 |
 | top own size | about 30,000 cells | 19,161 cells | run 022 |
 
@@ -61,26 +63,39 @@ model of the lane-change protocol, the full-size RTL and the reference model
 with its self-checking bench (twelve runs), coverage and mutants in CI, the
 constraints of both modes at both levels with a written reason for every
 exception, and the flow of both levels to GDS with the plan's own clock
-trunks. The slice passes the sign-off command in full (run 025). Scan shift
+trunks. Both levels pass the sign-off command in full (slice run 025, top
+run 026). Scan shift
 through all 13 chains, the four-state reset run, flat timing, the clock and
 latency reports and the hand-off views (`make views`) are the project's own
 checks and reports; the sign-off command runs none of them.
 
 Open, as listed in `signoff/pending`:
 
-- Top IR drop: 2.19% on VDD and 3.86% on VSS against 2%, worst at the north
-  edge over port 1. The bump table gives VSS two rows of bumps against three
-  for VDD. Every other check of the top's full sign-off run passes.
-- The divider's own two registers stand 430 to 530 ps ahead of the rest of
-  clk_tx, which the specification's clock structure sets.
-- Three port budgets fail only in the flat timing view, where the mean clock
-  arrival they count from moves into the slices.
+- Three port budgets fail only in the flat timing view (`make flat-timing`),
+  where the mean clock arrival they count from moves into the slices. Until
+  the project's own scripts pass too, the design is not signed off.
+- The divider's own two registers stand 413 to 477 ps ahead of the rest of
+  clk_tx at SS, which the specification's clock structure sets.
+- The limits file adds its 4 mW per SRAM to the 4.09 mW of the SRAM's
+  Liberty model, so power and IR drop count 8.09 mW per SRAM where the
+  specification counts 4 mW. The top passes even so.
+- Both levels passed the sign-off command in separate runs (runs 025 and
+  026); `make signoff`, which rebuilds every level and runs everything in
+  one go, has not been run yet.
 
-The bench's latency run gives 20.50 ns (30 clk_tx cycles) since commit
-638297c, against 19.82 ns (29 cycles) before, within the 23 ns limit; the
-cause of the extra cycle was not traced. Both levels are far below their
-estimated sizes, and neither was padded. The layout picture is of run 015; a picture of the final layout could not
-be written on this machine (the picture script's image write failed).
+The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
+plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
+last hold miss by a scripted ECO on the routed database (`make eco-top`,
+[doc/eco.rst](doc/eco.rst)). Power and IR drop rest on the SRAM's
+typical-only model and are estimates.
+
+The bench's latency run gives 20.50 ns (30 clk_tx cycles). It samples 192
+words a port, which covers only part of the 32,896 arrival phases (the
+257-slot marker interval times the 64-cycle gearbox pattern); a sweep over
+every phase, run outside the bench, gave 31 cycles (21.19 ns) for three
+lanes, still within the 23 ns limit and equal to the specification's stage
+total. Both levels are far below their estimated sizes, and neither was
+padded.
 
 ## Using the repository
 
@@ -100,7 +115,9 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 | `make synth-top`, `place-top` | the top level |
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
 | `make xcheck`, `xcheck-fails` | four-state reset run, and the check seen failing |
-| `make gds-top`, `report-clocks` | the top to GDS, and its clock report at both corners |
+| `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO, and its clock report at both corners |
+| `make signoff` | every level rebuilt from a clean build, the sign-off command on each, and the project's checks and reports |
+| `make picture` | the layout picture of the README from the top's GDS |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
 | `make report-latency` | latency and alignment from the bench and the routed clocks |
 | `make scan-sim`, `scan-sim-fails` | scan shift through every chain of the final netlists |
