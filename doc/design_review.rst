@@ -38,9 +38,10 @@ First review
        read stage, one-stage RS data path, skew-line bypass at zero, and no
        marker next to the type and parity beats. The budget has a row for the
        wait (spec, "Latency and throughput").
-     - bench run ``latency`` at every phase of the FEC block and of the
-       gearbox pattern, ``FIGURE latency_ns`` held to 23 ns; a report from the
-       routed database follows at the first full pass.
+     - bench run ``latency``, ``FIGURE latency_ns`` held to 23 ns, on a
+       sample of phases; ``make latency-sweep`` runs it with a lone word at
+       every phase of the marker interval and of the gearbox pattern; a report
+       from the routed database follows at the first full pass.
    * - R3
      - Three lanes in traffic, ``rst_tx_n`` falls, the divider stops, and the
        slices never see ``rst_div``; stale FIFO contents return extra credits

@@ -202,23 +202,34 @@ flat:
   registers carry ``clk_tx`` too, which moves the mean later. Sign-off of
   the top meets hold there in both modes.
 
+The table and the figures above are from the layout of run 023. On the
+layout of run 026 every named crossing passes again, and the same three port
+budgets fail: ``div4`` setup -324.8 ps from ``scan_in[6]`` into ``u_slice6``
+(``func`` at SS), and ``clk_tx`` hold -21.3 ps and -22.3 ps from
+``tp0_valid`` into ``u_port0.u_ingress`` (``shift`` at SS and FF).
+
 With 200 ps added to the setup uncertainty, ``beats`` and ``returns`` setup
 fail and ``make flat-timing-fails`` passes.
 
-Latency from the Verilator run of the bench (the four-state run gave the same
-figures), port 0 on three lanes and port 1 on two, both on the normal map:
+The bench's ``latency`` run, which the sign-off command runs too, times 128
+lone words and 64 bursts a port, with port 0 on three lanes and port 1 on
+two, both on the normal map. That is a sample of the 32,896 arrival phases
+(the 257-slot marker interval times the 128-cycle gearbox pattern).
+``make latency-sweep`` runs the same test with a lone word at every phase of
+both ports, and fails if a phase is missed (``make latency-sweep-fails``
+shows it failing at an even spacing). ``make report-latency`` adds the routed
+clocks and outputs to the sampled run's figures. On the layout of run 026:
 
-======  ==================  ============  ===========  ===========  =================  =================
-port    simulated           alignment     latency SS   latency FF   spread SS          spread FF
-======  ==================  ============  ===========  ===========  =================  =================
-0       19.82 ns, 29.0 cy.  1 PHY word    20.15 ns     19.98 ns     145.1 ps           71.2 ps
-1       19.14 ns, 28.0 cy.  0 PHY words   19.46 ns     19.29 ns     145.9 ps           71.7 ps
-======  ==================  ============  ===========  ===========  =================  =================
+======  ============  ============  ===========  ===========  =============
+port    sampled run   every phase   routed SS    routed FF    alignment
+======  ============  ============  ===========  ===========  =============
+0       20.50 ns      21.19 ns      21.12 ns     20.79 ns     1 PHY word
+1       19.14 ns      20.51 ns      19.68 ns     19.39 ns     0 PHY words
+======  ============  ============  ===========  ===========  =============
 
-The routed part is +327 ps at SS and +156 ps at FF on port 0. The spread is
-almost all the derate between early and late arrival of the same path, since
-the late arrivals of a port's lanes differ by 2.5 ps at most. Every check of
-the latency report passed.
+The routed columns rest on the sampled run. The routed part is +615 ps at SS
+and +293 ps at FF on port 0, so the worst phase gives an estimated 21.8 ns at
+SS, within the 23 ns limit. Every check of the latency report passed.
 
 Not checked
 ~~~~~~~~~~~
@@ -227,5 +238,6 @@ Not checked
   figures can differ by a few picoseconds.
 * The latency run covers the normal map only, so the slots of the reversed
   map (slot 3) are timed but not exercised by the bench.
+* The latency report reads the sampled run, not the sweep over every phase.
 * The flat report does not judge slew, capacitance or the clock tree, which
   the stage and clock reports cover.

@@ -10,7 +10,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 include tools/sim.mk
 
-.PHONY: sim sim-four-state model-selftest
+.PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails
 
 # Design in dependency order, the SRAM macro model and the kit cells behind the wrappers
 TB_DESIGN_FILES := \
@@ -101,3 +101,22 @@ model-selftest:
 	  model/usb4_tx_model_pkg.sv tests/model_selftest.sv > $(TB_BUILD)/selftest.log 2>&1 || { tail -20 $(TB_BUILD)/selftest.log; exit 1; }
 	$(TB_BUILD)/selftest/model_selftest | tee $(TB_BUILD)/selftest/run.log | grep -v '^- '
 	@grep -q '^SELFTEST PASS' $(TB_BUILD)/selftest/run.log
+
+# The latency run with a lone word at every arrival phase of both ports,
+# outside the sign-off bench because it takes about half a minute
+latency-sweep: $(TB_BIN)
+	@mkdir -p $(TB_BUILD)/sweep
+	@echo "bench: latency run at all 32896 arrival phases, log $(TB_BUILD)/sweep/latency.log"
+	$(TB_BIN) +verilator+seed+1 +test=latency +all_phases +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/sweep/latency.log 2>&1; \
+	  grep -E '^(FIGURE|port [01]:|BENCH)' $(TB_BUILD)/sweep/latency.log; \
+	  tail -n 40 $(TB_BUILD)/sweep/latency.log | grep -q '^BENCH PASS'
+
+# An even spacing reaches only half of the phases, and the run must fail
+latency-sweep-fails: $(TB_BIN)
+	@mkdir -p $(TB_BUILD)/sweep
+	@echo "bench: latency run at an even spacing, which must miss phases and fail"
+	@if $(TB_BIN) +verilator+seed+1 +test=latency +all_phases +lone_spacing=14 +period_ns=$(TB_PERIOD_NS) \
+	  > $(TB_BUILD)/sweep/latency_even.log 2>&1 && tail -n 40 $(TB_BUILD)/sweep/latency_even.log | grep -q '^BENCH PASS'; then \
+	  echo "latency-sweep-fails: the run passed with an even spacing"; exit 1; \
+	fi
+	@grep -m 2 -E 'missed|BENCH FAIL' $(TB_BUILD)/sweep/latency_even.log

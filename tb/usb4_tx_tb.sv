@@ -21,6 +21,19 @@ module usb4_tx_tb;
   localparam real LATENCY_LIMIT_NS = 23.0;
   localparam int CHANGE_MARKERS = 7;
 
+  // Arrival phases repeat when the marker interval (257 slots) and the
+  // gearbox pattern (55 slots in 128 clk_tx cycles) line up again
+  localparam int PHASE_CYCLES = INTERVAL_SLOTS * 128;
+
+  // With +all_phases the lone words of the sweep are 13 cycles apart. The
+  // spacing is odd and prime to 257, so the words step through every phase.
+  // It exceeds the longest wait for a payload slot (five div2 cycles) by more
+  // than a div2 cycle, so no word finds the one before it still in a slice's
+  // input FIFO. Without it the run times a sample of 128 lone words a port,
+  // which keeps the bench short for the gate-level and mutant runs.
+  localparam int LONE_SPACING = 13;
+  localparam int SAMPLE_WORDS = 128;
+
   // clk_tx cycles from the fall of rst_tx_n until the port's reset has acted,
   // and until the sequence has stopped the divider
   localparam real RESET_ACTS_CYCLES = 4.5;
@@ -33,6 +46,8 @@ module usb4_tx_tb;
   real ring_period_ns;
   real slot_ns;
   real interval_ns;
+  real watchdog_ns;
+  bit all_phases;
   random_source random;
 
   // clocks, resets and DUT pins
@@ -356,9 +371,57 @@ module usb4_tx_tb;
     return {op, 4'(position), 2'b00, address, data};
   endfunction
 
-  task automatic take_ring();
-    while (ring_busy) @(negedge clk_ring);
+  // Callers that ask for the ring at one time get it in the order of their
+  // keys. A caller decides 1 ps after it asks or is woken, once every request
+  // and release of that time step is in, so the order never depends on which
+  // process the simulator runs first.
+  typedef struct {
+    realtime asked;
+    bit [31:0] key;
+    int ticket;
+  } ring_request_t;
+
+  ring_request_t ring_requests [$];
+  int ring_tickets;
+  event ring_released;
+
+  function automatic bit ring_turn(ring_request_t own);
+    foreach (ring_requests[i])
+      if (ring_requests[i].asked < own.asked || (ring_requests[i].asked == own.asked && ring_requests[i].key < own.key)) return 0;
+    return 1;
+  endfunction
+
+  task automatic take_ring(bit [31:0] key);
+    ring_request_t own;
+    own.asked = $realtime;
+    own.key = key;
+    own.ticket = ring_tickets++;
+    ring_requests.push_back(own);
+    forever begin
+      #(0.001);
+      if (!ring_busy && ring_turn(own)) break;
+      @(ring_released);
+    end
     ring_busy = 1;
+    foreach (ring_requests[i])
+      if (ring_requests[i].ticket == own.ticket) begin
+        ring_requests.delete(i);
+        break;
+      end
+  endtask
+
+  task automatic release_ring();
+    ring_busy = 0;
+    -> ring_released;
+  endtask
+
+  // Wait for the first falling clk_ring edge after the current time step. A
+  // process woken by a delay that ends on that edge can run before or after
+  // the clock toggles, so an edge at the calling time is skipped in both cases.
+  task automatic ring_fall_after();
+    realtime called = $realtime;
+    do @(negedge clk_ring);
+    while ($realtime == called);
   endtask
 
   // The simulator copies a task into every place that calls it, so the
@@ -372,12 +435,12 @@ module usb4_tx_tb;
 
   // send flits back to back and collect as many flits from ring_out
   task automatic ring_transfer(input bit [31:0] requests [$], output bit [31:0] replies [$]);
-    take_ring();
+    take_ring(requests[0]);
     transfer_requests = requests;
     -> transfer_start;
     @(transfer_end);
     replies = transfer_replies;
-    ring_busy = 0;
+    release_ring();
   endtask
 
   initial forever begin
@@ -392,7 +455,8 @@ module usb4_tx_tb;
     ring_outputs.delete();
     ring_output_cycles.delete();
     foreach (requests[i]) begin
-      @(negedge clk_ring);
+      if (i == 0) ring_fall_after();
+      else @(negedge clk_ring);
       ring_in_valid <= 1'b1;
       ring_in_data <= requests[i];
       sent_cycles.push_back(ring_cycle + 1);
@@ -797,8 +861,8 @@ module usb4_tx_tb;
   endtask
 
   task automatic pulse_ring_reset(int cycles, bit junk);
-    take_ring();
-    @(negedge clk_ring);
+    take_ring(0);
+    ring_fall_after();
     $display("%0t: rst_ring_n low for %0d cycles", $realtime, cycles);
     assert_ring_reset();
     ring_cycles(cycles - 1);
@@ -811,13 +875,13 @@ module usb4_tx_tb;
       ring_in_valid <= 1'b0;
     end
     release_ring_reset();
-    ring_busy = 0;
+    release_ring();
   endtask
 
   // a write still on its way round the ring when rst_ring_n falls
   task automatic ring_write_then_reset(int position, bit [7:0] address, bit [15:0] value, int delay);
-    take_ring();
-    @(negedge clk_ring);
+    take_ring(flit(OP_WRITE, position, address, value));
+    ring_fall_after();
     ring_in_valid <= 1'b1;
     ring_in_data <= flit(OP_WRITE, position, address, value);
     @(negedge clk_ring);
@@ -828,13 +892,13 @@ module usb4_tx_tb;
     assert_ring_reset();
     ring_cycles(8);
     release_ring_reset();
-    ring_busy = 0;
+    release_ring();
   endtask
 
   // a LANE_CFG write, and rst_tx_n some clk_tx cycles after the port node takes it
   task automatic write_then_tx_reset(int port, bit [15:0] value, int delay);
-    take_ring();
-    @(negedge clk_ring);
+    take_ring(flit(OP_WRITE, port_node(port), ADDRESS_CONFIG, value));
+    ring_fall_after();
     ring_in_valid <= 1'b1;
     ring_in_data <= flit(OP_WRITE, port_node(port), ADDRESS_CONFIG, value);
     config_register[port] = value;
@@ -847,7 +911,7 @@ module usb4_tx_tb;
     #(32 * period_ns);
     release_tx_reset();
     ring_cycles(RING_NODES + 2);
-    ring_busy = 0;
+    release_ring();
   endtask
 
   // flits in the first cycle after the synchronized ring reset falls
@@ -857,10 +921,11 @@ module usb4_tx_tb;
     requests.push_back(flit(OP_WRITE, 0, ADDRESS_SCRATCH, 16'h5A01));
     requests.push_back(flit(OP_READ, slice_node(7), ADDRESS_SCRATCH, 16'h0));
     requests.push_back(flit(OP_READ, 0, ADDRESS_SCRATCH, 16'h0));
-    take_ring();
+    take_ring(requests[0]);
     ring_outputs.delete();
     ring_output_cycles.delete();
-    repeat (3) @(negedge clk_ring);
+    ring_fall_after();
+    repeat (2) @(negedge clk_ring);
     foreach (requests[i]) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= requests[i];
@@ -868,7 +933,7 @@ module usb4_tx_tb;
     end
     ring_in_valid <= 1'b0;
     ring_cycles(RING_NODES + 4);
-    ring_busy = 0;
+    release_ring();
     scratch_register[0] = 16'h5A01;
     if (ring_outputs.size() != 4) fail($sformatf("first ring flits after reset: %0d of 4 came back", ring_outputs.size()));
     else begin
@@ -894,7 +959,7 @@ module usb4_tx_tb;
     reset_register_model();
     #(20 * ring_period_ns);
     release_ring_reset();
-    ring_busy = 0;
+    release_ring();
     ring_cycles(4);
     monitoring = 1;
     ring_read(slice_node(0), ADDRESS_STATUS, depth_status);
@@ -1070,15 +1135,18 @@ module usb4_tx_tb;
     check_port_status(1, 2, 1);
   endtask
 
-  // lone words and bursts at every phase of the gearbox pattern and FEC block
-  task automatic latency_sweep(int port, int lone_words, int lone_spacing, int bursts, int burst_spacing);
+  // lone words, at every arrival phase with +all_phases, then bursts
+  task automatic latency_sweep(int port, int sample_spacing, int bursts, int burst_spacing);
     int sizes [4] = '{2, 4, 5, 1};
     int size;
+    int lone_words = all_phases ? PHASE_CYCLES : SAMPLE_WORDS;
+    int lone_spacing = all_phases ? LONE_SPACING : sample_spacing;
+    if (all_phases) void'($value$plusargs("lone_spacing=%d", lone_spacing));
     for (int i = 0; i < lone_words; i++) begin
-      queue_word(port, 0);
+      queue_word(port, LONE_WORD);
       tx_cycles(lone_spacing);
+      if ((i + 1) % (lone_words / 4) == 0) $display("%0t: port %0d sent %0d of %0d lone words", $realtime, port, i + 1, lone_words);
     end
-    $display("%0t: port %0d lone words sent", $realtime, port);
     for (int i = 0; i < bursts; i++) begin
       size = sizes[i % 4];
       for (int k = 0; k < size; k++) queue_word(port, k);
@@ -1095,26 +1163,34 @@ module usb4_tx_tb;
       boards[p].judge_latency = 1;
       boards[p].limit_ns = LATENCY_LIMIT_NS;
       boards[p].slot_ns = slot_ns;
+      boards[p].start_phases(PHASE_CYCLES, period_ns);
     end
     wait_config(0, 3, 0, 8000);
     wait_config(1, 2, 0, 8000);
     tx_cycles(3);
     fork
-      latency_sweep(0, 128, 41, 64, 77);
+      latency_sweep(0, 41, 64, 77);
       begin
         tx_cycles(19);
-        latency_sweep(1, 128, 43, 64, 79);
+        latency_sweep(1, 43, 64, 79);
       end
     join
     drain(2000);
     worst = (boards[0].worst_latency > boards[1].worst_latency) ? boards[0].worst_latency : boards[1].worst_latency;
     alignment = (boards[0].worst_alignment > boards[1].worst_alignment) ? boards[0].worst_alignment : boards[1].worst_alignment;
-    for (int p = 0; p < 2; p++)
+    for (int p = 0; p < 2; p++) begin
       $display("port %0d: %0d words timed, longest lone latency %.2f ns, smallest burst margin %.2f ns, alignment %0d words", p,
                boards[p].measured, boards[p].worst_latency, boards[p].worst_burst_margin, boards[p].worst_alignment);
+      $display("port %0d: lone words timed at %0d of %0d arrival phases", p, boards[p].phases_timed, PHASE_CYCLES);
+    end
     $display("FIGURE latency_ns %.2f", worst);
     $display("FIGURE lane_align_words %0d", alignment);
-    if (boards[0].measured < 128 + 64 || boards[1].measured < 128 + 64) fail("not every timed word was measured");
+    for (int p = 0; p < 2; p++) begin
+      if (boards[p].measured != boards[p].words.size())
+        fail($sformatf("port %0d: %0d of %0d words timed", p, boards[p].measured, boards[p].words.size()));
+      if (all_phases && boards[p].phases_timed != PHASE_CYCLES)
+        fail($sformatf("port %0d: lone words missed %0d arrival phases", p, PHASE_CYCLES - boards[p].phases_timed));
+    end
     if (worst > LATENCY_LIMIT_NS) fail($sformatf("latency %.2f ns is over %.1f ns", worst, LATENCY_LIMIT_NS));
     if (alignment > 1) fail($sformatf("lane alignment %0d PHY words is over one", alignment));
   endtask
@@ -1806,6 +1882,7 @@ module usb4_tx_tb;
     mirror = 0;
     mirror_words = 0;
     ring_busy = 0;
+    ring_tickets = 0;
     ring_latency_errors = 0;
     reset_words_checked = 0;
     tx_fall_time = 0;
@@ -1817,6 +1894,7 @@ module usb4_tx_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6835;
     ring_trace = $test$plusargs("ring_trace");
+    all_phases = $test$plusargs("all_phases");
     random = new(seed);
     ring_period_ns = 10.0;
     slot_ns = 2.0 * period_ns * 64.0 / 55.0;
@@ -1844,10 +1922,13 @@ module usb4_tx_tb;
       progress_reporter();
     join_none
 
-    // watchdog, about twice the simulated time of the longest run
+    // watchdog, about twice the simulated time of the longest run, and the
+    // phase sweep's own length twice over
+    watchdog_ns = 150000.0;
+    if (test_name == "latency" && all_phases) watchdog_ns += 2.0 * PHASE_CYCLES * LONE_SPACING * period_ns;
     fork
       begin
-        #(150000.0);
+        #(watchdog_ns);
         verdict_given = 1;
         $display("ERROR watchdog: run did not end");
         $display("BENCH FAIL");

@@ -5,6 +5,9 @@
 package usb4_tx_tb_pkg;
   import usb4_tx_model_pkg::*;
 
+  // lone word of the phase sweep, timed like the first word of a burst
+  localparam int LONE_WORD = -2;
+
   // xorshift source, the same in every simulator
   class random_source;
     longint unsigned state;
@@ -56,6 +59,12 @@ package usb4_tx_tb_pkg;
     longint measured;
     longint total_words;
 
+    // arrival phases of the lone words, as clk_tx cycles modulo phase_cycles
+    int phase_cycles;
+    real cycle_ns;
+    bit phase_timed [];
+    int phases_timed;
+
     function new(string name);
       this.name = name;
       worst_latency = 0;
@@ -79,7 +88,7 @@ package usb4_tx_tb_pkg;
       lanes_seen = 0;
     endfunction
 
-    // tag -1: not timed; 0: lone or first of a burst; k: k-th word of a burst
+    // tag -1: not timed; LONE_WORD: lone word of the phase sweep; k: word k of a burst, from 0
     function void add_word(bit [127:0] word, int tag);
       words.push_back(word);
       times.push_back(0);
@@ -130,22 +139,40 @@ package usb4_tx_tb_pkg;
       end
     endfunction
 
+    function void start_phases(int cycles, real period_ns);
+      phase_cycles = cycles;
+      cycle_ns = period_ns;
+      phase_timed = new[cycles];
+      phases_timed = 0;
+    endfunction
+
     function void finish_word(longint word_index, int lanes);
       real latency;
       real bound;
       int alignment;
+      int phase;
       int tag = tags[word_index];
-      if (tag < 0) return;
+      int position = (tag == LONE_WORD) ? 0 : tag;
+      if (position < 0) return;
       latency = (latest_time - times[word_index]);
       alignment = int'(highest_word - lowest_word);
       measured++;
-      bound = limit_ns + tag * (16.0 / (8 * lanes)) * slot_ns;
-      if (tag == 0 && latency > worst_latency) worst_latency = latency;
-      if (tag > 0 && bound - latency < worst_burst_margin) worst_burst_margin = bound - latency;
+      bound = limit_ns + position * (16.0 / (8 * lanes)) * slot_ns;
+      if (position == 0 && latency > worst_latency) worst_latency = latency;
+      if (position > 0 && bound - latency < worst_burst_margin) worst_burst_margin = bound - latency;
       if (alignment > worst_alignment) worst_alignment = alignment;
+
+      // Mark the phase of a lone word. A sampling edge lies half a period
+      // past a whole number of periods, so the floor never meets rounding.
+      if (tag == LONE_WORD && phase_cycles > 0) begin
+        phase = int'(longint'($floor(times[word_index] / cycle_ns)) % phase_cycles);
+        if (!phase_timed[phase]) phases_timed++;
+        phase_timed[phase] = 1'b1;
+      end
+
       if (judge_latency && latency > bound)
         report($sformatf("word %0d sampled at %0t: latency %.2f ns over %.2f ns (%0d lanes, burst position %0d)", word_index,
-                         times[word_index], latency, bound, lanes, tag));
+                         times[word_index], latency, bound, lanes, position));
       if (judge_latency && alignment > 1)
         report($sformatf("word %0d sampled at %0t: first bytes %0d PHY words apart between lanes", word_index, times[word_index], alignment));
     endfunction
