@@ -110,5 +110,5 @@ Not checked
 -----------
 
 The slice was not rebuilt or signed off again. The bench's latency figure
-(30 cycles) was later found to sample too few arrival phases; see the next
-record.
+(30 cycles) was later found to sample too few arrival phases; see
+``make latency-sweep`` in doc/timing_reports.rst.

@@ -41,3 +41,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 026a,usb4_tx,final,0.021,0.000,-0.000,0,0,,,denser M7/M8/M9 grid and shared bump rows; flow hold -0.3 ps at FF; --only power,ir: VDD 1.26% VSS 1.33%
 026,usb4_tx,eco,0.011,0.000,0.002,0,0,,,hold ECO: one AND2x2 LVT to RVT; flow setup +11.4 ps SS hold +1.9 ps FF
 026,usb4_tx,signoff,0.017,0.000,0.004,0,0,5133,19161,SIGNOFF PASS; IR 1.26% VDD 1.33% VSS
+027,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,make signoff from a clean build: SIGNOFF PASS
+027,usb4_tx,signoff,0.017,0.000,0.004,0,0,5133,19161,make signoff from a clean build: SIGNOFF PASS; flat-timing step fails three flat-only port budgets

@@ -16,13 +16,13 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 Figures come from the commits and runs named in the table; `runs/runs.csv`
 lists every run, and `runs/signoff.csv` the sign-off command's recorded
-figures. Both levels pass the sign-off command: the slice in run 025 (commit
-638297c), the top in run 026 (commit e744234). The design is not yet signed
-off as a whole; its status is below.
+figures. `make signoff` from a clean build (run 027, commit 6a77564) gave
+SIGNOFF PASS at both levels and passed every project check but flat timing,
+so the design is not yet signed off; its status is below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 025, commit 638297c |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 027 (`make signoff`), commit 6a77564 |
 | slice setup, worst of func and shift | >= 0 | +133 ps (func SS) | run 025 |
 | slice hold, worst of func and shift | >= 0 | +5.6 ps (shift FF) | run 025 |
 | slice IR drop | <= 1% | 0.20% (1.37 mV) | run 025 |
@@ -31,7 +31,7 @@ off as a whole; its status is below.
 | channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
 | top setup / hold, sign-off, worst | >= 0 | +17.0 ps (func SS) / +4.0 ps (FF) | run 026 |
 | top setup / hold, flow report after the hold ECO | >= 0 | +11.4 ps SS / +1.9 ps FF | run 026 (`make eco-top`) |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 026, commit e744234 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 027 (`make signoff`), commit 6a77564; run 026 |
 | top IR drop | <= 2% | 1.26% VDD (8.8 mV), 1.33% VSS (9.3 mV), SRAMs at 8.09 mW | run 026 |
 | top power at TT | none | 137.4 mW | run 026 |
 | top DRC | 0 | 0 (178,827 stock-block markers not judged) | run 026 |
@@ -41,7 +41,8 @@ off as a whole; its status is below.
 | skew at crossing pairs | <= 120 ps | at most 87 ps | same |
 | flat timing, named crossings, both modes, SS and FF | >= 0 | all met; three port budgets fail flat only (listed) | `make flat-timing`, run 026 layout |
 | latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.79 ns FF | run 026 layout, bench of e744234 |
-| latency in RTL simulation (`latency_ns`) | <= 23 ns | 20.50 ns | bench of 638297c |
+| latency in RTL simulation (`latency_ns`), sampled phases | <= 23 ns | 20.50 ns (30 cycles) | bench of dca8c65 |
+| latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep`, dca8c65 |
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
 | coverage, lines and branches, both levels | 90% | 100% / 100% | bench of 638297c |
@@ -63,8 +64,8 @@ model of the lane-change protocol, the full-size RTL and the reference model
 with its self-checking bench (twelve runs), coverage and mutants in CI, the
 constraints of both modes at both levels with a written reason for every
 exception, and the flow of both levels to GDS with the plan's own clock
-trunks. Both levels pass the sign-off command in full (slice run 025, top
-run 026). Scan shift
+trunks. Both levels pass the sign-off command in full, from one `make
+signoff` run (run 027). Scan shift
 through all 13 chains, the four-state reset run, flat timing, the clock and
 latency reports and the hand-off views (`make views`) are the project's own
 checks and reports; the sign-off command runs none of them.
@@ -79,9 +80,9 @@ Open, as listed in `signoff/pending`:
 - The limits file adds its 4 mW per SRAM to the 4.09 mW of the SRAM's
   Liberty model, so power and IR drop count 8.09 mW per SRAM where the
   specification counts 4 mW. The top passes even so.
-- Both levels passed the sign-off command in separate runs (runs 025 and
-  026); `make signoff`, which rebuilds every level and runs everything in
-  one go, has not been run yet.
+- The bench changed after run 027 (commit dca8c65). The sign-off command's
+  bench and coverage checks pass on it at both levels; its mutant and
+  gate-level checks have not been run on it outside CI.
 
 The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
 plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
@@ -89,13 +90,13 @@ last hold miss by a scripted ECO on the routed database (`make eco-top`,
 [doc/eco.rst](doc/eco.rst)). Power and IR drop rest on the SRAM's
 typical-only model and are estimates.
 
-The bench's latency run gives 20.50 ns (30 clk_tx cycles). It samples 192
-words a port, which covers only part of the 32,896 arrival phases (the
-257-slot marker interval times the 64-cycle gearbox pattern); a sweep over
-every phase, run outside the bench, gave 31 cycles (21.19 ns) for three
-lanes, still within the 23 ns limit and equal to the specification's stage
-total. Both levels are far below their estimated sizes, and neither was
-padded.
+The bench's latency run, which the sign-off command runs, gives 20.50 ns (30
+clk_tx cycles) from a sample of the 32,896 arrival phases. `make
+latency-sweep` times a lone word at every phase and gives 31 cycles
+(21.19 ns) on three lanes, within the 23 ns limit and equal to the
+specification's stage total; with the routed clocks that is an estimated
+21.8 ns at SS. Both levels are far below their estimated sizes, and neither
+was padded.
 
 ## Using the repository
 
@@ -111,6 +112,7 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 | target | what it does |
 |---|---|
 | `make sim` | every bench run in Verilator |
+| `make latency-sweep`, `latency-sweep-fails` | the latency run at every arrival phase, and the check seen failing |
 | `make synth-slice`, `route-slice`, `views-slice` | the slice, to GDS and its timing views |
 | `make synth-top`, `place-top` | the top level |
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
