@@ -105,7 +105,13 @@ divided clocks run, as in shift and capture. It is logically exclusive with
 the functional clocks and has no setup check against itself, so repair
 fixes only its hold. ``scan_en`` has a hold budget against ``clk_tx`` and
 against ``clk_ring``, as in ``shift``, and no setup budget, because it only
-switches at the shift clock.
+switches at the shift clock. The outputs that ``shift`` budgets against
+``clk_tx`` (``tp0_credit``, ``tp1_credit``, the PHY words and
+``phy{s}_active``, ``scan_out[0]`` to ``scan_out[9]``) get the same minimum
+output delay of 0 against ``clk_test``, counted from ``at_mean_arrival
+clk_test``, so repair pads their hold as well: with the divider bypassed the
+slices' registers run about 85 ps (FF) ahead of the top's ``clk_tx``
+registers that the budget counts from (``runs/028_flat_port_budgets.rst``).
 Synthesis reads the functional file.
 
 The crossings into the slices get their functional hold relief only at

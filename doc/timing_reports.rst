@@ -23,8 +23,14 @@ input                                  source
 Liberty                                every file of the corner (``SLOW_LIBS`` or ``FAST_LIBS``)
                                        and ``fakeram_256x128``
 netlists                               the top's and the slice's ``6_final.v``
-parasitics                             the top's ``6_final.spef``, and the slice's once for each
-                                       instance with ``read_spef -path u_sliceN``
+parasitics                             the sign-off command's extraction of each level at the
+                                       corner (``parasitics/SS.spef`` or ``FF.spef`` in
+                                       ``build/signoff/usb4_tx`` and ``build/signoff/usb4_tx_slice``),
+                                       the slice's once for each instance with
+                                       ``read_spef -path u_sliceN``
+port budget references                 the register that the top's SDC counts each clock's
+                                       budgets from when the top is timed alone
+                                       (``scripts/flat_top_alone.tcl``)
 constraints                            ``constraints/usb4_tx.MODE.sdc`` as it is, and the
                                        exceptions of ``constraints/usb4_tx_slice.MODE.sdc``
 =====================================  ==========================================================
@@ -49,9 +55,31 @@ The slice's extra ``div2`` to ``div4`` uncertainty stands for the 40 ps window
 between its clock pins, so it is not applied, because the propagated clocks
 show the real window. In ``shift`` both divided clocks carry ``clk_tx``, so
 the slice's ``div2`` and ``div4`` register lists merge, and the report says
-so. Note also that the top's ``at_mean_arrival`` now finds the slices'
-registers, so a port budget on ``div2`` (or on ``clk_tx`` in ``shift``) counts
-from the mean arrival inside the slices rather than from the ideal edge.
+so.
+
+Port budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). Timed alone, as its sign-off times it and as its
+hand-off views are written, the top finds only its own registers, and a
+clock with no register of its own at the top (``div2`` in ``func``) counts
+from its source, the divider's output. Read flat, the same call also finds
+the slices' registers: the ``div2`` reference then moves about 415 ps later
+(SS) and the ``clk_tx`` reference in ``shift`` about 25 ps earlier (FF), and
+the budgets, which are the top's contract with the chip, would move with
+them. Before the flat session, ``scripts/flat_top_alone.tcl`` therefore reads
+the top with the slices' timing views of the corner and the mode's SDC, and
+writes each ``at_mean_arrival`` call's reference pin (or ``-`` for the
+clock's source). The flat session returns these for the same calls, checks
+that every call found one (``top_references``), and prints a ``NOTE`` with
+the reference that the flat design alone would have given. Run 028 records
+the figures with both references.
+
+The parasitics are those that the sign-off command extracted from each
+level's layout, so that the flat figures rest on the extraction that signs
+the levels off; ``make flat-timing`` therefore runs after ``signoff run`` on
+both levels. The flow's own ``6_final.spef`` read the top's ``clk_tx`` tree
+about 40 ps slower at FF. ``FLAT_TOP_PARASITICS`` and
+``FLAT_SLICE_PARASITICS`` name other folders that hold ``SS.spef`` and
+``FF.spef``.
 
 Before the flat session, ``scripts/flat_slice_alone.tcl`` times the slice by
 itself with its own SDC, the same corner and mode, and writes its figures for
@@ -88,6 +116,10 @@ check                  fails when
 ``inside``             every path from a slice register to a register of the same
                        slice
 ``slice_alone``        the figures of the slice timed alone are missing
+``top_alone``          the references of the top timed alone are missing, or a line
+                       of their file cannot be parsed
+``top_references``     an ``at_mean_arrival`` call of the top's SDC has no recorded
+                       reference, or the SDC made no call
 =====================  ==============================================================
 
 A named group fails on negative setup or hold slack in any slice, and also
@@ -100,8 +132,10 @@ Running
 
 ``make flat-timing`` runs both modes at both corners, four sessions of about
 10 s and 1.2 GB each on 4 threads, and fails if any of them fails. The logs
-are ``build/flat/flat_MODE_CORNER.log``. By default it reads the live
-databases of the flow. To time another copy, give the folders or each file:
+are ``build/flat/flat_MODE_CORNER.log``, beside ``slice_MODE_CORNER.log`` and
+``top_MODE_CORNER.log`` of the two sessions alone. By default it reads the
+flow's live netlists and the sign-off command's parasitics. To time another
+copy, give the folders or each file:
 
 ==========================  ==================================================
 variable                    default
@@ -109,7 +143,11 @@ variable                    default
 ``FLAT_TOP_DIR``            ``build/usb4_tx/results/asap7/usb4_tx/base``
 ``FLAT_SLICE_DIR``          ``build/usb4_tx_slice/results/asap7/usb4_tx_slice/base``
 ``FLAT_TOP_NETLIST``        ``$(FLAT_TOP_DIR)/6_final.v``, and so on for the
-                            SPEF files and the slice
+                            slice
+``FLAT_TOP_PARASITICS``     ``build/signoff/usb4_tx/parasitics``
+``FLAT_SLICE_PARASITICS``   ``build/signoff/usb4_tx_slice/parasitics``
+``FLAT_SLICE_SLOW_LIB``     the slice's slow timing view, which the top alone
+                            reads (``FLAT_SLICE_FAST_LIB`` alike)
 ``FLAT_MODES``              ``func shift``
 ``FLAT_CORNERS``            ``slow fast``
 ``FLAT_THREADS``            4
@@ -119,7 +157,9 @@ variable                    default
 to every setup uncertainty of the top's SDC (``FLAT_FAIL_UNCERTAINTY``). It
 passes only if the report fails and the ``beats`` or ``returns`` group is
 among the failures, because those cross the boundary and pass without the
-margin.
+margin. It then runs the same session on ``tests/cases/flat_references_bad.txt``,
+a references file whose one line lacks the mean arrival, and passes only if
+the ``top_alone`` check fails.
 
 Latency and lane alignment
 --------------------------
@@ -234,8 +274,11 @@ SS, within the 23 ns limit. Every check of the latency report passed.
 Not checked
 ~~~~~~~~~~~
 
-* The sessions read the flow's SPEF files. Sign-off extracts afresh, so its
-  figures can differ by a few picoseconds.
+* The sessions read the sign-off command's parasitics, but time them in the
+  layout tool, whose timer applies the 5% derates on both sides of an
+  output's budget (the late derate to the reference register's clock on a
+  hold check). Run 028 records where the sign-off command's own figures
+  differ.
 * The latency run covers the normal map only, so the slots of the reversed
   map (slot 3) are timed but not exercised by the bench.
 * The latency report reads the sampled run, not the sweep over every phase.

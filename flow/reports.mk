@@ -10,9 +10,18 @@ FLAT_THREADS ?= 4
 FLAT_TOP_DIR ?= $(call results,$(TOP))
 FLAT_SLICE_DIR ?= $(call results,$(SLICE))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/6_final.v
-FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/6_final.v
-FLAT_SLICE_SPEF ?= $(FLAT_SLICE_DIR)/6_final.spef
+
+# Parasitics of each corner as the sign-off command extracted them from each
+# level's layout (SS.spef and FF.spef in its parasitics folder), so that the
+# flat figures rest on the extraction that signs the levels off. The flow's
+# own 6_final.spef, one file for both corners from the layout tool's
+# extractor, read the top's clock tree about 40 ps slower at FF.
+FLAT_TOP_PARASITICS ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+FLAT_SLICE_PARASITICS ?= $(BUILD_DIR)/signoff/$(SLICE)/parasitics
+flat_spef = $(1)/$(if $(filter fast,$(2)),FF,SS).spef
+FLAT_SLICE_SLOW_LIB ?= $(SLICE_SLOW_LIB)
+FLAT_SLICE_FAST_LIB ?= $(SLICE_FAST_LIB)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
@@ -21,7 +30,8 @@ FLAT_FAIL_UNCERTAINTY ?= 200
 
 flat_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(SRAM_LIB)
 
-flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SLOW_LIB) $(FLAT_SLICE_FAST_LIB) \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(FLAT_TOP_PARASITICS),$(corner)) $(call flat_spef,$(FLAT_SLICE_PARASITICS),$(corner)))
 
 define flat_check_inputs
 	@for file in $(flat_inputs); do \
@@ -30,15 +40,19 @@ define flat_check_inputs
 endef
 
 flat_environment = FLAT_MODE=$(1) FLAT_CORNER=$(2) LIB_FILES="$(call flat_libs,$(2))" \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=constraints/$(TOP).$(1).sdc \
-  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_SDC=constraints/$(SLICE).$(1).sdc \
-  SLICE_FIGURES=$(FLAT_BUILD)/slice_$(1)_$(2).txt
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(2)) TOP_SDC=constraints/$(TOP).$(1).sdc \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(call flat_spef,$(FLAT_SLICE_PARASITICS),$(2)) SLICE_SDC=constraints/$(SLICE).$(1).sdc \
+  SLICE_FIGURES=$(FLAT_BUILD)/slice_$(1)_$(2).txt \
+  SLICE_LIB=$(if $(filter fast,$(2)),$(FLAT_SLICE_FAST_LIB),$(FLAT_SLICE_SLOW_LIB)) \
+  TOP_REFERENCES=$(FLAT_BUILD)/top_$(1)_$(2).txt
 
 # One flat session after the slice alone: mode, corner, log tag, extra
 # settings. Its status is that of the flat session.
-flat_run = rm -f $(FLAT_BUILD)/slice_$(1)_$(2).txt; \
+flat_run = rm -f $(FLAT_BUILD)/slice_$(1)_$(2).txt $(FLAT_BUILD)/top_$(1)_$(2).txt; \
   $(call flat_environment,$(1),$(2)) $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_slice_alone.tcl \
     > $(FLAT_BUILD)/slice_$(1)_$(2).log 2>&1; \
+  $(call flat_environment,$(1),$(2)) $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_top_alone.tcl \
+    > $(FLAT_BUILD)/top_$(1)_$(2).log 2>&1; \
   $(call flat_environment,$(1),$(2)) $(4) $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
     > $(FLAT_BUILD)/flat_$(1)_$(2)$(3).log 2>&1
 
@@ -66,6 +80,17 @@ flat-timing-fails:
 	  echo "flat-timing-fails: the report failed on the crossings, as it must"; \
 	else \
 	  echo "flat-timing-fails: the report failed, but not on the crossings"; exit 1; \
+	fi
+	@echo "flat-timing-fails: expecting the flat timing to fail on a references file with a line short of its mean arrival"
+	@if $(call flat_environment,func,slow) TOP_REFERENCES=tests/cases/flat_references_bad.txt \
+	  $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/flat_func_slow_bad_references.log 2>&1; then \
+	  echo "flat-timing-fails: the report passed with a bad references file"; exit 1; \
+	fi; \
+	if grep -q "^FAIL top_alone" $(FLAT_BUILD)/flat_func_slow_bad_references.log; then \
+	  grep "^FAIL top_alone" $(FLAT_BUILD)/flat_func_slow_bad_references.log; \
+	  echo "flat-timing-fails: the report failed on the references, as it must"; \
+	else \
+	  echo "flat-timing-fails: the report failed, but not on the references"; exit 1; \
 	fi
 
 # Latency: the bench's latency run, in Verilator (verilator) or in the

@@ -2,20 +2,20 @@ name,figure,value
 usb4_tx,bench_lane_align_words,1
 usb4_tx,bench_latency_ns,20.5
 usb4_tx,bench_port_gbps,120.7
-usb4_tx,cell_area_um2,5133.11
+usb4_tx,cell_area_um2,5285.61
 usb4_tx,core_area_um2,91116.8
 usb4_tx,die_area_um2,92756.8
 usb4_tx,excepted_endpoints,776
 usb4_tx,exceptions,14
-usb4_tx,hold_slack_ns,0.003983
+usb4_tx,hold_slack_ns,0.004735
 usb4_tx,max_delays_ns,0.6835
 usb4_tx,multicycles,7
 usb4_tx,period_ns,0.6835
-usb4_tx,power_mw,137.385
-usb4_tx,setup_slack_ns,0.017009
+usb4_tx,power_mw,137.594
+usb4_tx,setup_slack_ns,0.016144
 usb4_tx,synth_cells,19161
 usb4_tx,timed_endpoints,35595
-usb4_tx,wire_length_um,394629
+usb4_tx,wire_length_um,413604
 usb4_tx_slice,bench_lane_align_words,1
 usb4_tx_slice,bench_latency_ns,20.5
 usb4_tx_slice,bench_port_gbps,120.7

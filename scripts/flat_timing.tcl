@@ -154,6 +154,64 @@ if {$added != 0} {
   }
 }
 
+# Where the port budgets count from: the references that the top's SDC
+# picks with the top timed alone (scripts/flat_top_alone.tcl), as its
+# sign-off picks them. Read flat, at_mean_arrival would also find the slices'
+# registers and move the budgets, so the flat timing takes the recorded
+# reference for each call and notes the flat one beside it.
+set references_file [expr {[info exists ::env(TOP_REFERENCES)] ? $::env(TOP_REFERENCES) : ""}]
+set top_references {}
+set references_problem ""
+if {$references_file eq "" || ![file readable $references_file]} {
+  set references_problem "no references of the top timed alone ($references_file)"
+} else {
+  set stream [open $references_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 4 || [lindex $line 0] ne "reference"} {
+      set references_problem "unparsed line in $references_file: $line"
+      break
+    }
+    dict set top_references [lindex $line 1] [lindex $line 2]
+  }
+  close $stream
+  if {$references_problem eq "" && [dict size $top_references] == 0} {
+    set references_problem "$references_file names no reference"
+  }
+}
+check top_alone [expr {$references_problem eq ""}] \
+  [expr {$references_problem eq "" ? "port budget references of the top timed alone read from $references_file" : $references_problem}]
+if {$references_problem ne ""} {
+  finish
+}
+
+set reference_notes {}
+set references_missing {}
+rename source tcl_source
+proc source {file args} {
+  uplevel 1 [list tcl_source $file {*}$args]
+  if {[info procs ::at_mean_arrival] ne "" && [info procs ::signoff_at_mean_arrival] eq ""} {
+    rename ::at_mean_arrival ::signoff_at_mean_arrival
+    proc ::at_mean_arrival {clock} {
+      set flat [::signoff_at_mean_arrival $clock]
+      set index [lsearch -exact $flat -reference_pin]
+      set flat_pin [expr {$index < 0 ? "-" : [get_full_name [lindex $flat $index+1]]}]
+      if {![dict exists $::top_references $clock]} {
+        lappend ::references_missing $clock
+        return $flat
+      }
+      set pin [dict get $::top_references $clock]
+      lappend ::reference_notes [list $clock $pin $flat_pin]
+      if {$pin eq "-"} {
+        return [list -clock $clock]
+      }
+      return [list -clock $clock -reference_pin [get_pins $pin]]
+    }
+  }
+}
+
 # Read the top's constraints with the clock tree built, as sign-off does.
 # Clocks, derates and uncertainty come from this file alone.
 set ::clock_tree_built 1
@@ -161,7 +219,27 @@ with_output_to_variable sdc_log {
   read_sdc $::env(TOP_SDC)
 }
 puts -nonewline $sdc_log
+rename source {}
+rename tcl_source source
+check top_references [expr {[llength $references_missing] == 0 && [llength $reference_notes] > 0}] \
+  "[llength $reference_notes] budget references taken from the top timed alone, none recorded for [lsort -unique $references_missing]"
 set_propagated_clock [all_clocks]
+set alone_means {}
+set stream [open $references_file]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 4} {
+    dict set alone_means [lindex $line 1] [lindex $line 3]
+  }
+}
+close $stream
+foreach note [lsort -unique $reference_notes] {
+  lassign $note clock pin flat_pin
+  set alone [expr {$pin eq "-" ? "the clock's source, as the top alone has no register of it" : \
+    "$pin as the top alone picks (mean arrival [dict get $alone_means $clock] ps)"}]
+  set flat [expr {$flat_pin eq "-" ? "the clock's source" : \
+    [format "%s (mean arrival %.1f ps)" $flat_pin [mean_clock_arrival $clock]]}]
+  puts "NOTE budgets on $clock count from $alone; read flat, the SDC would count from $flat"
+}
 foreach item $moved {
   puts "flat_timing: top exception $item, taken as -through"
 }
