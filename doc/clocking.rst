@@ -139,22 +139,25 @@ You can set the limits with ``TX_INSERTION_LIMIT``,
 Results
 -------
 
-From the routed top of run 016, extracted parasitics. The figures inside the
+From the routed top of run 028 (``make eco-top`` runs the report on the
+final layout), with the layout tool's extraction. The figures inside the
 slices rest on the slices' timing models, and those at the SRAMs on the
 SRAM's typical-only view, so they are estimates.
 
 ===========================================  ==================  ==================
 figure                                       slow corner         fast corner
 ===========================================  ==================  ==================
-``clk_tx``, registers and SRAMs              456 to 551 ps       231 to 310 ps
-``div2`` inside the slices                   530 to 574 ps       287 to 316 ps
-``div4`` inside the slices                   477 to 492 ps       266 to 276 ps
-``clk_ring``, top and slices                 366 to 395 ps       219 to 239 ps
-beats, ``div2`` after ``clk_tx``             +33 to +86 ps       +11 to +42 ps
-credits, ``clk_tx`` after ``div2``           -92 to -35 ps       -48 to -11 ps
-``rst_div``, ``div4`` after ``clk_tx``       -10 to +5 ps        +8 to +19 ps
-``div4`` less ``div2`` at the slice pins     -8 to +4 ps         -7 to +5 ps
-divider registers                            22 ps               12 ps
+``clk_tx``, registers and SRAMs              482 to 547 ps       244 to 305 ps
+``div2`` inside the slices                   557 to 593 ps       302 to 324 ps
+``div4`` inside the slices                   491 to 506 ps       268 to 280 ps
+``clk_ring``, top and slices                 411 to 429 ps       226 to 243 ps
+beats, ``div2`` after ``clk_tx``             +30 to +84 ps       +13 to +41 ps
+credits, ``clk_tx`` after ``div2``           -86 to -27 ps       -42 to -12 ps
+``rst_div``, ``div4`` after ``clk_tx``       -36 to -20 ps       -13 to -1 ps
+``div4`` less ``div2`` at the slice pins     -5 to +3 ps         -3 to +3 ps
+divider registers                            68 ps, 414 to 479   34 ps, 210 to 271
+                                             ps ahead of the     ps ahead of the
+                                             rest of ``clk_tx``  rest of ``clk_tx``
 ===========================================  ==================  ==================
 
 The report does not check the shift mode, where the bypass multiplexers put

@@ -62,8 +62,10 @@ First review
      - The ``clk_tx`` trunk starts from a copy of the divided clocks' output
        stage, and the slot registers' leaf is padded toward the slice's own
        ``div2`` insertion (spec, "Clock distribution").
-     - the project's flat-timing script at SS and FF on the routed databases
-       (insertion 650 and 765 ps, crossing skew 120 ps); not run yet.
+     - ``make report-clocks`` and ``make flat-timing`` at SS and FF on the
+       routed databases (insertion 650 and 765 ps, crossing skew 120 ps):
+       insertion 547 and 593 ps at SS, crossing skew at most 86 ps, and
+       every flat crossing met in both modes (run 028).
    * - R5
      - The platform's model of ``fakeram_256x128`` ORs each write into the old
        word and drives X after a cycle without a read; words read back wrong
@@ -143,4 +145,7 @@ Second review
        ``div2`` and ``div4`` at its pins, in both modes, and the top's trunks
        are checked against it (spec, "Clock distribution").
      - slice sign-off with the window in its constraints (passed, run 020);
-       the check of the top's trunks and flat timing are not run yet.
+       the top's trunks within -4.7 to +3.0 ps at the slice pins at SS
+       (``make report-clocks``), and the gearbox crossings ``div2_div4`` and
+       ``div4_div2`` met flat in both modes at SS and FF (``make
+       flat-timing``, run 028).

@@ -41,3 +41,7 @@ AND2x2, RVT (after ECO)   +1.9 ps            +11.4 ps
 ========================  =================  =================
 
 These are the flow's stage reports of the top's worst end at each corner.
+On the layout of run 028 the ECO again swapped that cell, AND2x2 LVT to RVT
+on the same end (``u_port0.u_ingress.sender_credits[3]``, -0.81 ps before),
+after which the flow's reports read +1.3 ps of hold at FF and +10.7 ps of
+setup at SS.

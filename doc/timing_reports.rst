@@ -209,44 +209,38 @@ specification's 23 ns.
 Results
 -------
 
-These figures come from the routed top and slice of run 023 (commit 5e4cdf6
-and the slice of run 022), with the flow's SPEF files. The SRAM paths rest on
-the SRAM's typical-only view, so they are estimates.
+These figures come from the routed top of run 028 and the slice of run 025
+(rebuilt in run 028 to the same figures), with the sign-off command's
+parasitics of both levels. The SRAM paths rest on the SRAM's typical-only
+view, so they are estimates.
 
 Flat timing, worst slack in ps, setup over hold:
 
 ==============  ===================  ===================  ===================  ===================
 group           func, SS             func, FF             shift, SS            shift, FF
 ==============  ===================  ===================  ===================  ===================
-``beats``       +91.6 / +883.2       +372.0 / +777.5      +9038.8 / +324.9     +9376.5 / +154.2
-``rst_div``     +1134.3 / +1086.0    +1549.1 / +870.8     +8755.3 / +528.0     +9227.5 / +247.7
-``returns``     +127.9 / +190.1      +404.1 / +82.3       +9290.1 / +79.8      +9501.3 / +29.3
-``div2_div4``   +859.0 / +63.3       +1068.7 / +15.3      +9288.7 / +78.5      +9490.7 / +22.7
-``div4_div2``   +537.7 / +92.7       +926.4 / +33.2       +8926.9 / +107.4     +9307.8 / +40.2
-``inside``      +258.7 / +32.2       +803.8 / +6.9        +1037.1 / +32.2      +1207.0 / +6.9
-all paths       **-394.7** / +26.4   +158.5 / +6.9        met / **-23.4**      met / **-15.0**
-checks          44 passed, 1 failed  45 passed            24 passed, 1 failed  24 passed, 1 failed
+``beats``       +90.0 / +899.0       +380.6 / +780.6      +9037.7 / +340.1     +9385.4 / +156.9
+``rst_div``     +809.5 / +1076.5     +1381.0 / +868.5     +8430.4 / +518.5     +9059.5 / +245.2
+``returns``     +101.7 / +205.1      +391.2 / +94.5       +9263.3 / +95.3      +9488.0 / +41.8
+``div2_div4``   +346.2 / +69.4       +827.2 / +23.4       +8775.1 / +85.2      +9249.0 / +30.9
+``div4_div2``   +514.8 / +98.8       +931.2 / +30.6       +8904.5 / +112.8     +9312.7 / +37.3
+``inside``      +327.5 / +31.6       +827.2 / +8.3        +1004.2 / +31.6      +1190.5 / +8.3
+all paths       +11.8 / +23.4        +170.1 / +1.8        +409.5 / +23.4       +554.7 / +1.3
+checks          47 passed            47 passed            27 passed            27 passed
 ==============  ===================  ===================  ===================  ===================
 
-Every named crossing passes. The three failures are port budgets, and each
-comes from the reference that the constraints give a port, the mean clock
-arrival over the registers, which moves into the slices when they are read
-flat:
+The worst ends of all paths: ``func`` setup at SS from ``tp0_valid`` into
+``u_port0.u_ingress`` (+11.8 ps), hold at FF on the same end (+1.8 ps), and
+``shift`` hold at FF from the last scan flop of ``u_slice7`` to
+``scan_out[7]`` (+1.3 ps), one of the outputs that the flow now pads
+(``runs/028_flat_port_budgets.rst``).
 
-* ``func`` at SS, ``div2`` setup -394.7 ps from ``scan_in[4]`` to the first
-  scan flop of ``u_slice4``. Flat, the mean ``div2`` arrival lies inside the
-  slices, while the top with the slices as models counts from the ideal
-  edge and meets the same path.
-* ``shift`` at SS and FF, ``clk_tx`` hold -23.4 ps and -15.0 ps from the
-  transport inputs into ``u_port0.u_ingress``. In shift mode the slices'
-  registers carry ``clk_tx`` too, which moves the mean later. Sign-off of
-  the top meets hold there in both modes.
-
-The table and the figures above are from the layout of run 023. On the
-layout of run 026 every named crossing passes again, and the same three port
-budgets fail: ``div4`` setup -324.8 ps from ``scan_in[6]`` into ``u_slice6``
-(``func`` at SS), and ``clk_tx`` hold -21.3 ps and -22.3 ps from
-``tp0_valid`` into ``u_port0.u_ingress`` (``shift`` at SS and FF).
+Earlier layouts failed three port budgets flat (run 027: ``div4`` setup
+-324.8 ps from ``scan_in[6]`` into ``u_slice6`` in ``func`` at SS, and
+``clk_tx`` hold -21.3 ps and -22.3 ps from ``tp0_valid`` in ``shift``),
+because the flat session let ``at_mean_arrival`` pick references inside the
+slices; run 028 records the cause, the 353 shift-mode output hold misses
+that the top-alone references then showed, and their fix.
 
 With 200 ps added to the setup uncertainty, ``beats`` and ``returns`` setup
 fail and ``make flat-timing-fails`` passes.
@@ -258,17 +252,18 @@ two, both on the normal map. That is a sample of the 32,896 arrival phases
 ``make latency-sweep`` runs the same test with a lone word at every phase of
 both ports, and fails if a phase is missed (``make latency-sweep-fails``
 shows it failing at an even spacing). ``make report-latency`` adds the routed
-clocks and outputs to the sampled run's figures. On the layout of run 026:
+clocks and outputs to the sampled run's figures. On the layout of run 028,
+with the sign-off command's parasitics:
 
 ======  ============  ============  ===========  ===========  =============
 port    sampled run   every phase   routed SS    routed FF    alignment
 ======  ============  ============  ===========  ===========  =============
-0       20.50 ns      21.19 ns      21.12 ns     20.79 ns     1 PHY word
-1       19.14 ns      20.51 ns      19.68 ns     19.39 ns     0 PHY words
+0       20.50 ns      21.19 ns      21.12 ns     20.80 ns     1 PHY word
+1       19.14 ns      20.51 ns      19.73 ns     19.43 ns     0 PHY words
 ======  ============  ============  ===========  ===========  =============
 
-The routed columns rest on the sampled run. The routed part is +615 ps at SS
-and +293 ps at FF on port 0, so the worst phase gives an estimated 21.8 ns at
+The routed columns rest on the sampled run. The routed part is +623 ps at SS
+and +303 ps at FF on port 0, so the worst phase gives an estimated 21.8 ns at
 SS, within the 23 ns limit. Every check of the latency report passed.
 
 Not checked

@@ -8,7 +8,7 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Routed top level of run 026 (M3 to M6, drawn by scripts/layout_picture.py): slices along the south edge, SRAM pairs and port logic along the north edge](doc/images/usb4_tx_routed.png)
+![Routed top level of run 028 (M3 to M6, drawn by scripts/layout_picture.py): slices along the south edge, SRAM pairs and port logic along the north edge](doc/images/usb4_tx_routed.png)
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
@@ -16,40 +16,40 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 Figures come from the commits and runs named in the table; `runs/runs.csv`
 lists every run, and `runs/signoff.csv` the sign-off command's recorded
-figures. `make signoff` from a clean build (run 027, commit 6a77564) gave
-SIGNOFF PASS at both levels and passed every project check but flat timing,
-so the design is not yet signed off; its status is below.
+figures. `make signoff` from a clean build (run 029, commit 8b4690a) gave
+SIGNOFF PASS at both levels and passed every project check and report; its
+status is below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 027 (`make signoff`), commit 6a77564 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 029 (`make signoff`), commit 8b4690a |
 | slice setup, worst of func and shift | >= 0 | +133 ps (func SS) | run 025 |
 | slice hold, worst of func and shift | >= 0 | +5.6 ps (shift FF) | run 025 |
 | slice IR drop | <= 1% | 0.20% (1.37 mV) | run 025 |
 | slice power at TT | none | 5.90 mW | run 025 |
 | slice utilization | 70% | 70.1% of a 69.12 x 50.76 um die | run 025 |
 | channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
-| top setup / hold, sign-off, worst | >= 0 | +17.0 ps (func SS) / +4.0 ps (FF) | run 026 |
-| top setup / hold, flow report after the hold ECO | >= 0 | +11.4 ps SS / +1.9 ps FF | run 026 (`make eco-top`) |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 027 (`make signoff`), commit 6a77564; run 026 |
-| top IR drop | <= 2% | 1.26% VDD (8.8 mV), 1.33% VSS (9.3 mV), SRAMs at 8.09 mW | run 026 |
-| top power at TT | none | 137.4 mW | run 026 |
-| top DRC | 0 | 0 (178,827 stock-block markers not judged) | run 026 |
-| insertion to full-rate flops, SS / FF | <= 650 ps | 544 / 304 ps | run 026 layout, `make report-clocks` |
-| insertion to divided-clock flops, SS / FF | <= 765 ps | 591 / 322 ps (slice part from its model) | same |
-| skew within clk_tx, SS / FF | <= 120 ps | 64 / 61 ps, the divider's two registers aside (listed) | same |
-| skew at crossing pairs | <= 120 ps | at most 87 ps | same |
-| flat timing, named crossings, both modes, SS and FF | >= 0 | all met; three port budgets fail flat only (listed) | `make flat-timing`, run 026 layout |
-| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.79 ns FF | run 026 layout, bench of e744234 |
+| top setup / hold, sign-off, worst | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 028 |
+| top setup / hold, flow report after the hold ECO | >= 0 | +10.7 ps SS / +1.3 ps FF | run 028 (`make eco-top`) |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 029 (`make signoff`), commit 8b4690a |
+| top IR drop | <= 2% | 1.68% VDD (11.7 mV), 1.35% VSS (9.5 mV), SRAMs at 8.09 mW | run 028 |
+| top power at TT | none | 137.6 mW | run 028 |
+| top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 028 |
+| insertion to full-rate flops, SS / FF | <= 650 ps | 547 / 305 ps | run 028 layout, `make report-clocks` |
+| insertion to divided-clock flops, SS / FF | <= 765 ps | 593 / 324 ps (slice part from its model) | same |
+| skew within clk_tx, SS / FF | <= 120 ps | 65 / 61 ps, the divider's two registers aside (listed) | same |
+| skew at crossing pairs | <= 120 ps | at most 86 ps | same |
+| flat timing, both modes, SS and FF | >= 0 | all met; worst +11.8 ps setup (func SS), +1.3 ps hold (shift FF) | `make flat-timing`, run 028 layout |
+| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.80 ns FF | run 028 layout, bench of dca8c65 |
 | latency in RTL simulation (`latency_ns`), sampled phases | <= 23 ns | 20.50 ns (30 cycles) | bench of dca8c65 |
 | latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep`, dca8c65 |
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | bench of 638297c |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 28 / 17 | bench of 638297c |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 025 |
+| coverage, lines and branches, both levels | 90% | 100% / 100% | run 028, bench of dca8c65 |
+| mutants, top: all / control | 26 of 30 / 14 of 20 | 28 / 17 | run 028, bench of dca8c65 |
+| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 028, bench of dca8c65 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
-| SLVT share | <= 35% | slice 0.0%, top 4.2% (routed) | `scripts/check_vt.tcl`, run 026 layout |
+| SLVT share | <= 35% | slice 0.0%, top 4.0% (routed) | `scripts/check_vt.tcl`, run 028 layout |
 | slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 025 |
 | top own size | about 30,000 cells | 19,161 cells | run 022 |
 
@@ -64,25 +64,42 @@ model of the lane-change protocol, the full-size RTL and the reference model
 with its self-checking bench (twelve runs), coverage and mutants in CI, the
 constraints of both modes at both levels with a written reason for every
 exception, and the flow of both levels to GDS with the plan's own clock
-trunks. Both levels pass the sign-off command in full, from one `make
-signoff` run (run 027). Scan shift
-through all 13 chains, the four-state reset run, flat timing, the clock and
-latency reports and the hand-off views (`make views`) are the project's own
-checks and reports; the sign-off command runs none of them.
+trunks. Both levels pass the sign-off command in full, and the project's
+own checks and reports pass, from one `make signoff` run from a clean build
+(run 029). Scan shift through all 13 chains, the four-state reset run, flat
+timing, the clock and latency reports and the hand-off views (`make views`)
+are the project's own checks and reports; the sign-off command runs none of
+them.
 
-Open, as listed in `signoff/pending`:
+The flat timing's three port-budget misses of run 027 came from the flat
+session counting budgets from references inside the slices; it now counts
+them from the references of the top alone, as the top's sign-off and
+hand-off views do, and reads the sign-off command's parasitics. That showed
+353 PHY outputs short of shift-mode hold by up to 25 ps at FF, which the
+flow never timed; the flow's SDC now pads them (run 028,
+`runs/028_flat_port_budgets.rst`).
 
-- Three port budgets fail only in the flat timing view (`make flat-timing`),
-  where the mean clock arrival they count from moves into the slices. Until
-  the project's own scripts pass too, the design is not signed off.
-- The divider's own two registers stand 413 to 477 ps ahead of the rest of
+Open, as listed in `signoff/pending` (project rows, which the sign-off
+command does not judge):
+
+- The divider's own two registers stand 414 to 479 ps ahead of the rest of
   clk_tx at SS, which the specification's clock structure sets.
 - The limits file adds its 4 mW per SRAM to the 4.09 mW of the SRAM's
   Liberty model, so power and IR drop count 8.09 mW per SRAM where the
   specification counts 4 mW. The top passes even so.
-- The bench changed after run 027 (commit dca8c65). The sign-off command's
-  bench and coverage checks pass on it at both levels; its mutant and
-  gate-level checks have not been run on it outside CI.
+
+Weaknesses found and not mended:
+
+- The sign-off command's timer took the early derate on the reference
+  register's clock for the hold check of an output counted against a
+  register (`phy5_word[86]` read +13.6 ps there and -25.1 ps in the flat
+  timing before the fix, run 028). Its hold figures at such outputs are
+  optimistic by about 10% of that register's clock latency; the flat timing
+  (`make flat-timing`), which applies the derates on both sides, stands in.
+- The worst IR point moved to a hold pad on a PHY output at the south edge
+  (1.68% VDD, run 028), inside the 2% limit.
+- The flat timing's worst hold ends are thin: +1.3 ps (shift, FF, to
+  `scan_out[7]`) and +1.8 ps (func, FF, from `tp0_valid`).
 
 The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
 plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
