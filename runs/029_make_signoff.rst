@@ -23,9 +23,8 @@ Steps::
   signoff: 9 steps passed; failed: none
 
 The checkout stood outside the project's folder, where the sign-off
-command's ``lock`` check finds no lock to compare with and reports N/A
-("there is no ../shared/lock, so nothing was compared"). In the project's
-own folder ``signoff lock`` passed on the same commit (``LOCK PASS``, 0 of
+command's ``lock`` check finds no lock to compare with and reports N/A. In
+the project's own folder ``signoff lock`` passed on the same commit (``LOCK PASS``, 0 of
 2 locked files missing or changed), and so did the ``lock`` check of the
 slice's and the top's runs of run 028.
 

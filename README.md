@@ -22,7 +22,7 @@ status is below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 029 (`make signoff`), commit 8b4690a |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 26 checks and lock N/A in a checkout outside the project folder (`signoff lock` passes) | run 029 (`make signoff`), commit 8b4690a |
 | slice setup, worst of func and shift | >= 0 | +133 ps (func SS) | run 025 |
 | slice hold, worst of func and shift | >= 0 | +5.6 ps (shift FF) | run 025 |
 | slice IR drop | <= 1% | 0.20% (1.37 mV) | run 025 |
@@ -31,7 +31,7 @@ status is below.
 | channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
 | top setup / hold, sign-off, worst | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 028 |
 | top setup / hold, flow report after the hold ECO | >= 0 | +10.7 ps SS / +1.3 ps FF | run 028 (`make eco-top`) |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 029 (`make signoff`), commit 8b4690a |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks and lock N/A as above | run 029 (`make signoff`), commit 8b4690a |
 | top IR drop | <= 2% | 1.68% VDD (11.7 mV), 1.35% VSS (9.5 mV), SRAMs at 8.09 mW | run 028 |
 | top power at TT | none | 137.6 mW | run 028 |
 | top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 028 |
