@@ -47,3 +47,7 @@ flat timing                     -                     47, 47, 27 and 27 checks p
                                                       (func SS, FF; shift SS, FF)
 latency, routed, port 0         -                     21.12 ns SS, 20.80 ns FF
 ==============================  ====================  ====================
+
+CI's script (``.ci/run``, empty ``HOME``) then ran in a fresh checkout of
+commit 0ad440d, which holds this record and the documents: ``ci-function``,
+``ci-flow``, ``ci-early`` and ``ci-checks`` passed (4 passed, 0 failed).
