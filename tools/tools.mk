@@ -18,12 +18,6 @@ TOP_TOOL_SETTINGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOP_ROUTE_HOOKS)
 EQUIV_EXE ?= eqcheck
 include tools/equiv.mk
 
-# Installed commands that CI needs
-CI_COMMANDS := signoff gatesyn laypnr poppy eqcheck openroad verilator tclsh python3
 
-.PHONY: check-tools
-check-tools:
-	@for tool in $(CI_COMMANDS); do \
-	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
-	done; \
-	echo "ci: $(words $(CI_COMMANDS)) installed commands found"
+# Installed commands that CI needs (make check-tools)
+CI_COMMANDS := signoff gatesyn laypnr poppy eqcheck openroad verilator tclsh python3
