@@ -4,7 +4,14 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD_DIR)/ci
 LEVELS := usb4_tx_slice usb4_tx
 
-.PHONY: ci ci-function ci-early ci-checks
+.PHONY: ci ci-function ci-early ci-checks check-tools
+
+# Installed commands, as tools/tools.mk lists them
+check-tools:
+	@for tool in $(CI_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done; \
+	echo "ci: $(words $(CI_COMMANDS)) installed commands found"
 
 # Every step runs; the job fails at the end if any of them failed
 ci:
