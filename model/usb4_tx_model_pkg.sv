@@ -88,10 +88,11 @@ package usb4_tx_model_pkg;
     return product;
   endfunction
 
-  function automatic void build_tables();
+  // The sequence array is cleared on every call of the function that holds
+  // it, so the check of tables_ready stays outside it
+  function automatic void fill_tables();
     bit sequence_bits [SCRAMBLED_PER_INTERVAL * 64];
     bit [7:0] power;
-    if (tables_ready) return;
 
     // scrambler sequence, b0 to b22 all ones
     for (int n = 0; n < SCRAMBLED_PER_INTERVAL * 64; n++) begin
@@ -119,6 +120,10 @@ package usb4_tx_model_pkg;
       rs_generator[0] = gf_mul(rs_generator[0], alpha_power[root]);
     end
     tables_ready = 1;
+  endfunction
+
+  function automatic void build_tables();
+    if (!tables_ready) fill_tables();
   endfunction
 
   function automatic bit [63:0] scramble_mask(int m);

@@ -1432,6 +1432,62 @@ module usb4_tx_tb;
     #(400.0);
     stop_traffic();
     drain(3000);
+    late_lanes();
+  endtask
+
+  // first marker window in which a slot is on, -1 if none
+  function automatic longint first_on_window(slot_receiver slot);
+    longint window;
+    if (!slot.window_state.first(window)) return -1;
+    do if (slot.window_state[window] != STATE_OFF) return window;
+    while (slot.window_state.next(window));
+    return -1;
+  endfunction
+
+  // Slots that every other run turns on only in the first two intervals
+  // after a reset. The first marker moves 37 slots through the 55-slot
+  // gearbox pattern from one interval to the next, so holding rst_ring_n
+  // one more interval each round, which holds back the LANE_CFG that the
+  // ports ask for, brings the turn-on to a new place of the pattern.
+  localparam int LATE_ROUNDS = 17;
+
+  task automatic late_lanes();
+    bit [7:0] joining = 8'b0011_0011;
+    longint first_window [8];
+    longint previous = -1;
+    realtime placed;
+    bit ready;
+    for (int hold = 0; hold < LATE_ROUNDS; hold++) begin
+      take_ring(0);
+      ring_fall_after();
+      assert_ring_reset();
+      pulse_tx_reset(32);
+      wait_enabled(300);
+      #(hold * interval_ns);
+      release_ring_reset();
+      release_ring();
+      for (int p = 0; p < 2; p++) receivers[p].expect_config(config_of(config_register[p]), $realtime);
+      wait_aligned(joining, 3 * interval_ns);
+
+      // A receiver that aligns just ahead of the marker's words decodes the
+      // window at the next marker, so wait up to two intervals for it
+      placed = $realtime;
+      do begin
+        #(50.0);
+        for (int s = 0; s < 8; s++) first_window[s] = joining[s] ? first_on_window(receivers[s / 4].slots[s % 4]) : -1;
+        ready = 1;
+        for (int s = 0; s < 8; s++) if (joining[s] && first_window[s] < 0) ready = 0;
+      end while (!ready && $realtime - placed < 2 * interval_ns);
+
+      // every joining slot comes on later than in the round before
+      $display("%0t: late round %0d, rst_ring_n held %0d intervals, slices 0 1 4 5 on from markers %0d %0d %0d %0d", $realtime, hold,
+               hold, first_window[0], first_window[1], first_window[4], first_window[5]);
+      for (int s = 0; s < 8; s++)
+        if (joining[s] && first_window[s] <= previous)
+          fail($sformatf("slice %0d came on at marker %0d, not after marker %0d of the round before", s, first_window[s], previous));
+      previous = first_window[0];
+      for (int s = 0; s < 8; s++) if (joining[s] && first_window[s] < previous) previous = first_window[s];
+    end
   endtask
 
   // every register of every node
