@@ -467,17 +467,38 @@ The sequencer keeps the divider running for four more ``div4`` cycles (16
 ``div4`` edges, and then stops it. ``div2``, ``div4`` and the ``phy{s}_clk``
 clocks then stay low.
 
-*Release.* When the synchronized reset falls and the assertion sequence has
-ended, the divider starts in its fixed phase. ``rst_div`` falls 16
-``clk_tx`` cycles (four ``div4`` cycles) later, on a phase-0 cycle. Each
-slice registers ``rst_div`` once more on ``div4``, so all slices leave reset
-on the same ``div4`` edge. The ports are enabled 16 ``clk_tx`` cycles after
-``rst_div`` falls, and then return their initial credits.
+*Release.* The release is counted in rising edges of ``clk_tx`` from edge 0,
+the first edge at which the synchronizer samples ``rst_tx_n`` high. The
+synchronized reset falls on edge 1. After a reset that was sampled low on at
+least 28 edges, which every reset of the minimum length is, the divider starts
+in its fixed phase on edge 4. The table gives the edge that launches each
+event, so a ``clk_tx`` register at the ports samples it on the edge after.
+
+================================================================  ====
+event                                                             edge
+================================================================  ====
+first rising edge of ``div2``, ``div4`` and every ``phy{s}_clk``     4
+``rst_div`` falls                                                   21
+both ports enabled, first ``tp{p}_credit``                          38
+================================================================  ====
+
+``rst_div`` falls in phase 0 of the fifth ``div4`` cycle. Each slice
+registers it once more on ``div4`` (edge 24), so all slices leave reset on the
+same ``div4`` edge. The ports return their eight initial credits on
+consecutive cycles from edge 38. When the pin rises half a cycle before
+edge 0, the sender sees the first credit on edge 39, which is 39.5 cycles
+(27.0 ns) after the pin rises.
+
+A pulse sampled low on fewer than 28 edges does not clear the divider. The
+divider then restarts on edge 3, or, if the assertion sequence is still
+running, 5 cycles after the last ``div4`` rise of that sequence. ``rst_div``
+falls 17 edges and the ports are enabled 34 edges after that restart, as in
+the table.
 
 The minimum low time of ``rst_tx_n`` is 32 ``clk_tx`` cycles (21.9 ns). A
 shorter pulse that the synchronizer catches still runs the whole sequence. The
 port is out of service from the first synchronized cycle of the reset until
-it is enabled again, about 60 ``clk_tx`` cycles after the pin rises.
+it is enabled again on edge 38 of the release.
 
 A reset of ``rst_tx_n`` alone:
 

@@ -11,8 +11,8 @@ survivor also survived there.
 ==========  ===========================================================  =================================
 draw        mutant                                                       outcome
 ==========  ===========================================================  =================================
-top, all    ``tx_clock_div.sv:100``: the phase count's clear loads 1    changes the release timing only;
-            instead of 0                                                 see below
+top, all    ``tx_clock_div.sv:100``: the phase count's clear loads 1    caught by the new release timing
+            instead of 0                                                 check
 top, all    ``tx_lane_map.sv:69``: port 0's ``credit_sample`` and       sequentially equivalent at the
             ``marker_seen`` never reset                                  ports
 top, ctrl   ``slice_gearbox.sv:150``: ``head_active_q`` resets to 1     equivalent at the ports
@@ -35,8 +35,26 @@ specification gave the release only as "about 60 ``clk_tx`` cycles after
 the pin rises", which is also wrong (the bench measures 27.0 ns to port 0's
 enable, about 39.5 cycles). The divider's own assertion catches the mutant
 on the RTL in four runs, but the netlist that the draw mutates has no
-assertions. The release timing is therefore to be specified exactly and
-checked at the ports.
+assertions. The specification now gives the release exactly, in ``clk_tx``
+edges from edge 0, the first edge that samples ``rst_tx_n`` high: the
+divided clocks and every ``phy{s}_clk`` restart on edge 4, ``rst_div``
+falls on edge 21 and both ports return their first credit on edge 38, after
+any reset sampled low on 28 edges or more (``doc/spec.rst``, ``rst_tx_n``).
+These figures come from the RTL and from a stand-alone simulation of the
+synchronizer, divider, sequencer and ingress FIFO with pulses of 2 to 300
+cycles. A monitor in the bench times every release of every run at the
+ports (the first ``phy{s}_clk`` rise after a gap and the first
+``tp{p}_credit``) and fails on any other edge; 121 releases over the twelve
+runs passed. On the mutated copy without the design's assertions, as the
+netlist has none, all twelve runs failed::
+
+  ERROR 3581.20 ns: phy0_clk restarted on edge 6 after rst_tx_n rose, specified edge 4 (32 low edges)
+  ERROR 3604.44 ns: port 0 enabled on edge 40 after rst_tx_n rose, specified edge 38
+
+The monitor does not see ``rst_div``, which is internal. For a pulse too
+short to clear the divider it expects the restart 3 or 5 cycles after the
+design's own last ``div4`` rise, so there it checks the restart only
+against the end of the sequence.
 
 Credit and marker samples. Only ``tx_port_ctrl`` reads them, at
 ``group_step`` while the port is out of reset. At the enable edge the real
@@ -87,23 +105,25 @@ was not changed.
 Bench check runs
 ----------------
 
-With the new check and a faster table set-up in the reference model (the
-scrambler sequence's local array is no longer cleared on every call), the
-sign-off command's function checks ran on both levels (``--only
+With the ``late_lanes`` check and a faster table set-up in the reference
+model (the scrambler sequence's local array is no longer cleared on every
+call), and then with the release monitor as well, the sign-off command's
+function checks ran on both levels (``--only
 bench,coverage,mutants,gatesim``):
 
-=====================================  ====================  ====================
-figure                                 run 028               this run
-=====================================  ====================  ====================
-top, bench / coverage / gatesim        pass                  pass
-top mutants, all                       28 of 30              28 of 30
-top mutants, control                   17 of 20              18 of 20
-slice mutants, all / control           29 of 30 / 20 of 20   29 of 30 / 20 of 20
-bench RTL simulation time, top         10.6 s                9.4 s
-lines and branches, both levels        100% / 100%           100% / 100%
-=====================================  ====================  ====================
+=====================================  ============  ===================  ===================
+figure                                 run 028       ``late_lanes``       and release monitor
+=====================================  ============  ===================  ===================
+bench, coverage, gatesim, both levels  pass          pass                 pass
+top mutants, all                       28 of 30      28 of 30             29 of 30
+top mutants, control                   17 of 20      18 of 20             18 of 20
+slice mutants, all / control           29 / 20       29 / 20              29 / 20
+bench RTL simulation time, top         10.6 s        9.4 s                7.2 s
+lines and branches, both levels        100% / 100%   100% / 100%          100% / 100%
+=====================================  ============  ===================  ===================
 
-The survivors left are the five judged equivalent or release-timing only
-above (``tx_clock_div.sv:100``, ``tx_lane_map.sv:69``,
-``slice_gearbox.sv:150``, ``slice_gearbox.sv:86`` and, in the slice's draw,
-``slice_gearbox.sv:88``).
+The survivors left are the four judged equivalent at the ports above
+(``tx_lane_map.sv:69``, ``slice_gearbox.sv:150`` and ``slice_gearbox.sv:86``
+in the top's draws, ``slice_gearbox.sv:88`` in the slice's). The bench in
+the four-state simulator (``make sim-four-state``) was not run on the new
+checks.

@@ -332,6 +332,115 @@ module usb4_tx_tb;
     end
   end
 
+  // Release timing, in clk_tx edges from edge 0, the first edge that samples
+  // rst_tx_n high. A reset sampled low on fewer than 28 edges does not clear
+  // the divider, so it restarts on edge 3, or five edges after its last div4
+  // rise when the assertion sequence is still running. Each output is sampled
+  // one edge after the edge that launches it.
+  localparam int CLEARED_LOW_EDGES = 28;
+  localparam int CLEARED_RESTART_EDGE = 4;
+  localparam int SHORT_RESTART_EDGE = 3;
+  localparam int RESTART_GAP_EDGES = 5;
+  localparam int ENABLE_EDGES = 34;
+  localparam int RELEASE_DEADLINE_EDGES = 80;
+
+  longint timing_edge;
+  longint release_start;
+  bit release_timed;
+  bit pin_was_high;
+  int low_edges;
+  int release_low_edges;
+  int releases_timed;
+  longint last_clock_rise [8];
+  bit clock_was_high [8];
+  longint clock_restart [8];
+  longint restart_expected [8];
+  longint first_credit [2];
+
+  function automatic string release_summary(longint edge_number);
+    string clocks = "";
+    string specified = "";
+    for (int s = 0; s < 8; s++)
+      if (clock_restart[s] != clock_restart[0] || s == 0) clocks = {clocks, $sformatf(" phy%0d %0d", s, clock_restart[s])};
+    if (restart_expected[0] >= 0) specified = $sformatf(" (specified %0d, %0d)", restart_expected[0], restart_expected[0] + ENABLE_EDGES);
+    return $sformatf("rst_tx_n release %0d after %0d low edges, edge %0d: clock restart%s, first credit %0d / %0d%s", releases_timed,
+                     release_low_edges, edge_number, clocks, first_credit[0], first_credit[1], specified);
+  endfunction
+
+  always @(posedge clk_tx) begin
+    bit pin_high;
+    bit complete;
+    longint edge_number;
+    pin_high = rst_tx_n === 1'b1;
+    timing_edge++;
+
+    // open a release on edge 0
+    if (pin_high && !pin_was_high) begin
+      release_timed = 1;
+      releases_timed++;
+      release_start = timing_edge;
+      release_low_edges = low_edges;
+      for (int s = 0; s < 8; s++) begin
+        clock_restart[s] = -1;
+        restart_expected[s] = -1;
+      end
+      for (int p = 0; p < 2; p++) first_credit[p] = -1;
+    end
+    if (!pin_high) low_edges++;
+    else if (!pin_was_high) low_edges = 0;
+    edge_number = timing_edge - release_start;
+
+    // first phy clock rise after its rest, checked against the last rise before it
+    for (int s = 0; s < 8; s++) begin
+      bit high;
+      high = phy_clk[s] === 1'b1;
+      if (high && !clock_was_high[s]) begin
+        if (release_timed && clock_restart[s] < 0 && timing_edge - 1 >= release_start &&
+            timing_edge - 1 - last_clock_rise[s] >= RESTART_GAP_EDGES) begin
+          clock_restart[s] = edge_number - 1;
+          restart_expected[s] = (release_low_edges >= CLEARED_LOW_EDGES) ? CLEARED_RESTART_EDGE : SHORT_RESTART_EDGE;
+          if (last_clock_rise[s] - release_start + RESTART_GAP_EDGES > restart_expected[s])
+            restart_expected[s] = last_clock_rise[s] - release_start + RESTART_GAP_EDGES;
+          if (clock_restart[s] != restart_expected[s])
+            fail($sformatf("phy%0d_clk restarted on edge %0d after rst_tx_n rose, specified edge %0d (%0d low edges)", s,
+                           clock_restart[s], restart_expected[s], release_low_edges));
+        end
+        last_clock_rise[s] = timing_edge - 1;
+      end
+      clock_was_high[s] = high;
+    end
+
+    // first credit once the port's reset has acted
+    for (int p = 0; p < 2; p++) begin
+      if (release_timed && pin_high && first_credit[p] < 0 && tp_credit[p] === 1'b1 &&
+          $realtime >= tx_fall_time + RESET_ACTS_CYCLES * period_ns) begin
+        first_credit[p] = edge_number - 1;
+        if (clock_restart[4 * p] < 0)
+          fail($sformatf("tp%0d_credit on edge %0d after rst_tx_n rose, before phy%0d_clk restarted", p, first_credit[p], 4 * p));
+        else if (first_credit[p] != restart_expected[4 * p] + ENABLE_EDGES)
+          fail($sformatf("port %0d enabled on edge %0d after rst_tx_n rose, specified edge %0d", p, first_credit[p],
+                         restart_expected[4 * p] + ENABLE_EDGES));
+      end
+    end
+
+    // close the release when it is complete, cut short or late
+    if (release_timed) begin
+      complete = first_credit[0] >= 0 && first_credit[1] >= 0;
+      for (int s = 0; s < 8; s++) complete &= clock_restart[s] >= 0;
+      if (complete) begin
+        $display("%0t: %s", $realtime, release_summary(edge_number));
+        release_timed = 0;
+      end else if (!pin_high) begin
+        $display("%0t: %s, cut short by rst_tx_n", $realtime, release_summary(edge_number));
+        release_timed = 0;
+      end else if (edge_number > RELEASE_DEADLINE_EDGES) begin
+        fail($sformatf("%s, not complete", release_summary(edge_number)));
+        release_timed = 0;
+      end
+    end
+    pin_was_high = pin_high;
+  end
+
   // The two ports are the same design on the same clocks and resets. With
   // the same words, configuration and start, slices s and s + 4 send the
   // same PHY words.
@@ -2009,6 +2118,8 @@ module usb4_tx_tb;
     endcase
 
     // close the last epoch
+    $display("%0t: %0d rst_tx_n releases timed", $realtime, releases_timed);
+    if (releases_timed == 0) fail("no rst_tx_n release was timed");
     check_frame_starts();
     for (int p = 0; p < 2; p++) begin
       check_switches(p);

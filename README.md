@@ -46,8 +46,8 @@ status is below.
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
 | coverage, lines and branches, both levels | 90% | 100% / 100% | run 028, bench of dca8c65 |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 28 / 17 | run 028, bench of dca8c65 |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 028, bench of dca8c65 |
+| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 030 |
+| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 030 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
 | SLVT share | <= 35% | slice 0.0%, top 4.0% (routed) | `scripts/check_vt.tcl`, run 028 layout |
 | slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 025 |
@@ -100,6 +100,18 @@ Weaknesses found and not mended:
   (1.68% VDD, run 028), inside the 2% limit.
 - The flat timing's worst hold ends are thin: +1.3 ps (shift, FF, to
   `scan_out[7]`) and +1.8 ps (func, FF, from `tp0_valid`).
+- Four mutants survive the sign-off command's draws, all judged equivalent
+  at the ports (`runs/030_mutant_survivors.rst`, with the reasoning and the
+  probes); the arguments cover the RTL's form of each, not the wider netlist
+  node that the draw may stick.
+- The reference model's slot receiver can align just ahead of a marker's
+  words and then decode from the next marker, so a reset inside that
+  interval drops those words unchecked.
+- The bench, the reference model and the specification's release timing
+  changed after run 029 (run 030). The sign-off command's bench, coverage,
+  gate-level and mutant checks pass on them at both levels; its other checks
+  did not run again, as the design and its layout are unchanged. The bench
+  in the four-state simulator was not run on the new checks.
 
 The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
 plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
