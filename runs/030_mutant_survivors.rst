@@ -125,5 +125,6 @@ lines and branches, both levels        100% / 100%   100% / 100%          100% /
 The survivors left are the four judged equivalent at the ports above
 (``tx_lane_map.sv:69``, ``slice_gearbox.sv:150`` and ``slice_gearbox.sv:86``
 in the top's draws, ``slice_gearbox.sv:88`` in the slice's). The bench in
-the four-state simulator (``make sim-four-state``) was not run on the new
-checks.
+the four-state simulator (``make sim-four-state``) passed all twelve runs
+with both new checks, with the same figures (120.70 Gb/s, 20.50 ns, one
+PHY word).

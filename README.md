@@ -111,7 +111,7 @@ Weaknesses found and not mended:
   changed after run 029 (run 030). The sign-off command's bench, coverage,
   gate-level and mutant checks pass on them at both levels; its other checks
   did not run again, as the design and its layout are unchanged. The bench
-  in the four-state simulator was not run on the new checks.
+  passes in the four-state simulator too (`make sim-four-state`).
 
 The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
 plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
