@@ -128,3 +128,7 @@ in the top's draws, ``slice_gearbox.sv:88`` in the slice's). The bench in
 the four-state simulator (``make sim-four-state``) passed all twelve runs
 with both new checks, with the same figures (120.70 Gb/s, 20.50 ns, one
 PHY word).
+
+CI's script (``.ci/run``, empty ``HOME``), which now checks the installed
+commands through ``make check-tools``, passed in a fresh checkout of commit
+a9031a3 (4 passed, 0 failed).
