@@ -45,7 +45,7 @@ status is below.
 | latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep`, dca8c65 |
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | run 028, bench of dca8c65 |
+| coverage, lines and branches, both levels | 90% | 100% / 100% | run 030 |
 | mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 030 |
 | mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 030 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
