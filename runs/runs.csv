@@ -47,3 +47,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 029,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,make signoff from a clean build of 8b4690a: SIGNOFF PASS
 029,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff from a clean build of 8b4690a: SIGNOFF PASS; all 9 steps pass (flat timing included)
 030,usb4_tx,bench,,,,,,,,mutant survivors: late_lanes check (control 18 of 20) and release monitor (all 29 of 30); four judged equivalent at the ports
+031,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,make signoff in the project folder at 4ecbb06: SIGNOFF PASS with the lock check
+031,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff in the project folder at 4ecbb06: SIGNOFF PASS with the lock check; all 9 steps pass
