@@ -482,6 +482,13 @@ package usb4_tx_model_pkg;
       return 64'(pair >> shift);
     endfunction
 
+    function automatic int bits_held(longint frame_slot);
+      longint held = PHY_BITS * longint'(words.size()) - (64 * frame_slot + offset);
+      if (held < 0) return 0;
+      if (held > 64) return 64;
+      return int'(held);
+    endfunction
+
     function automatic longint word_of_bit(longint position);
       return position / PHY_BITS;
     endfunction
@@ -511,8 +518,10 @@ package usb4_tx_model_pkg;
       words.push_back(word);
       actives.push_back(active);
       times.push_back(when);
-      // a slot that comes on may have a new skew: find its marker first
-      if (active && !holding && (!aligned || last_state == STATE_OFF)) begin
+      // A slot that comes on may have a new skew, so find its marker first.
+      // The search starts on a rise of phy_active and not on the decoded
+      // state, which trails the newest word by up to three words.
+      if (active && !holding && (words.size() == 1 || !actives[words.size() - 2])) begin
         if (!seen_active) first_active_word = words.size() - 1;
         seen_active = 1;
         holding = 1;
@@ -580,12 +589,16 @@ package usb4_tx_model_pkg;
         report($sformatf("phy_active changes inside a state window at word %0d (frame slot %0d)", index, (first_bit - offset) / 64));
     endfunction
 
-    // a window opens with its marker; the slot after it tells training from data
-    function void classify(longint window, bit [63:0] next_beat);
+    // A window opens with its marker, and the slot after it tells training
+    // from data. At a reset the window's phy_active and the next slot can be
+    // missing, so the marker and the held bits decide.
+    function void classify(longint window, bit [63:0] opening, bit [63:0] next_beat, int next_bits);
       int state;
-      bit active = window_active.exists(window) ? window_active[window] : 0;
+      bit [63:0] held_mask = (next_bits >= 64) ? '1 : (64'b1 << next_bits) - 1;
+      bit active = window_active.exists(window) ? window_active[window] : opening != 0;
       if (!active) state = STATE_OFF;
-      else if (next_beat == TRAINING_BEAT) state = STATE_TRAINING;
+      else if (next_bits < 64 && last_state != STATE_TRAINING) state = (last_state == STATE_DATA) ? STATE_DATA : STATE_TRAINING;
+      else if (((next_beat ^ TRAINING_BEAT) & held_mask) == 0) state = STATE_TRAINING;
       else state = STATE_DATA;
       if (window < 0 && state != STATE_OFF) report("slot is on in the first interval after reset");
       if (state == STATE_DATA && last_state == STATE_OFF)
@@ -608,8 +621,10 @@ package usb4_tx_model_pkg;
       int state;
       place = place_of(frame_slot);
       line = bits_at(64 * frame_slot + offset);
-      if (!window_state.exists(place.window))
-        classify(place.window, (place.role == ROLE_MARKER) ? bits_at(64 * (frame_slot + 1) + offset) : line);
+      if (!window_state.exists(place.window)) begin
+        if (place.role == ROLE_MARKER) classify(place.window, line, bits_at(64 * (frame_slot + 1) + offset), bits_held(frame_slot + 1));
+        else classify(place.window, line, line, 64);
+      end
       state = window_state[place.window];
       if (place.position == 0) scrambled = 0;
       if (place.block_slot == 0)
@@ -636,9 +651,42 @@ package usb4_tx_model_pkg;
       block_clear[place.block_slot] = clear;
       block_state[place.block_slot] = state;
       if (place.role == ROLE_PARITY && place.index == 2) begin
-        finish_block(frame_slot, place);
+        finish_block(frame_slot, place, 0);
         done_slot = frame_slot;
       end
+    endfunction
+
+    // held bits of the frame slot that the reset cut
+    function void check_cut_slot(longint frame_slot, int bits);
+      place_t place = place_of(frame_slot);
+      bit [63:0] held_mask = (64'b1 << bits) - 1;
+      bit [63:0] line = bits_at(64 * frame_slot + offset) & held_mask;
+      bit [63:0] marker = marker_beat(int'(place.interval % 256)) & held_mask;
+      int state = window_state.exists(place.window) ? window_state[place.window] : STATE_UNKNOWN;
+      bit good;
+      if (state == STATE_UNKNOWN && place.role == ROLE_MARKER) begin
+        if (window_active.exists(place.window)) good = line == (window_active[place.window] ? marker : 64'b0);
+        else good = line == 0 || line == marker;
+      end else if (state == STATE_UNKNOWN || state == STATE_OFF) good = line == 0;
+      else if (place.role == ROLE_MARKER) good = line == marker;
+      else if (state == STATE_TRAINING) good = line == (TRAINING_BEAT & held_mask);
+      else good = 1;
+      if (!good) report($sformatf("frame slot %0d cut by the reset after %0d bits sends %h", frame_slot, bits, line));
+    endfunction
+
+    // Decode every whole frame slot that the reset left, then the bits of the
+    // slot that it cut. A data block cut before its parity keeps the checks of
+    // its type beat, and its beats are lost with the reset.
+    function void decode_rest();
+      place_t place;
+      while (bits_held(next_slot) == 64) begin
+        decode_slot(next_slot);
+        next_slot++;
+      end
+      if (bits_held(next_slot) > 0) check_cut_slot(next_slot, bits_held(next_slot));
+      if (next_slot == 0) return;
+      place = place_of(next_slot - 1);
+      if (!(place.role == ROLE_PARITY && place.index == 2)) finish_block(next_slot - 1, place, 1);
     endfunction
 
     function void count_busy(longint interval);
@@ -652,10 +700,9 @@ package usb4_tx_model_pkg;
       if (line != expected) report($sformatf("marker of interval %0d is %h, expected %h (frame slot %0d)", place.interval, line, expected, frame_slot));
     endfunction
 
-    // type, parity and payload of one FEC block
-    function void finish_block(longint last_slot, place_t place);
-      int slots = (place.block == 0) ? 33 : 32;
-      longint first_slot = last_slot - slots + 1;
+    // type, parity and payload of one FEC block, or of its start when cut
+    function void finish_block(longint last_slot, place_t place, bit cut);
+      longint first_slot = last_slot - place.block_slot;
       int type_slot = type_slot_of(place.block);
       int early_state = block_state[0];
       int late_state = block_state[type_slot];
@@ -666,6 +713,7 @@ package usb4_tx_model_pkg;
       bit [1:0] kind;
       int slot;
       if (early_state != STATE_DATA && late_state != STATE_DATA) return;
+      if (cut && place.block_slot < type_slot) return;
       block_count++;
 
       // payload cut by a state change
@@ -683,7 +731,7 @@ package usb4_tx_model_pkg;
         report($sformatf("type beat %h of block %0d at frame slot %0d has wrong block bits", type_clear, place.block, first_slot));
 
       // parity over the line beats of slots 0 to 28
-      if (first_payload == 0) begin
+      if (first_payload == 0 && !cut) begin
         for (int i = 0; i < PAYLOAD_SLOTS; i++) line_beats[64*i +: 64] = block_line[block_slot_of_payload(place.block, i)];
         line_beats[64*28 +: 64] = block_line[type_slot];
         parity = fec_parity_beats(line_beats);
@@ -700,7 +748,7 @@ package usb4_tx_model_pkg;
         if (kind == KIND_IDLE) begin
           if (block_clear[slot] != 0)
             report($sformatf("idle beat %h at frame slot %0d", block_clear[slot], first_slot + slot));
-        end else begin
+        end else if (!cut) begin
           lane_beat_t beat;
           beat.slot = first_slot + slot;
           beat.kind = kind;
@@ -713,14 +761,27 @@ package usb4_tx_model_pkg;
       end
     endfunction
 
+    // A reset can fall between the start of the marker that turns a slot on
+    // and the word that raises phy_active, so the last word of an off slot
+    // may end in that marker
+    function automatic bit starts_marker(bit [109:0] word);
+      bit [127:0] expected;
+      bit [109:0] tail;
+      for (int start = 1; start < PHY_BITS && word[start-1] == 1'b0; start++) begin
+        tail = word >> start;
+        expected = {TRAINING_BEAT, ~tail[55:48], tail[55:48], MARKER_PATTERN};
+        if (((tail ^ expected[109:0]) & ((110'b1 << (PHY_BITS - start)) - 1)) == 0) return 1;
+      end
+      return 0;
+    endfunction
+
     // end of the epoch: nothing may be left unexplained
-    // a reset may cut the first training interval before its marker
     function void finish_epoch();
-      if (holding && words.size() - hold_word > INTERVAL_SLOTS * 64 / PHY_BITS + 40)
-        report($sformatf("slot came on at word %0d but sent no marker", hold_word));
+      if (holding) report($sformatf("slot came on at word %0d but sent no marker", hold_word));
+      if (aligned && !holding) decode_rest();
       if (!aligned) begin
         for (longint i = 0; i < (seen_active ? hold_word - 1 : words.size()); i++)
-          if (words[i] != 0) begin
+          if (words[i] != 0 && !(i == words.size() - 1 && starts_marker(words[i]))) begin
             report($sformatf("slot never on but word %0d is %h", i, words[i]));
             break;
           end
@@ -927,8 +988,8 @@ package usb4_tx_model_pkg;
     endfunction
 
     function void finish_epoch();
-      collect();
       for (int s = 0; s < 4; s++) slots[s].finish_epoch();
+      collect();
     endfunction
   endclass
 

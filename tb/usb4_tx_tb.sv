@@ -39,6 +39,14 @@ module usb4_tx_tb;
   localparam real RESET_ACTS_CYCLES = 4.5;
   localparam int SEQUENCE_CYCLES = 28;
 
+  // The first div4 edge that samples rst_div, whose word is the first zero
+  // one, is clk_tx edge 6 after the fall of rst_tx_n or later, counting the
+  // first edge that samples the pin low as edge 0. Words before it still
+  // carry the frame. The bench lowers the pin a quarter cycle before or after
+  // a falling edge, so a word that rises within six cycles of the fall is a
+  // frame word.
+  localparam int RESET_ZERO_CYCLES = 6;
+
   // run settings
   string test_name;
   int seed;
@@ -166,6 +174,7 @@ module usb4_tx_tb;
   // reset bookkeeping
   realtime tx_fall_time;
   realtime tx_release_time;
+  realtime datapath_end;
   realtime ring_fall_time;
   realtime ring_release_time;
   int tx_epoch;
@@ -311,10 +320,10 @@ module usb4_tx_tb;
     always @(negedge phy_clk[s]) begin
       last_word[s] = phy_word[s];
       last_active[s] = phy_active[s] === 1'b1;
-      if (monitoring && datapath_live) begin
+      if (monitoring && (datapath_live || rise_time[s] < datapath_end)) begin
         receivers[s / 4].push(s % 4, phy_word[s], phy_active[s] === 1'b1, rise_time[s]);
         boards[s / 4].take(receivers[s / 4]);
-      end else if (monitoring && rise_time[s] > tx_fall_time + 20 * period_ns) begin
+      end else if (monitoring && rise_time[s] > tx_fall_time + RESET_ZERO_CYCLES * period_ns) begin
         reset_words_checked++;
         if (phy_word[s] !== 110'b0 || phy_active[s] !== 1'b0)
           fail($sformatf("phy%0d sends %h active %b during rst_tx_n", s, phy_word[s], phy_active[s]));
@@ -909,6 +918,7 @@ module usb4_tx_tb;
 
   task automatic assert_tx_reset();
     rst_tx_n = 1'b0;
+    if (datapath_live) datapath_end = $realtime + RESET_ZERO_CYCLES * period_ns;
     datapath_live = 0;
     tx_fall_time = $realtime;
     for (int s = 0; s < 8; s++) longest_gap[s] = 0;
@@ -1578,8 +1588,7 @@ module usb4_tx_tb;
       for (int p = 0; p < 2; p++) receivers[p].expect_config(config_of(config_register[p]), $realtime);
       wait_aligned(joining, 3 * interval_ns);
 
-      // A receiver that aligns just ahead of the marker's words decodes the
-      // window at the next marker, so wait up to two intervals for it
+      // wait until each joining slot's first window is decoded
       placed = $realtime;
       do begin
         #(50.0);
@@ -2052,6 +2061,7 @@ module usb4_tx_tb;
     reset_words_checked = 0;
     tx_fall_time = 0;
     tx_release_time = 0;
+    datapath_end = 0;
     ring_fall_time = 0;
     ring_release_time = 0;
 

@@ -87,8 +87,8 @@ module model_selftest;
     check(slot_of_lane(3, 1, 2) == 3 && slot_of_lane(2, 1, 0) == 1, "reversed map");
   endtask
 
-  // transmit a port through the model and decode it again
-  task automatic run_port(int corruption, string label, output int receiver_errors, output bit stream_equal);
+  // transmit a port through the model and decode it again, up to a reset after last_slot frame slots
+  task automatic run_port(int corruption, longint last_slot, string label, output int receiver_errors, output bit stream_equal);
     slice_transmitter transmitters [4];
     gearbox_model gearboxes [4];
     port_receiver receiver;
@@ -108,7 +108,6 @@ module model_selftest;
     int skew [4];
     int corrupt_word;
     int corrupt_bit;
-    longint last_slot;
     place_t place;
     lane_beat_t beat;
 
@@ -138,7 +137,8 @@ module model_selftest;
       transmitters[3].state_of_window[w] = STATE_DATA;
     end
 
-    // one flipped bit on slot 1: in a data window, or in the first training marker
+    // one flipped bit on slot 1: in a data window, in the first training
+    // marker, or in a training beat just before the reset
     corrupt_word = -1;
     corrupt_bit = 0;
     if (corruption == 1) begin
@@ -148,6 +148,10 @@ module model_selftest;
     if (corruption == 2) begin
       corrupt_word = (64 * (INTERVAL_SLOTS + MARKER_POSITION + skew[1]) + 7 * PHY_BITS + 20) / PHY_BITS;
       corrupt_bit = (64 * (INTERVAL_SLOTS + MARKER_POSITION + skew[1]) + 7 * PHY_BITS + 20) % PHY_BITS;
+    end
+    if (corruption == 3) begin
+      corrupt_word = (64 * (INTERVAL_SLOTS + MARKER_POSITION + 6 + skew[1]) + 7 * PHY_BITS + 9) / PHY_BITS;
+      corrupt_bit = (64 * (INTERVAL_SLOTS + MARKER_POSITION + 6 + skew[1]) + 7 * PHY_BITS + 9) % PHY_BITS;
     end
 
     // fixed latency and skew ahead of the frame
@@ -161,7 +165,6 @@ module model_selftest;
 
     // groups on payload slots of data windows, with random closes and gaps
     position = 0;
-    last_slot = 12 * INTERVAL_SLOTS;
     for (longint f = 0; f < last_slot; f++) begin
       place = place_of(f);
       setting = (place.window >= 8) ? setting_b : setting_a;
@@ -199,6 +202,7 @@ module model_selftest;
 
     receiver_errors = receiver.total_errors();
     stream_equal = receiver.received.size() == source.size();
+    if (last_slot < 12 * INTERVAL_SLOTS) stream_equal = receiver.received.size() <= source.size();
     for (int k = 0; k < source.size() && k < receiver.received.size(); k++)
       if (receiver.received[k].value != source[k]) stream_equal = 0;
     $display("%s: %0d bytes sent, %0d received, %0d groups, %0d closed, %0d receiver errors", label, source.size(),
@@ -221,17 +225,27 @@ module model_selftest;
     test_striper();
 
     $display("model self-test: encode and decode a port");
-    run_port(0, "clean port", errors, equal);
+    run_port(0, 12 * INTERVAL_SLOTS, "clean port", errors, equal);
     check(errors == 0, "clean port decodes without errors");
     check(equal, "decoded stream equals the sent stream");
 
     $display("model self-test: corrupted payload bit");
-    run_port(1, "corrupted payload", errors, equal);
+    run_port(1, 12 * INTERVAL_SLOTS, "corrupted payload", errors, equal);
     check(errors > 0, "a flipped payload bit is reported");
 
     $display("model self-test: corrupted marker");
-    run_port(2, "corrupted first training marker", errors, equal);
+    run_port(2, 12 * INTERVAL_SLOTS, "corrupted first training marker", errors, equal);
     check(errors > 0, "a flipped bit in a marker is reported");
+
+    $display("model self-test: resets that cut a data block and the first training interval");
+    for (int cut = 0; cut < 8; cut++) begin
+      run_port(0, 5 * INTERVAL_SLOTS + 40 + 37 * cut, $sformatf("port cut in data at slot %0d", 5 * INTERVAL_SLOTS + 40 + 37 * cut), errors, equal);
+      check(errors == 0 && equal, "a port cut by a reset decodes without errors");
+    end
+    run_port(0, INTERVAL_SLOTS + MARKER_POSITION + 12, "port cut in its first training interval", errors, equal);
+    check(errors == 0, "a port cut after its first training marker decodes without errors");
+    run_port(3, INTERVAL_SLOTS + MARKER_POSITION + 12, "corrupted training beat before the reset", errors, equal);
+    check(errors > 0, "a flipped bit in a training beat just before a reset is reported");
 
     $display("model self-test: %0d checks, %0d failed", checks, failures);
     if (failures == 0) $display("SELFTEST PASS");

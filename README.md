@@ -104,9 +104,14 @@ Weaknesses found and not mended:
   at the ports (`runs/030_mutant_survivors.rst`, with the reasoning and the
   probes); the arguments cover the RTL's form of each, not the wider netlist
   node that the draw may stick.
-- The reference model's slot receiver can align just ahead of a marker's
-  words and then decode from the next marker, so a reset inside that
-  interval drops those words unchecked.
+- At a reset the reference model checks every word that a slice sent, but
+  a FEC block that the reset cuts keeps only its marker, type and idle
+  checks. Its payload and parity are not checked, and the port compares
+  bytes only up to the slowest slot's last whole block (run 033).
+- The model accepts a wrong last word of a slot that never came on if the
+  word looks like the start of a marker, and a slot that turns on again
+  within one reset period with a larger skew is decoded without the added
+  off slots being checked.
 
 The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
 plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
