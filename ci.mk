@@ -58,6 +58,9 @@ ci-checks: check-floorplan scan-sim scan-sim-fails
 # checks and reports. Every step runs; the target fails at the end if any
 # of them failed.
 SIGNOFF_CORES ?= 8
+
+# Release bars on both levels, which a hand-off needs
+SIGNOFF_RUN_FLAGS ?= --release
 SIGNOFF_STEPS := signoff-build signoff-slice signoff-top ci-checks xcheck report-clocks flat-timing report-latency views
 
 .PHONY: signoff signoff-build signoff-slice signoff-top
@@ -82,7 +85,7 @@ signoff-build:
 	  NUM_CORES=$(SIGNOFF_CORES) BUILD_DIR=$(BUILD_DIR)
 
 signoff-slice:
-	$(SIGNOFF) run signoff/usb4_tx_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/usb4_tx_slice.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES)
 
 signoff-top:
-	$(SIGNOFF) run signoff/usb4_tx.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/usb4_tx.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES)
