@@ -51,3 +51,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 031,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff in the project folder at 4ecbb06: SIGNOFF PASS with the lock check; all 9 steps pass
 032,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,signoff --release on the layout of run 031: SIGNOFF PASS (30 checks; record within limits)
 033,usb4_tx,bench,,,,,,,,reference model checks every word at a reset (marker search on phy_active rise; whole and cut slots decoded at epoch end); bench and self-test pass
+034,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,make signoff --release at cec1a3b (bench of run 033): SIGNOFF PASS
+034,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at cec1a3b (bench of run 033): SIGNOFF PASS; all 9 steps pass

@@ -16,13 +16,14 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 Figures come from the commits and runs named in the table; `runs/runs.csv`
 lists every run, and `runs/signoff.csv` the sign-off command's recorded
-figures. `make signoff` at commit 4ecbb06 (run 031), which empties the
-build folders of both levels and rebuilds them, gave SIGNOFF PASS at both
-levels and passed every project check and report; its status is below.
+figures. `make signoff` at commit cec1a3b (run 034), which empties the
+build folders of both levels, rebuilds them and runs the sign-off command
+with its release bars, gave SIGNOFF PASS at both levels and passed every
+project check and report; its status is below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 031 (`make signoff`), commit 4ecbb06 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 034 (`make signoff`), commit cec1a3b |
 | slice setup, worst of func and shift | >= 0 | +133 ps (func SS) | run 025 |
 | slice hold, worst of func and shift | >= 0 | +5.6 ps (shift FF) | run 025 |
 | slice IR drop | <= 1% | 0.20% (1.37 mV) | run 025 |
@@ -31,7 +32,7 @@ levels and passed every project check and report; its status is below.
 | channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
 | top setup / hold, sign-off, worst | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 028 |
 | top setup / hold, flow report after the hold ECO | >= 0 | +10.7 ps SS / +1.3 ps FF | run 028 (`make eco-top`) |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 031 (`make signoff`), commit 4ecbb06 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 034 (`make signoff`), commit cec1a3b |
 | top IR drop | <= 2% | 1.68% VDD (11.7 mV), 1.35% VSS (9.5 mV), SRAMs at 8.09 mW | run 028 |
 | top power at TT | none | 137.6 mW | run 028 |
 | top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 028 |
@@ -45,9 +46,9 @@ levels and passed every project check and report; its status is below.
 | latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep`, dca8c65 |
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | runs 030 and 031 |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | runs 030 and 031 |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | runs 030 and 031 |
+| coverage, lines and branches, both levels | 90% | 100% / 100% | run 034 |
+| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 034 |
+| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 034 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
 | SLVT share | <= 35% | slice 0.0%, top 4.0% (routed) | `scripts/check_vt.tcl`, run 028 layout |
 | slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 025 |
@@ -66,7 +67,7 @@ constraints of both modes at both levels with a written reason for every
 exception, and the flow of both levels to GDS with the plan's own clock
 trunks. Both levels pass the sign-off command in full, and the project's
 own checks and reports pass, from one `make signoff` run that rebuilt both
-levels (run 031, the same layout figures as runs 028 and 029). Scan shift
+levels (run 034, the same layout figures as runs 028, 029 and 031). Scan shift
 through all 13 chains, the four-state reset run, flat timing, the clock and
 latency reports and the hand-off views (`make views`) are the project's own
 checks and reports; the sign-off command runs none of them.
@@ -147,7 +148,7 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
 | `make xcheck`, `xcheck-fails` | four-state reset run, and the check seen failing |
 | `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO, and its clock report at both corners |
-| `make signoff` | every level rebuilt from a clean build, the sign-off command on each, and the project's checks and reports |
+| `make signoff` | every level rebuilt from a clean build, the sign-off command with its release bars on each, and the project's checks and reports |
 | `make picture` | the layout picture of the README from the top's GDS |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
 | `make report-latency` | latency and alignment from the bench and the routed clocks |
