@@ -49,3 +49,7 @@ latency, routed, port 0         -                     21.12 ns SS, 20.80 ns FF
 ==============================  ====================  ====================
 
 Not run here: ``make latency-sweep``, whose inputs did not change.
+
+CI's script (``.ci/run``, empty ``HOME``) then ran in a fresh checkout of
+commit 21d839a, which holds this record: ``ci-function``, ``ci-flow``,
+``ci-early`` and ``ci-checks`` passed (4 passed, 0 failed) in 28 minutes.

@@ -111,7 +111,7 @@ Weaknesses found and not mended:
   bytes only up to the slowest slot's last whole block (run 033).
 - The model accepts a wrong last word of a slot that never came on if the
   word looks like the start of a marker, and a slot that turns on again
-  within one reset period with a larger skew is decoded without the added
+  between two resets with a larger skew is decoded without the added
   off slots being checked.
 
 The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
