@@ -120,3 +120,61 @@ report-latency: $(LATENCY_LOG)
 	@LATENCY_LOG=$(LATENCY_LOG) LATENCY_LIMIT_NS=$(LATENCY_LIMIT_NS) \
 	LATENCY_CLOCKS="$(FLAT_BUILD)/latency_clocks_slow.txt $(FLAT_BUILD)/latency_clocks_fast.txt" \
 	tclsh scripts/report_latency.tcl | tee $(FLAT_BUILD)/latency.txt; exit $${PIPESTATUS[0]}
+
+# Static IR drop at the specification's 4 mW per SRAM (scripts/report_ir.tcl).
+# The sign-off command's power check adds its limits file's 4 mW to the
+# 4.09 mW of the SRAM's Liberty model (signoff/pending, sram_power_limit), so
+# this report gives the figure that the specification counts: each level's
+# routed DEF, its workload power from the sign-off command's power table
+# (power/instances.tsv, which the command writes for checks of a project's
+# own), each SRAM at 4 mW, each slice at its own level's workload power, and
+# the bump plan's feed points at the top. Limits are each level's
+# ir_drop_pct; the two levels' drops add up to at most the specification's
+# 3% per rail.
+.PHONY: report-ir report-ir-fails
+
+IR_BUILD ?= $(BUILD_DIR)/ir
+IR_SRAM_MW ?= 4.0
+IR_TOTAL_LIMIT_PCT ?= 3.0
+# Supply of the typical corner at which the power table was taken
+IR_VOLTS ?= 0.7
+IR_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+IR_CMD = openroad -no_init -threads $(FLAT_THREADS) -exit scripts/report_ir.tcl
+
+ir_limit = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(1).limits.toml","rb"))["limits"]["ir_drop_pct"])')
+ir_power = $(BUILD_DIR)/signoff/$(1)/power/instances.tsv
+
+ir_slice_environment = IR_LEVEL=$(SLICE) IR_DEF=$(call results,$(SLICE))/6_final.def \
+  IR_LEFS="$(filter-out %/fakeram_256x128.lef,$(CELL_LEFS))" IR_RC=$(IR_RC) IR_POWER=$(call ir_power,$(SLICE)) \
+  IR_VOLTS=$(IR_VOLTS) IR_LIMIT_PCT=$(call ir_limit,$(SLICE)) IR_OUT=$(IR_BUILD)
+
+ir_top_environment = IR_LEVEL=$(TOP) IR_DEF=$(call results,$(TOP))/6_final.def \
+  IR_LEFS="$(CELL_LEFS) $(SLICE_LEF)" IR_RC=$(IR_RC) IR_POWER=$(call ir_power,$(TOP)) \
+  IR_MACRO_MW="fakeram_256x128=$(IR_SRAM_MW)" IR_BLOCK_POWER="$(SLICE)=$(call ir_power,$(SLICE))" \
+  IR_VOLTS=$(IR_VOLTS) IR_LIMIT_PCT=$(call ir_limit,$(TOP)) IR_OUT=$(IR_BUILD) \
+  IR_BELOW=$(IR_BUILD)/$(SLICE).txt IR_TOTAL_LIMIT_PCT=$(IR_TOTAL_LIMIT_PCT)
+
+report-ir:
+	@mkdir -p $(IR_BUILD)
+	@rm -f $(IR_BUILD)/$(SLICE).txt $(IR_BUILD)/$(TOP).txt
+	@echo "report-ir: the slice, log $(IR_BUILD)/$(SLICE).txt"
+	@$(ir_slice_environment) $(IR_CMD) > $(IR_BUILD)/$(SLICE).txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|INFO power|report_ir)" $(IR_BUILD)/$(SLICE).txt; test $$status -eq 0
+	@echo "report-ir: the top, log $(IR_BUILD)/$(TOP).txt"
+	@$(ir_top_environment) IR_SOURCES=signoff/$(TOP).bumps.toml $(IR_CMD) > $(IR_BUILD)/$(TOP).txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|INFO (power|block|sources)|report_ir)" $(IR_BUILD)/$(TOP).txt; test $$status -eq 0
+
+# The report must fail on the top fed from one bump of each rail
+# (tests/cases/ir_one_bump.toml), after the slice's report
+report-ir-fails:
+	@test -f $(IR_BUILD)/$(SLICE).txt || { echo "report-ir-fails: run make report-ir first"; exit 1; }
+	@echo "report-ir-fails: expecting the report to fail on the top fed from one bump of each rail"
+	@if $(ir_top_environment) IR_SOURCES=tests/cases/ir_one_bump.toml $(IR_CMD) > $(IR_BUILD)/$(TOP)_one_bump.txt 2>&1; then \
+	  echo "report-ir-fails: the report passed with one bump of each rail"; exit 1; \
+	fi; \
+	grep -E "^(PASS|FAIL|ERROR|report_ir)" $(IR_BUILD)/$(TOP)_one_bump.txt; \
+	if grep -q "^FAIL ir_drop VDD" $(IR_BUILD)/$(TOP)_one_bump.txt; then \
+	  echo "report-ir-fails: the report failed on the drop, as it must"; \
+	else \
+	  echo "report-ir-fails: the report failed, but not on the drop"; exit 1; \
+	fi
