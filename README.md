@@ -34,6 +34,7 @@ project check and report; its status is below.
 | top setup / hold, flow report after the hold ECO | >= 0 | +10.7 ps SS / +1.3 ps FF | run 028 (`make eco-top`) |
 | top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 034 (`make signoff`), commit cec1a3b |
 | top IR drop | <= 2% | 1.68% VDD (11.7 mV), 1.35% VSS (9.5 mV), SRAMs at 8.09 mW | run 028 |
+| IR drop at the specification's 4 mW per SRAM (`make report-ir`) | top <= 2%, slice <= 1%, both <= 3% | top 1.67% VDD / 1.23% VSS, slice 0.20% / 0.19%, both 1.87% / 1.42% | run 035, layout of run 034 |
 | top power at TT | none | 137.6 mW | run 028 |
 | top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 028 |
 | insertion to full-rate flops, SS / FF | <= 650 ps | 547 / 305 ps | run 028 layout, `make report-clocks` |
@@ -68,9 +69,11 @@ exception, and the flow of both levels to GDS with the plan's own clock
 trunks. Both levels pass the sign-off command in full, and the project's
 own checks and reports pass, from one `make signoff` run that rebuilt both
 levels (run 034, the same layout figures as runs 028, 029 and 031). Scan shift
-through all 13 chains, the four-state reset run, flat timing, the clock and
-latency reports and the hand-off views (`make views`) are the project's own
-checks and reports; the sign-off command runs none of them.
+through all 13 chains, the four-state reset run, flat timing, the clock,
+latency and IR reports and the hand-off views (`make views`) are the
+project's own checks and reports; the sign-off command runs none of them
+(its own IR check counts 8.09 mW per SRAM, the project's IR report the
+specification's 4 mW).
 
 The flat timing's three port-budget misses of run 027 came from the flat
 session counting budgets from references inside the slices; it now counts
@@ -86,8 +89,11 @@ command does not judge):
 - The divider's own two registers stand 414 to 479 ps ahead of the rest of
   clk_tx at SS, which the specification's clock structure sets.
 - The limits file adds its 4 mW per SRAM to the 4.09 mW of the SRAM's
-  Liberty model, so power and IR drop count 8.09 mW per SRAM where the
-  specification counts 4 mW. The top passes even so.
+  Liberty model, so the sign-off command's power and IR drop count 8.09 mW
+  per SRAM where the specification counts 4 mW. The top passes even so.
+  The project's own report (`make report-ir`, `scripts/report_ir.tcl`)
+  gives the figure at 4 mW per SRAM: 1.67% VDD at the top and 1.87% for
+  both levels together (run 035, `runs/035_ir_at_spec_power.rst`).
 
 Weaknesses found and not mended:
 
@@ -152,6 +158,7 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 | `make picture` | the layout picture of the README from the top's GDS |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
 | `make report-latency` | latency and alignment from the bench and the routed clocks |
+| `make report-ir`, `report-ir-fails` | IR drop of both levels at 4 mW per SRAM, and the report seen failing |
 | `make scan-sim`, `scan-sim-fails` | scan shift through every chain of the final netlists |
 | `make views`, `check-clock-file` | hand-off views of the top, and the check of its clock file |
 | `make model`, `model-weak` | the Murphi models of the lane-change protocol (needs the Debian package `rumur`; outside CI) |
