@@ -54,3 +54,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 034,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,make signoff --release at cec1a3b (bench of run 033): SIGNOFF PASS
 034,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at cec1a3b (bench of run 033): SIGNOFF PASS; all 9 steps pass
 035,usb4_tx,ir,,,,,,,,make report-ir on the layout of run 034 at 4 mW per SRAM: top 1.67% VDD / 1.23% VSS; slice 0.20% / 0.19%; both 1.87%; report-ir-fails fails on one bump per rail
+036,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,make signoff --release at b3e41cf: SIGNOFF PASS
+036,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at b3e41cf: SIGNOFF PASS; all 10 steps pass (report-ir added)

@@ -16,14 +16,14 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 Figures come from the commits and runs named in the table; `runs/runs.csv`
 lists every run, and `runs/signoff.csv` the sign-off command's recorded
-figures. `make signoff` at commit cec1a3b (run 034), which empties the
+figures. `make signoff` at commit b3e41cf (run 036), which empties the
 build folders of both levels, rebuilds them and runs the sign-off command
 with its release bars, gave SIGNOFF PASS at both levels and passed every
 project check and report; its status is below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 034 (`make signoff`), commit cec1a3b |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 036 (`make signoff`), commit b3e41cf |
 | slice setup, worst of func and shift | >= 0 | +133 ps (func SS) | run 025 |
 | slice hold, worst of func and shift | >= 0 | +5.6 ps (shift FF) | run 025 |
 | slice IR drop | <= 1% | 0.20% (1.37 mV) | run 025 |
@@ -32,9 +32,9 @@ project check and report; its status is below.
 | channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
 | top setup / hold, sign-off, worst | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 028 |
 | top setup / hold, flow report after the hold ECO | >= 0 | +10.7 ps SS / +1.3 ps FF | run 028 (`make eco-top`) |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 034 (`make signoff`), commit cec1a3b |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 036 (`make signoff`), commit b3e41cf |
 | top IR drop | <= 2% | 1.68% VDD (11.7 mV), 1.35% VSS (9.5 mV), SRAMs at 8.09 mW | run 028 |
-| IR drop at the specification's 4 mW per SRAM (`make report-ir`) | top <= 2%, slice <= 1%, both <= 3% | top 1.67% VDD / 1.23% VSS, slice 0.20% / 0.19%, both 1.87% / 1.42% | run 035, layout of run 034 |
+| IR drop at the specification's 4 mW per SRAM (`make report-ir`) | top <= 2%, slice <= 1%, both <= 3% | top 1.67% VDD / 1.23% VSS, slice 0.20% / 0.19%, both 1.87% / 1.42% | run 035, and run 036 (`make signoff`) |
 | top power at TT | none | 137.6 mW | run 028 |
 | top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 028 |
 | insertion to full-rate flops, SS / FF | <= 650 ps | 547 / 305 ps | run 028 layout, `make report-clocks` |
@@ -47,9 +47,9 @@ project check and report; its status is below.
 | latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep`, dca8c65 |
 | lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
 | throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | run 034 |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 034 |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 034 |
+| coverage, lines and branches, both levels | 90% | 100% / 100% | run 036 |
+| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 036 |
+| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 036 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
 | SLVT share | <= 35% | slice 0.0%, top 4.0% (routed) | `scripts/check_vt.tcl`, run 028 layout |
 | slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 025 |
@@ -68,7 +68,7 @@ constraints of both modes at both levels with a written reason for every
 exception, and the flow of both levels to GDS with the plan's own clock
 trunks. Both levels pass the sign-off command in full, and the project's
 own checks and reports pass, from one `make signoff` run that rebuilt both
-levels (run 034, the same layout figures as runs 028, 029 and 031). Scan shift
+levels (run 036, the same layout figures as runs 028, 029, 031 and 034). Scan shift
 through all 13 chains, the four-state reset run, flat timing, the clock,
 latency and IR reports and the hand-off views (`make views`) are the
 project's own checks and reports; the sign-off command runs none of them
