@@ -35,3 +35,7 @@ the slice and 18 of 20 at the top. The IR report's figures equal run 035's.
 
 Not run here: ``make latency-sweep`` and ``make report-ir-fails``, whose
 inputs did not change since runs 034 and 035.
+
+CI's script (``.ci/run``, empty ``HOME``) then ran in a fresh checkout of
+commit f126393, which holds this record: ``ci-function``, ``ci-flow``,
+``ci-early`` and ``ci-checks`` passed (4 passed, 0 failed) in 26 minutes.
