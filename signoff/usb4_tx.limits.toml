@@ -10,9 +10,6 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 4.0
-
 # Clocks in functional mode
 [[timing.clock]]
 name = ["clk_tx"]
@@ -108,3 +105,8 @@ max = 23.0
 [[goal]]
 figure = "bench_lane_align_words"
 max = 1.0
+
+# Outline at RTL freeze: 609.12 x 152.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 92757.0

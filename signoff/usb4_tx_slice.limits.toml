@@ -50,3 +50,8 @@ name = ["div2", "div4"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 69.12 x 50.76 um, 70% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3509.0
