@@ -88,14 +88,68 @@ strong flop each. That keeps them within the 120 ps skew limit of the rest of
 ``clk_tx`` and leaves their paths into the divider about 18 ps of setup slack
 at the slow corner.
 
-Note that the divider's own two registers stay 430 to 530 ps ahead of the
-rest of ``clk_tx`` at the slow corner, because the divider takes ``clk_tx``
-from the pin. They launch ``div2`` and ``div4``, so the clock report lists
-them as the divided clocks' source. Their paths from ``div_stop`` and
-``div_clear`` are timed as usual and meet setup and hold. No tree of this
-structure can bring them into the band, since the divided clocks, which
-follow them by the trunk and the slice's own tree, would then pass the
-765 ps insertion limit.
+The divider's own two registers stand 414 to 479 ps ahead of the rest of
+``clk_tx`` at the slow corner, because the divider takes ``clk_tx`` from the
+pin. The next section shows why no tree can bring them into the band. Their
+paths from ``div_stop`` and ``div_clear`` are timed as usual and meet setup
+and hold, and their outputs are the source of the divided clocks, so every
+path that they launch is timed as a ``div2`` or ``div4`` path.
+
+Divider registers and the skew band
+-----------------------------------
+
+Let the divider registers be clocked at *t*, and let *D* be the delay from
+their clock pin to a divided-clock register: clock-to-output, the output
+stage with the test bypass, the trunk and the slice's own tree. Let
+*T*\ :sub:`max` be the latest ``clk_tx`` register or SRAM pin, and
+*T*\ :sub:`cross` the earliest ``clk_tx`` register of a crossing pair. The
+divider registers stand within the 120 ps band of ``clk_tx`` only if
+*t* >= *T*\ :sub:`max` - 120 ps. A divided-clock register may land at most
+120 ps after its ``clk_tx`` partner, so *t* + *D*\ :sub:`max` <=
+*T*\ :sub:`cross` + 120 ps. Together these give
+
+    *D*\ :sub:`max` <= 240 ps - (*T*\ :sub:`max` - *T*\ :sub:`cross`)
+
+with *T*\ :sub:`max` <= 650 ps and *t* + *D*\ :sub:`max` <= 765 ps as
+well. The bound holds for every crossing pair of the design:
+
+=========================================  ====================  =====================  =================================
+pair                                       launch                capture                condition
+=========================================  ====================  =====================  =================================
+slot registers into each slice             ``clk_tx`` slot       ``div2`` input         *t* + *D* - *T*\ :sub:`slot`
+                                           register              register in the slice  <= 120 ps
+``in_credit``, ``in_marker``               ``div2`` register in  ``clk_tx`` sampler     *t* + *D* - *T*\ :sub:`sampler`
+                                           the slice                                    <= 120 ps
+``div_released`` into ``rst_div``          ``clk_tx`` register   ``div4`` register      *t* + *D* - *T* <= 120 ps
+``div_stop``, ``div_clear``                ``clk_tx`` register   divider register       met inside the band
+``div2`` into ``div4`` in each slice       ``div2`` register     ``div4`` register      does not depend on *t*
+=========================================  ====================  =====================  =================================
+
+The first three rows give the bound. The lower side of each pair, where the
+capture may land at most 120 ps before the launch, holds for any positive
+*D* once *t* is in the band. On the layout of run 036, *T*\ :sub:`max` is
+547.1 ps (an SRAM pin) and *T*\ :sub:`cross` is 507.0 ps (a credit
+sampler), so *D*\ :sub:`max` may be at most 200 ps. A band with no spread
+at all would still allow only 240 ps.
+
+The fastest *D* that the floorplan allows was measured by trial trees at the
+slow corner after the tree was built (``runs/038_divider_skew_trials.rst``,
+``make trial-divider-band`` and ``make trial-slice-tree``):
+
+=======================================  ===================  ===================
+part of *D* to ``div2`` (slow corner)    as built             fastest trial
+=======================================  ===================  ===================
+clock-to-output and output stage         192 ps               117 ps
+trunk to the slice pins                  173 ps               142 to 152 ps
+the slice's own ``div2`` tree            195 to 202 ps        149 to 156 ps
+=======================================  ===================  ===================
+
+The output stage and the slice's tree alone take 266 ps, more than the
+bound with no trunk at all. The fastest complete trial put the divider
+registers in the band and gave *D* of 338 ps to ``div4`` and 446 ps to
+``div2``, with the divided clocks at up to 859 ps against the 765 ps limit.
+The miss therefore stays listed in ``signoff/pending`` as
+``clocks_divider_skew``.
 
 Building and checking
 ---------------------

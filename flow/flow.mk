@@ -392,3 +392,4 @@ equiv-top: $(TOP_NETLIST)
 include flow/ci.mk
 include flow/views.mk
 include flow/reports.mk
+include flow/trials.mk

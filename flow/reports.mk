@@ -178,3 +178,26 @@ report-ir-fails:
 	else \
 	  echo "report-ir-fails: the report failed, but not on the drop"; exit 1; \
 	fi
+
+# Hold path of one output whose budget counts from a register's clock pin,
+# on the sign-off command's own layout, parasitics and corner, with both
+# clock networks expanded and the early and late arrival at that register.
+# It shows which derate the timer takes on the reference register's clock
+# (runs/039_output_hold_reference.rst); it judges nothing.
+.PHONY: report-output-hold
+
+OUTPUT_HOLD_PORT ?= phy5_word[86]
+OUTPUT_HOLD_REFERENCE ?= u_port1.u_lane_map.slot_data[201]$$_DFFE_PP_/CLK
+OUTPUT_HOLD_LOG := $(FLAT_BUILD)/output_hold.txt
+
+report-output-hold:
+	@mkdir -p $(FLAT_BUILD)
+	@for file in $(BUILD_DIR)/signoff/$(TOP)/layout/final.odb $(BUILD_DIR)/signoff/$(TOP)/parasitics/FF.spef $(SLICE_FAST_LIB); do \
+	  test -f $$file || { echo "report-output-hold: $$file is missing"; exit 1; }; \
+	done
+	@echo "report-output-hold: $(OUTPUT_HOLD_PORT) in shift mode at FF, log $(OUTPUT_HOLD_LOG)"
+	@LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(SLICE_FAST_LIB)" ODB_FILE=$(BUILD_DIR)/signoff/$(TOP)/layout/final.odb \
+	SPEF_FILE=$(BUILD_DIR)/signoff/$(TOP)/parasitics/FF.spef SDC_FILE=constraints/$(TOP).shift.sdc MODE=shift CORNER=FF \
+	PORT='$(OUTPUT_HOLD_PORT)' REFERENCE_PIN='$(OUTPUT_HOLD_REFERENCE)' \
+	openroad -no_splash -no_init -threads 1 -exit scripts/output_hold_path.tcl > $(OUTPUT_HOLD_LOG) 2>&1; status=$$?; \
+	grep -E "^(Startpoint|Endpoint|reference)| slack |clk_tx_root_buffer|clk_tx \(in\)|data required time" $(OUTPUT_HOLD_LOG); test $$status -eq 0
