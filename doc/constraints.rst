@@ -435,7 +435,7 @@ Power feed points
 
 The top is fed from C4 bumps on a 50 um pitch for each rail, in three rows
 that both rails share, centred on the die's height. Along each row the rails
-alternate, each VSS pad about half a pitch east of a VDD pad, and the array
+alternate, each VSS pad 21 um east of a VDD pad, and the array
 is centred on the die's width. Each pad sits centred on an M9 strap of its
 own rail, and each bump is modelled as points 1.6 um apart along each strap
 of its rail that lies wholly under the 16 um pad.

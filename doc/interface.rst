@@ -32,7 +32,9 @@ port                                   dir  width  clock         meaning
 ``phy{s}_word`` and ``phy{s}_active`` change after the rising edge of
 ``phy{s}_clk`` and are valid at the next rising edge. They are zero and low
 while the slot is off or in reset. ``phy{s}_clk`` stops low while the divider
-is held by ``rst_tx_n``. The scan outputs are low outside scan test.
+is held by ``rst_tx_n``. Each scan output carries the last flop of its chain,
+so it also toggles in functional mode, and its value there carries no
+meaning.
 
 Slice ports
 -----------

@@ -612,10 +612,11 @@ these figures.
 Floorplan
 ---------
 
-The die is a 4:1 rectangle of about 660 um by 170 um; the outline is fixed at
-RTL freeze from the first placements. The eight slices sit in lane order along
-the south (PHY) edge at an even pitch, with channels of 6 um (10 um at most).
-A slice is about 76 um by 74 um, sized for 70% utilization. Port 0 owns the
+The die is a 4:1 rectangle of 609.12 um by 152.28 um, fixed at RTL freeze
+from the first placements (the plan gave about 660 um by 170 um). The eight
+slices sit in lane order along the south (PHY) edge at an even pitch, with
+channels of 6 um (10 um at most). A slice is 69.12 um by 50.76 um, sized for
+70% utilization. Port 0 owns the
 west half and port 1 the east half.
 
 In each half of the north band the transport pins sit on the north edge over
