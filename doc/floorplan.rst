@@ -66,6 +66,14 @@ Run 007 gave the routed slice in this outline: 2,299 um2 of cells and taps
 in the 3,275 um2 core, a utilization of 70.2%. The floorplan check accepts
 70% within two points on the routed slice.
 
+``make picture`` draws the routed slice from its final GDS, with the clock
+wires taken from its routed DEF. The signal wires are coloured by layer (M3
+blue, M4 green, M5 orange, M6 magenta) over dim power straps.
+
+.. figure:: images/usb4_tx_slice_routed.png
+
+   The routed slice in the layout of run 036, with the trees of its three clock pins in red.
+
 Slice pins
 ----------
 

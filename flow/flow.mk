@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 .PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
-.PHONY: cts-top grt-top gds-top eco-top eco-top-apply picture report-clocks report-clocks-fails
+.PHONY: cts-top grt-top gds-top eco-top eco-top-apply picture picture-fails report-clocks report-clocks-fails
 
 # Sources and constraints
 json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))' 2>/dev/null)
@@ -277,10 +277,43 @@ eco-top-apply:
 	-@$(call report_clocks,6_final,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),extract)
 	-@$(call report_clocks,6_final,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),extract)
 
-# Picture of the routed top for the README
-picture: $(call results,$(TOP))/6_final.gds
-	klayout -zz -r scripts/layout_picture.py -rd gds=$< \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/images/usb4_tx_routed.png
+# Pictures of the routed levels: the top for the README, the slice for the
+# floorplan page. The clock wires drawn are the trunks and slice taps of the
+# top, and the slice's trees of its three clock pins, gated branches aside.
+PICTURE_CMD = klayout -zz -r scripts/layout_picture.py
+TOP_PICTURE_CLOCKS := ^(clk_tx|div2|div4)_(trunk_[a-z]+[0-9]*|tap_slice[0-9]+)$$
+picture_of = -rd gds=$(call results,$(1))/6_final.gds -rd def=$(call results,$(1))/6_final.def
+SLICE_PICTURE_DEF = -rd def=$(call results,$(SLICE))/6_final.def
+
+picture: $(foreach level,$(TOP) $(SLICE),$(call results,$(level))/6_final.gds $(call results,$(level))/6_final.def)
+	$(PICTURE_CMD) $(call picture_of,$(TOP)) -rd png=doc/images/usb4_tx_routed.png \
+	  -rd width=1200 -rd oversampling=2 -rd clock_width=4 \
+	  -rd sram='fakeram_*' -rd slice=$(SLICE) -rd lefs=$(PLATFORM_LEF)/fakeram_256x128.lef \
+	  -rd clocks='$(TOP_PICTURE_CLOCKS)'
+	$(PICTURE_CMD) $(call picture_of,$(SLICE)) -rd png=doc/images/usb4_tx_slice_routed.png \
+	  -rd width=900 -rd oversampling=1 -rd clock_width=3 \
+	  -rd slice=$(SLICE) -rd clocks='(clk_div[24]|clk_ring)$$$$' -rd use=CLOCK
+
+# The picture must fail on the slice's layout when the top's SRAMs, a slice
+# master that it lacks or the top's clock nets are asked of it, and on a DEF
+# whose wires miss the GDS (the slice's DEF read at ten times its units)
+define picture_must_fail
+	@echo "picture-fails: expecting the picture to fail with $(1)"
+	@if $(PICTURE_CMD) -rd gds=$(call results,$(SLICE))/6_final.gds -rd png=$(BUILD_DIR)/picture_bad.png $(2) \
+	  > $(BUILD_DIR)/picture_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/picture_bad.log; echo "picture-fails: the picture passed with $(1)"; exit 1; \
+	fi; \
+	grep "^picture: $(3)" $(BUILD_DIR)/picture_bad.log || \
+	  { cat $(BUILD_DIR)/picture_bad.log; echo "picture-fails: the picture failed, but not on $(1)"; exit 1; }
+endef
+
+picture-fails: $(call results,$(SLICE))/6_final.gds $(call results,$(SLICE))/6_final.def
+	$(call picture_must_fail,no SRAM,$(SLICE_PICTURE_DEF) -rd sram='fakeram_*' -rd slice=$(SLICE) -rd clocks=. -rd use=CLOCK,no SRAM)
+	$(call picture_must_fail,no slice,$(SLICE_PICTURE_DEF) -rd slice=$(TOP) -rd clocks=. -rd use=CLOCK,no slice)
+	$(call picture_must_fail,no clock net,$(SLICE_PICTURE_DEF) -rd slice=$(SLICE) -rd clocks='$(TOP_PICTURE_CLOCKS)',no routed clock net)
+	sed 's/^UNITS DISTANCE MICRONS \([0-9]*\)/UNITS DISTANCE MICRONS \10/' $(call results,$(SLICE))/6_final.def > $(BUILD_DIR)/picture_scaled.def
+	$(call picture_must_fail,a DEF off the GDS,-rd def=$(BUILD_DIR)/picture_scaled.def -rd slice=$(SLICE) -rd clocks=. -rd use=CLOCK,[0-9]* clock wires of the DEF are not in the GDS)
+	@echo "picture-fails: the picture failed in each case, as it must"
 
 # Clock report of the latest top stage at both corners; fails if a limit is
 # exceeded at either
