@@ -292,7 +292,7 @@ picture: $(foreach level,$(TOP) $(SLICE),$(call results,$(level))/6_final.gds $(
 	  -rd clocks='$(TOP_PICTURE_CLOCKS)'
 	$(PICTURE_CMD) $(call picture_of,$(SLICE)) -rd png=doc/images/usb4_tx_slice_routed.png \
 	  -rd width=900 -rd oversampling=1 -rd clock_width=3 \
-	  -rd slice=$(SLICE) -rd clocks='(clk_div[24]|clk_ring)$$$$' -rd use=CLOCK
+	  -rd slice=$(SLICE) -rd clocks='(clk_div[24]|clk_ring)$$' -rd use=CLOCK
 
 # The picture must fail on the slice's layout when the top's SRAMs, a slice
 # master that it lacks or the top's clock nets are asked of it, and on a DEF
