@@ -116,15 +116,18 @@ high, and generate each ``phy{s}_clk`` from ``clk_tx`` by 1, as
 that mode.
 
 ``make check-clock-file`` sources the file on the final netlist alone and in
-a parent that holds the block as ``u_tx`` (``tests/cases/usb4_tx_parent.v``,
-``scripts/check_parent_clocks.tcl``). It fails when a name in the file
-matches nothing, when the file holds a command other than a clock
-definition, or when a clock's period, waveform or source net differs from
-``constraints/usb4_tx.func.sdc``. ``make views`` runs the check before it
-copies the file. ``make check-clock-file-fails`` runs the check on a copy
-that misnames the ``div4`` buffer, and passes only if the check fails there.
-On the netlist of run 036 the check passed all 28 of its checks, and the
-misnamed copy failed 22 of them.
+a parent that holds the block as ``u_tx`` (``tests/cases/usb4_tx_parent.v``).
+It fails when a name in the file matches nothing, when the file holds a
+command other than a clock definition, or when a clock's period, waveform or
+source net differs from ``constraints/usb4_tx.func.sdc``. In the parent it
+also fails when a clock definition names a pin or port outside ``u_tx/``,
+its ``-source`` included. Note that the timer may show a clock of the
+block's ``clk_tx`` or ``clk_ring`` pin on the parent's port of the same net.
+``make views`` runs the check before it copies the file.
+``make check-clock-file-fails`` passes only if the check fails on a copy that
+misnames the ``div4`` buffer and on a copy that creates ``clk_ring`` on the
+parent's port. On the netlist of run 036 the check passes all 41 of its
+checks (``runs/040_views_and_model_comparison.rst``).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -401,6 +404,9 @@ Where a level has not been routed yet, make routes it first.
 =============================================  ==============================================
 file                                           content
 =============================================  ==============================================
+``usb4_tx.odb``                                final database of the top, after the hold ECO
+                                               of :doc:`eco`
+``usb4_tx.def``                                DEF of that database
 ``usb4_tx.gds``                                layout of the block, the eight slices merged in
 ``usb4_tx.lef``                                abstract, signal pins on M4 and M5, supply
                                                pins on M9, every layer from M1 to M9 blocked
@@ -409,22 +415,28 @@ file                                           content
 ``usb4_tx_typical.lib``                        timing model at the typical corner
 ``usb4_tx.v``                                  final netlist, slices and SRAMs as instances
 ``usb4_tx.spef``                               extracted parasitics of the top level
-``usb4_tx.odb``                                routed database of the top, after the hold
-                                               ECO of :doc:`eco`
-``usb4_tx.def``                                DEF of the same database
 ``usb4_tx.clocks.sdc``                         the block's clocks, for your own constraints
+``usb4_tx_slice.odb``, ``usb4_tx_slice.def``   final database of the slice and its DEF
 ``usb4_tx_slice.gds``, ``usb4_tx_slice.lef``   layout and abstract of the slice
 ``usb4_tx_slice_{slow,fast,typical}.lib``      timing models of the slice
 ``usb4_tx_slice.v``, ``usb4_tx_slice.spef``    netlist and parasitics of the slice
-``usb4_tx_slice.odb``                          routed database of the slice
-``usb4_tx_slice.def``                          DEF of the same database
 ``MANIFEST.txt``                               SHA-256 sum of every file above
 =============================================  ==============================================
 
-You can check a copy of the folder with ``sha256sum -c MANIFEST.txt``. The
-stripe buffer SRAM ``fakeram_256x128`` is not copied, and its LEF and Liberty
-come from the kit's platform files. The logs of the views are written to
-``build/views/logs/``.
+The databases can be read only by the router that wrote them. OpenROAD
+refuses them (``incompatible database schema revision 0.139 > 0.129``), so
+in OpenROAD you read the DEF with the kit's LEF, the SRAM's LEF and
+``usb4_tx_slice.lef``. The top's database and DEF are written by the final
+report after the hold ECO, and a DEF older than its database stops
+``make views``.
+
+``make views`` fails when a view is missing or empty, when MANIFEST.txt does
+not list exactly these files, or when a file differs from its sum. You can
+check a copy of the folder with ``sha256sum -c MANIFEST.txt``.
+``make views-fails`` builds the views with an empty slice LEF and passes only
+if ``make views`` fails on it. The stripe buffer SRAM ``fakeram_256x128`` is
+not copied, and its LEF and Liberty come from the kit's platform files. The
+logs of the views are written to ``build/views/logs/``.
 
 By default the views are taken from the live build under ``build/``. You can
 take them from other results by setting ``TOP_FINAL`` and ``SLICE_FINAL`` to
@@ -457,6 +469,26 @@ The model gives the ``phy{s}_clk`` pins no arc, because a clock that leaves
 the block through an output is not modelled. Time the PHY interface from the
 netlist with ``usb4_tx.clocks.sdc``. The log of each corner lists the arrival
 of ``div4`` at each ``phy{s}_clk`` pin.
+
+``make compare-views`` compares each model at SS and FF with its own level,
+routed with its SPEF, in the setup of the session that writes the model. It
+compares the setup and hold of a selection of inputs, the early and late
+clock-to-output of a selection of outputs on every interface, and the clock
+tree tables, at zero slew and at the pin's own load. A figure fails when it
+differs by more than 5 ps or 2% of the routed figure, whichever is larger.
+The same check fails when an input of the views constraints has a slew,
+because the model would then count a driving cell into every arc and your
+own driver would count twice.
+
+On the layout of run 036 all 412 figures were within the tolerance
+(``runs/040_views_and_model_comparison.rst``). Setup, hold and the clock
+tree tables agreed within 0.05 ps and early clock-to-output within 0.12 ps.
+Late clock-to-output reads up to 1.37 ps above the routed arrival
+(``phy7_active`` at SS), which errs on the safe side for setup, and its
+cause has not been found. The typical models and the slew and load
+dependence of the tables are not compared. ``make compare-views-fails``
+shows the check failing on the SS model of the top held against the top at
+FF, and on a driven ``clk_div2`` of the slice.
 
 Estimates
 ---------

@@ -1,6 +1,6 @@
-# Hand-off views of the top
+# Hand-off views
 
-.PHONY: views check-clock-file check-clock-file-fails
+.PHONY: views views-fails compare-views compare-views-fails check-clock-file check-clock-file-fails
 
 VIEWS_DIR ?= $(BUILD_DIR)/views
 TOP_VIEWS := $(VIEWS_DIR)/$(TOP)
@@ -17,16 +17,26 @@ TOP_GDS ?= $(TOP_FINAL).gds
 SLICE_FINAL ?= $(LIVE_SLICE_FINAL)
 SLICE_VIEW_DIR ?= $(SLICE_VIEWS)
 
-VIEW_FILES := $(addprefix $(TOP_VIEWS)/,$(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_typical.lib \
-  $(TOP).v $(TOP).spef $(TOP).clocks.sdc \
-  $(SLICE).gds $(SLICE).lef $(SLICE)_slow.lib $(SLICE)_fast.lib $(SLICE)_typical.lib $(SLICE).v $(SLICE).spef)
+VIEW_FILES := $(addprefix $(TOP_VIEWS)/,$(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef \
+  $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_typical.lib $(TOP).v $(TOP).spef $(TOP).clocks.sdc \
+  $(SLICE).odb $(SLICE).def $(SLICE).gds $(SLICE).lef \
+  $(SLICE)_slow.lib $(SLICE)_fast.lib $(SLICE)_typical.lib $(SLICE).v $(SLICE).spef)
 
+# Check the folder against its list: every view listed, present and unchanged
 views: $(TOP_VIEWS)/MANIFEST.txt
+	@cd $(TOP_VIEWS) && sha256sum --quiet --strict -c MANIFEST.txt || { echo "views: a file differs from MANIFEST.txt"; exit 1; }
+	@test "$$(cut -c67- $< | LC_ALL=C sort)" = "$$(printf '%s\n' $(sort $(notdir $(VIEW_FILES))))" || \
+	  { echo "views: MANIFEST.txt does not list exactly the $(words $(VIEW_FILES)) views"; exit 1; }
 	@echo "views: $(words $(VIEW_FILES)) files in $(TOP_VIEWS)"
 	@cd $(TOP_VIEWS) && ls -l $(notdir $(VIEW_FILES)) MANIFEST.txt
 
+# List the views, none of them empty
 $(TOP_VIEWS)/MANIFEST.txt: $(VIEW_FILES)
-	cd $(TOP_VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > MANIFEST.txt
+	@cd $(TOP_VIEWS) && for view in $(notdir $(VIEW_FILES)); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	cd $(TOP_VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > MANIFEST.txt.part
+	mv $@.part $@
 
 # A clean build routes the top first. A routed top is never rebuilt from
 # here, as with the slice, and files outside the live build are never built.
@@ -36,9 +46,22 @@ $(LIVE_TOP_FINAL).odb $(LIVE_TOP_FINAL).v $(LIVE_TOP_FINAL).spef $(LIVE_TOP_FINA
 $(LIVE_SLICE_FINAL).v $(LIVE_SLICE_FINAL).gds:
 	@test -f $@ || $(MAKE) --no-print-directory -f flow/flow.mk route-slice BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
-# Copies of the routed layouts and the slice's views
-VIEW_COPIES := $(addprefix $(TOP_VIEWS)/,$(TOP).gds $(TOP).v $(TOP).spef \
-  $(SLICE).gds $(SLICE).lef $(SLICE)_slow.lib $(SLICE)_fast.lib $(SLICE)_typical.lib $(SLICE).v $(SLICE).spef)
+# Keep the flow's DEF rule off results outside the live build
+ifneq ($(abspath $(TOP_FINAL)),$(LIVE_TOP_FINAL))
+$(TOP_FINAL).def:
+	@test -f $@ || { echo "views: no $@"; exit 1; }
+endif
+ifneq ($(abspath $(SLICE_FINAL)),$(LIVE_SLICE_FINAL))
+$(SLICE_FINAL).def:
+	@test -f $@ || { echo "views: no $@"; exit 1; }
+endif
+
+# Copies of the routed layouts and the slice's views. The top's final
+# database is the one that the hold ECO wrote again.
+VIEW_COPIES := $(addprefix $(TOP_VIEWS)/,$(TOP).odb $(TOP).gds $(TOP).v $(TOP).spef \
+  $(SLICE).odb $(SLICE).gds $(SLICE).lef $(SLICE)_slow.lib $(SLICE)_fast.lib $(SLICE)_typical.lib $(SLICE).v $(SLICE).spef)
+$(TOP_VIEWS)/$(TOP).odb: $(TOP_FINAL).odb
+$(TOP_VIEWS)/$(SLICE).odb: $(SLICE_FINAL).odb
 $(TOP_VIEWS)/$(TOP).gds: $(TOP_GDS)
 $(TOP_VIEWS)/$(TOP).v: $(TOP_FINAL).v
 $(TOP_VIEWS)/$(TOP).spef: $(TOP_FINAL).spef
@@ -51,6 +74,16 @@ $(TOP_VIEWS)/$(SLICE).v: $(SLICE_FINAL).v
 $(TOP_VIEWS)/$(SLICE).spef: $(SLICE_FINAL).spef
 
 $(VIEW_COPIES):
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# DEF of each final database. A DEF older than its database would hand off
+# the layout from before the last ECO, so it stops the copy.
+$(TOP_VIEWS)/$(TOP).def: $(TOP_FINAL).def $(TOP_FINAL).odb
+$(TOP_VIEWS)/$(SLICE).def: $(SLICE_FINAL).def $(SLICE_FINAL).odb
+
+$(TOP_VIEWS)/$(TOP).def $(TOP_VIEWS)/$(SLICE).def:
+	@test ! $(word 2,$^) -nt $< || { echo "views: $< is older than $(word 2,$^)"; exit 1; }
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -85,6 +118,82 @@ $(TOP_VIEWS)/$(TOP)_fast.lib: $(TOP_VIEW_INPUTS) $(FAST_LIBS) $(SLICE_VIEW_DIR)/
 $(TOP_VIEWS)/$(TOP)_typical.lib: $(TOP_VIEW_INPUTS) $(TYPICAL_LIBS) $(SLICE_VIEW_DIR)/$(SLICE)_typical.lib
 	$(call write_top_view,$(TYPICAL_LIBS),$(SLICE_VIEW_DIR)/$(SLICE)_typical.lib,typical)
 
+# make views must fail when a view comes out empty, here the slice's LEF.
+# The run goes to a folder of its own, from copies of the views.
+EMPTY_VIEW_DIR := $(VIEWS_DIR)/cases/empty_view
+
+views-fails: $(TOP_VIEWS)/MANIFEST.txt
+	@rm -rf $(EMPTY_VIEW_DIR) && mkdir -p $(EMPTY_VIEW_DIR)/slice $(EMPTY_VIEW_DIR)/views/$(TOP)
+	@cp -p $(filter-out %/$(SLICE).lef,$(VIEW_FILES)) $(EMPTY_VIEW_DIR)/views/$(TOP)/
+	@cp -p $(addprefix $(SLICE_VIEW_DIR)/$(SLICE)_,slow.lib fast.lib typical.lib) $(EMPTY_VIEW_DIR)/slice/
+	@: > $(EMPTY_VIEW_DIR)/slice/$(SLICE).lef
+	@echo "views-fails: expecting make views to fail on an empty $(SLICE).lef"
+	@if $(MAKE) --no-print-directory -f flow/flow.mk views BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) \
+	  VIEWS_DIR=$(EMPTY_VIEW_DIR)/views SLICE_VIEW_DIR=$(EMPTY_VIEW_DIR)/slice > $(EMPTY_VIEW_DIR)/views.log 2>&1; then \
+	  echo "views-fails: make views passed with an empty view"; exit 1; \
+	fi; \
+	grep "^views: " $(EMPTY_VIEW_DIR)/views.log; \
+	if grep -q "^views: $(SLICE).lef is missing or empty" $(EMPTY_VIEW_DIR)/views.log; then \
+	  echo "views-fails: make views failed on the empty view, as it must"; rm -rf $(EMPTY_VIEW_DIR)/views; \
+	else \
+	  echo "views-fails: make views failed, but not on the empty view"; exit 1; \
+	fi
+
+# Each timing model against its own level, routed, at SS and FF. A figure
+# fails when it differs by more than the tolerance.
+COMPARE_TOLERANCE_PS ?= 5
+COMPARE_TOLERANCE_PCT ?= 2
+SLICE_VIEWS_SDC := constraints/$(SLICE).views.sdc
+
+# Comparison of one model: level, routed result, views SDC, corner, Liberty,
+# model, log
+define compare_view
+	VIEW_LEVEL=$(1) ODB_FILE=$(2).odb SPEF_FILE=$(2).spef VIEWS_SDC=$(3) CORNER_NAME=$(4) LIB_FILES="$(5)" \
+	MODEL_FILE=$(6) TOLERANCE_PS=$(COMPARE_TOLERANCE_PS) TOLERANCE_PCT=$(COMPARE_TOLERANCE_PCT) \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/compare_views.tcl > $(7) 2>&1
+endef
+
+define compare_run
+	$(call compare_view,$(1),$(2),$(3),$(4),$(5),$(6),$(VIEWS_LOGS)/compare_$(1)_$(4).log); \
+	status=$$?; grep -E "^(FAIL|compare_views: (tolerance|.* against ))|passed, " $(VIEWS_LOGS)/compare_$(1)_$(4).log; test $$status -eq 0
+endef
+
+COMPARE_MODELS := $(addprefix $(TOP_VIEWS)/,$(TOP)_slow.lib $(TOP)_fast.lib $(SLICE)_slow.lib $(SLICE)_fast.lib)
+
+compare-views: $(COMPARE_MODELS) scripts/compare_views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	@failed=0; \
+	$(call compare_run,$(SLICE),$(SLICE_FINAL),$(SLICE_VIEWS_SDC),slow,$(SLOW_LIBS),$(TOP_VIEWS)/$(SLICE)_slow.lib) || failed=1; \
+	$(call compare_run,$(SLICE),$(SLICE_FINAL),$(SLICE_VIEWS_SDC),fast,$(FAST_LIBS),$(TOP_VIEWS)/$(SLICE)_fast.lib) || failed=1; \
+	$(call compare_run,$(TOP),$(TOP_FINAL),$(TOP_VIEWS_SDC),slow,$(SLOW_LIBS) $(SRAM_LIB) $(TOP_VIEWS)/$(SLICE)_slow.lib,$(TOP_VIEWS)/$(TOP)_slow.lib) || failed=1; \
+	$(call compare_run,$(TOP),$(TOP_FINAL),$(TOP_VIEWS_SDC),fast,$(FAST_LIBS) $(SRAM_LIB) $(TOP_VIEWS)/$(SLICE)_fast.lib,$(TOP_VIEWS)/$(TOP)_fast.lib) || failed=1; \
+	test $$failed -eq 0
+
+# The comparison must fail on the top's SS model held against the top at FF,
+# and on views constraints that drive clk_div2 of the slice
+WRONG_CORNER_LOG := $(VIEWS_DIR)/cases/wrong_corner.log
+DRIVEN_SDC := $(VIEWS_DIR)/cases/driven_clock.views.sdc
+
+compare-views-fails: $(COMPARE_MODELS) scripts/compare_views.tcl
+	@mkdir -p $(dir $(WRONG_CORNER_LOG))
+	@echo "compare-views-fails: expecting the comparison to fail on $(TOP)_slow.lib against the top at FF"
+	@$(call compare_view,$(TOP),$(TOP_FINAL),$(TOP_VIEWS_SDC),fast,$(FAST_LIBS) $(SRAM_LIB) $(TOP_VIEWS)/$(SLICE)_fast.lib,$(TOP_VIEWS)/$(TOP)_slow.lib,$(WRONG_CORNER_LOG)); \
+	status=$$?; grep -m 6 "^FAIL" $(WRONG_CORNER_LOG); grep "passed, " $(WRONG_CORNER_LOG); \
+	if [ $$status -ne 0 ] && grep -q "^FAIL .* difference" $(WRONG_CORNER_LOG); then \
+	  echo "compare-views-fails: the comparison failed on the model of the wrong corner, as it must"; \
+	else \
+	  echo "compare-views-fails: the comparison did not catch the model of the wrong corner"; exit 1; \
+	fi
+	@{ cat $(SLICE_VIEWS_SDC); echo "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_div2]"; } > $(DRIVEN_SDC)
+	@echo "compare-views-fails: expecting the comparison to fail on $(DRIVEN_SDC)"
+	@$(call compare_view,$(SLICE),$(SLICE_FINAL),$(DRIVEN_SDC),fast,$(FAST_LIBS),$(TOP_VIEWS)/$(SLICE)_fast.lib,$(DRIVEN_SDC:.sdc=.log)); \
+	status=$$?; grep -m 6 "^FAIL" $(DRIVEN_SDC:.sdc=.log); grep "passed, " $(DRIVEN_SDC:.sdc=.log); \
+	if [ $$status -ne 0 ] && grep -q "^FAIL undriven_inputs" $(DRIVEN_SDC:.sdc=.log); then \
+	  echo "compare-views-fails: the comparison failed on the driven clock pin, as it must"; \
+	else \
+	  echo "compare-views-fails: the comparison did not catch the driven clock pin"; exit 1; \
+	fi
+
 # The clock file against the functional constraints, on the final netlist
 # alone and inside a parent that holds it as u_tx
 CLOCK_CHECK_INPUTS := $(TOP_FINAL).v $(SLOW_LIBS) $(SRAM_LIB) $(SLICE_VIEW_DIR)/$(SLICE)_slow.lib $(TOP_SDC) \
@@ -107,8 +216,10 @@ check-clock-file: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 	@$(call check_clock_file,$(TOP_CLOCKS_SDC)) > $(VIEWS_LOGS)/clock_file.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|check_parent)|passed, " $(VIEWS_LOGS)/clock_file.log; test $$status -eq 0
 
-# The check must fail on a clock file that misnames the div4 buffer
+# The check must fail on a clock file that misnames the div4 buffer, and on
+# one that puts clk_ring on the parent's port instead of the block's pin
 BAD_CLOCKS_SDC := $(VIEWS_DIR)/cases/bad_name.clocks.sdc
+OUTSIDE_CLOCKS_SDC := $(VIEWS_DIR)/cases/outside_prefix.clocks.sdc
 
 check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 	@mkdir -p $(dir $(BAD_CLOCKS_SDC))
@@ -120,4 +231,13 @@ check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 	  echo "check-clock-file-fails: the check failed on the misnamed pin, as it must"; \
 	else \
 	  echo "check-clock-file-fails: the check did not catch the misnamed pin"; exit 1; \
+	fi
+	@sed 's/\[usb4_tx_boundary clk_ring\]/[get_ports -quiet ring_clk]/' $(TOP_CLOCKS_SDC) > $(OUTSIDE_CLOCKS_SDC)
+	@echo "check-clock-file-fails: expecting the check to fail on $(OUTSIDE_CLOCKS_SDC)"
+	@$(call check_clock_file,$(OUTSIDE_CLOCKS_SDC)) > $(VIEWS_DIR)/cases/outside_prefix.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(VIEWS_DIR)/cases/outside_prefix.log; grep "passed, " $(VIEWS_DIR)/cases/outside_prefix.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL prefix_clk_ring: .*outside" $(VIEWS_DIR)/cases/outside_prefix.log; then \
+	  echo "check-clock-file-fails: the check failed on the clock outside the prefix, as it must"; \
+	else \
+	  echo "check-clock-file-fails: the check did not catch the clock outside the prefix"; exit 1; \
 	fi

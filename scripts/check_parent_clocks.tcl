@@ -127,6 +127,28 @@ unset -nocomplain usb4_tx_prefix
 read_constraints block $clock_file
 compare block $reference [clock_table block_net]
 
+# Record the pins and ports that each clock definition names in the parent.
+# The timer may show a clock of a boundary pin on the parent's port of the
+# same net, so its sources can't tell what the file named.
+set recorder {
+  set at [lsearch -exact $args -name]
+  set clock [expr {$at >= 0 ? [lindex $args $at+1] : "unnamed"}]
+  dict set ::named $clock {}
+  foreach word $args {
+    foreach object $word {
+      if {[sta::is_object $object] && [sta::object_type $object] in {Pin Port}} {
+        dict lappend ::named $clock [get_full_name $object]
+      }
+    }
+  }
+  uplevel 1 [list recorded_COMMAND {*}$args]
+}
+set named {}
+foreach command {create_clock create_generated_clock} {
+  rename $command recorded_$command
+  proc $command {args} [string map [list COMMAND $command] $recorder]
+}
+
 # Compare it in the parent
 link_design usb4_tx_parent
 set usb4_tx_prefix $instance/
@@ -138,6 +160,17 @@ foreach pin [get_pins $instance/*] {
   }
 }
 compare parent $reference [clock_table parent_net]
+
+# Check that every clock of the file names pins of the block under the prefix,
+# its source pin included
+foreach clock [dict keys $named] {
+  set pins [lsort -unique [dict get $named $clock]]
+  set outside [lsearch -all -inline -not -glob $pins $instance/*]
+  check "prefix_$clock" [expr {[llength $pins] && ![llength $outside]}] \
+    [expr {[llength $outside] ? "names [join $outside {, }], outside $instance/" : "names [join $pins {, }]"}]
+}
+check prefix_count [expr {[dict size $named] == [llength [all_clocks]]}] \
+  "[dict size $named] clock definitions in the parent, [llength [all_clocks]] clocks"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
