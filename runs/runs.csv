@@ -58,3 +58,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 036,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at b3e41cf: SIGNOFF PASS; all 10 steps pass (report-ir added)
 038,usb4_tx,cts,,,,,,,,make trial-divider-band and trial-slice-tree: divider registers in the clk_tx band with the fastest divided trunks and output stage; D 338 ps (div4) to 446 ps (div2) at SS against a bound of 200 ps; divided insertion 859 ps; clocks_divider_skew stays
 040,usb4_tx,views,,,,,,,,make views compare-views on the layout of run 036: 19 views including both routed ODB and DEF; 412 model figures against the routed levels at SS and FF all within 5 ps or 2% (largest +1.37 ps); views-fails and compare-views-fails fail as they must
+037,usb4_tx_slice,signoff,0.133,0.000,0.006,,0,2279,11144,signoff --record on the layout of run 036 under the final limits (die_area goal): SIGNOFF PASS
+037,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,signoff --record on the layout of run 036 under the final limits (die_area goal; SRAMs at their own 4.09 mW): SIGNOFF PASS; power 105.6 mW; IR 1.67%
+039,usb4_tx,report,,,,,,,,make report-output-hold: the sign-off timer counts the hold of phy5_word[86] from its reference register's early arrival (263.2 ps; late 303.3 ps); slack 80.24 ps equals the command's

@@ -11,7 +11,7 @@ usb4_tx,hold_slack_ns,0.004735
 usb4_tx,max_delays_ns,0.6835
 usb4_tx,multicycles,7
 usb4_tx,period_ns,0.6835
-usb4_tx,power_mw,137.594
+usb4_tx,power_mw,105.594
 usb4_tx,setup_slack_ns,0.016144
 usb4_tx,synth_cells,19161
 usb4_tx,timed_endpoints,35595
