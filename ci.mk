@@ -61,7 +61,7 @@ SIGNOFF_CORES ?= 8
 
 # Release bars on both levels, which a hand-off needs
 SIGNOFF_RUN_FLAGS ?= --release
-SIGNOFF_STEPS := signoff-build signoff-slice signoff-top ci-checks xcheck report-clocks flat-timing report-latency report-ir views compare-views
+SIGNOFF_STEPS := signoff-build signoff-slice signoff-top ci-checks xcheck report-clocks flat-timing report-latency report-clocks-flat report-ir views compare-views
 
 .PHONY: signoff signoff-build signoff-slice signoff-top
 

@@ -154,17 +154,21 @@ The miss therefore stays listed in ``signoff/pending`` as
 Building and checking
 ---------------------
 
-==============================  ================================================
-target                          result
-==============================  ================================================
-``make cts-top``                tree and repair, stage and clock reports of
-                                ``4_cts``
-``make grt-top``                global routing, judged before detailed routing
-``make route-top``              detailed routing and filler cells (``5_route``)
-``make gds-top``                final report and the GDS with the slices merged
-``make report-clocks``          clock report of the latest stage at both corners
-``make report-clocks-fails``    the same with a 100 ps limit, which must fail
-==============================  ================================================
+===================================  ================================================
+target                               result
+===================================  ================================================
+``make cts-top``                     tree and repair, stage and clock reports of
+                                     ``4_cts``
+``make grt-top``                     global routing, judged before detailed routing
+``make route-top``                   detailed routing and filler cells (``5_route``)
+``make gds-top``                     final report and the GDS with the slices merged
+``make report-clocks``               clock report of the latest stage at both corners
+``make report-clocks-fails``         the same with a 100 ps limit, which must fail
+``make report-clocks-flat``          flat clock report of the routed block at both
+                                     corners
+``make report-clocks-flat-fails``    the flat report on slice constraints with no pin
+                                     window, which must fail
+===================================  ================================================
 
 A change to a clock hook drops the tree and every later stage, and a change
 to the router's settings drops global routing and what follows. The clock
@@ -190,6 +194,54 @@ You can set the limits with ``TX_INSERTION_LIMIT``,
 ``DIVIDED_INSERTION_LIMIT``, ``SKEW_LIMIT``, ``PIN_WINDOW_LIMIT`` and
 ``BEAT_WINDOW``.
 
+The flat clock report times the routed block as one design. It reads the
+top's and the slice's final netlists with the slice under every ``u_slice*``
+instance, each level with its own parasitics from the sign-off command
+(``SS.spef`` or ``FF.spef``), and the top's functional constraints. It runs
+in the router's timer, one corner a session, and judges the late clock
+arrivals without the derates. OpenROAD's own timer is not used, because with
+the hierarchy kept it left 690 nets that cross a slice boundary without
+parasitics, and so put no wire delay between a slice tap and the slice's
+first clock buffer. The report fails on a file that it cannot read, a loaded
+driver without parasitics, a register without a clock, and on any of these
+checks:
+
+=================================  ==================================================
+check                              limit
+=================================  ==================================================
+``tx_insertion``                   latest full-rate register or SRAM pin, 650 ps
+``divided_insertion``              latest ``div2`` or ``div4`` register, 765 ps
+``skew_*``                         spread of each clock's registers, 120 ps
+``skew_clk_tx_divider``            ``clk_tx`` with the divider's two registers,
+                                   120 ps, unless ``signoff/pending`` lists
+                                   ``clocks_divider_skew``
+``pairs *``                        every register pair on a timing path between two
+                                   of ``clk_tx``, ``div2`` and ``div4``, capture
+                                   less launch arrival within 120 ps either way
+``slices *``                       pairs of each crossing of the clocking plan in
+                                   every slice
+``pin_window``                     ``div4`` less ``div2`` at every slice's pins,
+                                   within the slice's own window
+=================================  ==================================================
+
+A divider miss that the pending list holds is printed as ``MISS ... LISTED``
+and does not fail the report. The crossings of the clocking plan are the
+``clk_tx`` slot registers into the slice's ``div2`` input registers,
+``in_credit`` and ``in_marker`` from ``div2`` into the top's ``clk_tx``
+samplers, and ``div2`` into ``div4`` at the gearbox and the PHY word register.
+Pairs are taken from the timing paths between each two clocks, up to 64
+paths an endpoint. An endpoint that reaches 64 gets its starts from its
+fanin over the enabled timing arcs instead.
+
+The window is read from the slice's own constraints. Each crossing between
+``div2`` and ``div4`` carries 40 ps of uncertainty beyond that of its
+capturing clock (122 over 82 ps and 81 over 41 ps for setup, 48 over 8 ps
+for hold), and the slice's views SDC creates both clocks on their pins
+without latency. The slice thus assumes ``div4`` within 40 ps of ``div2``
+either way. The report fails when the four widths differ. A slice pin has
+no arrival of its own, so the report takes the arrival at the loads of the
+pin's net inside the slice.
+
 Results
 -------
 
@@ -214,5 +266,60 @@ divider registers                            68 ps, 414 to 479   34 ps, 210 to 2
                                              rest of ``clk_tx``  rest of ``clk_tx``
 ===========================================  ==================  ==================
 
-The report does not check the shift mode, where the bypass multiplexers put
+The flat clock report (run 041, ``runs/041_flat_clock_report.rst``) on the
+layout of runs 028 to 037 passes every check with these figures. A pair's figure is the
+capturing clock's arrival less the launching clock's.
+
+=================================================  ===================  ===================
+figure of the flat clock report, run 041          slow corner          fast corner
+=================================================  ===================  ===================
+``clk_tx``, registers and SRAMs                    478.8 to 546.3 ps    243.1 to 306.6 ps
+``div2`` inside the slices                         573.7 to 594.0 ps    311.2 to 327.5 ps
+``div4`` inside the slices                         495.3 to 505.9 ps    272.0 to 281.8 ps
+``clk_ring``, top and slices                       413.5 to 434.2 ps    227.2 to 248.3 ps
+skew of ``clk_tx``, ``div2``, ``div4``,            67.5, 20.3, 10.6,    63.5, 16.3, 9.8,
+``clk_ring``                                       20.8 ps              21.1 ps
+slot registers into ``div2``, 552 pairs            +49.0 to +75.5 ps    +23.8 to +36.4 ps
+credits and markers into ``clk_tx``, 16 pairs      -73.5 to -48.3 ps    -35.3 to -24.9 ps
+``div2`` into ``div4`` in the slices, 2256 pairs   -95.3 to -76.5 ps    -51.3 to -36.9 ps
+``div4`` into ``div2`` in the slices, 3672 pairs   +76.5 to +96.1 ps    +36.8 to +52.4 ps
+``div_released`` into ``div4``, 944 pairs          -36.4 to -25.7 ps    -14.4 to -4.6 ps
+``div4`` less ``div2`` at the slice pins           -6.4 to +1.1 ps      -4.6 to +1.3 ps
+divider registers                                  67.8 ps, 411.0 to    34.3 ps, 208.9 to
+                                                   478.5 ps ahead of    272.4 ps ahead of
+                                                   the rest of          the rest of
+                                                   ``clk_tx``, listed   ``clk_tx``, listed
+=================================================  ===================  ===================
+
+The flat figures differ from those of the report with the slice models as
+follows, as the flat arrival less the model's in ps on the same layout:
+
+=========================================  ===========  ===========
+registers                                  slow corner  fast corner
+=========================================  ===========  ===========
+earliest and latest ``clk_tx``             -3.0, -0.8   -1.0, +1.2
+earliest and latest ``div2``               +16.7, +1.1  +9.4, +3.9
+earliest and latest ``div4``               +4.5, -0.2   +3.8, +2.2
+earliest and latest ``clk_ring``           +3.0, +5.4   +1.6, +5.6
+=========================================  ===========  ===========
+
+The models' ``min_clock_tree_path`` tables put the earliest ``div2``
+register too early, so the model report gives ``div2`` a spread of 35.9 ps
+where the flat report finds 20.3 ps at the slow corner. Its crossings are
+also wider, because it pairs the slot registers of a lane with the earliest
+and latest register of the slice, while the flat report takes only the
+registers on a path. The flat beats lie at +49.0 to +75.5 ps instead of
++29.7 to +83.5 ps, and the credits at -73.5 to -48.3 ps instead of -85.5 to
+-27.4 ps, at the slow corner. Note that the top's figures of the two reports
+also rest on different extractions, the layout tool's for the model report
+and the sign-off command's for the flat one.
+
+At the slow corner, OpenSTA alone (``CLOCKS_FLAT_EXE="sta -no_init"``) gave the
+same ``div2`` and ``div4`` figures within 0.1 ps, but every ``clk_tx`` register
+3.4 ps earlier (475.4 to 542.9 ps). The difference lies in the delay of the
+``clk_tx`` copy of the output multiplexer (``u_clkdiv.u_tx_mux``), whose two
+inputs share one net, and it moves the beats and credits by the same
+amount.
+
+Neither report checks the shift mode, where the bypass multiplexers put
 ``clk_tx`` on both divided nets, nor the forwarded ``phy{s}_clk`` outputs.

@@ -134,28 +134,29 @@ Insertion delay
 
 You balance your own ``clk_tx`` and ``clk_ring`` trees against the block's
 insertion. The figures below are measured from the block's ``clk_tx`` and
-``clk_ring`` pins, with a ``BUFx4_ASAP7_75t_R`` driving the pin and without
-derates. They were taken by ``make report-clocks`` on the layout of run 028,
-with the slice part from its timing model, and are listed in the Results
-section of :doc:`clocking`. The same report on the layout of run 036 gives
-the same figures.
+``clk_ring`` pins to every register and SRAM clock pin, with a
+``BUFx4_ASAP7_75t_R`` driving the pin and without derates. They come from the
+flat clock report (``make report-clocks-flat``, run 041), which times the
+routed top with the routed slice under every ``u_slice`` instance and the
+sign-off command's parasitics of both levels. The Results section of
+:doc:`clocking` gives the crossings as well.
 
-===========================================  =============  =============
-clock and sinks                              SS (ps)        FF (ps)
-===========================================  =============  =============
-``clk_tx``, registers and SRAM clock pins    482 to 547     244 to 305
-``div2``, registers inside the slices        557 to 593     302 to 324
-``div4``, registers inside the slices        491 to 506     268 to 280
-``clk_ring``, top and slices                 411 to 429     226 to 243
-``clk_tx``, the divider's two registers      68             34
-===========================================  =============  =============
+===========================================  ===================  ===================
+clock and sinks                              SS (ps)              FF (ps)
+===========================================  ===================  ===================
+``clk_tx``, registers and SRAM clock pins    478.8 to 546.3       243.1 to 306.6
+``div2``, registers inside the slices        573.7 to 594.0       311.2 to 327.5
+``div4``, registers inside the slices        495.3 to 505.9       272.0 to 281.8
+``clk_ring``, top and slices                 413.5 to 434.2       227.2 to 248.3
+``clk_tx``, the divider's two registers      67.8                 34.3
+===========================================  ===================  ===================
 
-The ``div2`` and ``div4`` figures rest on the slice's timing model, and the
-latest ``clk_tx`` pin at both corners is an SRAM clock pin. These figures
-are therefore estimates (see Estimates). The divider's two registers take
-``clk_tx`` from the pin and stand about 400 ps ahead of the rest of
-``clk_tx``. Their paths are timed inside the block and meet setup and hold,
-and you need not balance against them.
+The latest ``clk_tx`` pin at both corners is an SRAM clock pin, whose timing
+rests on the SRAM's typical-only model, so the upper ``clk_tx`` figures are
+estimates (see Estimates). The divider's two registers take ``clk_tx`` from
+the pin and stand 411 to 479 ps ahead of the rest of ``clk_tx`` at SS. Their
+paths are timed inside the block and meet setup and hold, and you need not
+balance against them.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. Your own launching and capturing registers are timed against
@@ -494,11 +495,9 @@ Estimates
 ---------
 
 The SRAM ``fakeram_256x128`` has a single typical-only timing and power
-view, and the top level is timed with the slice's timing models rather than
-its netlist. These figures rest on one of the two and are estimates:
+view. These figures rest on it and are estimates:
 
 * the upper ``clk_tx`` insertion figures, which end at an SRAM clock pin
-* the ``div2`` and ``div4`` insertion inside the slices
 * the block's power and all IR-drop figures
 * the timing of the paths to and from the SRAMs, which the block's timing
   models contain and which were signed off with a derate of 10% on the SRAM

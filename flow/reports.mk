@@ -201,3 +201,49 @@ report-output-hold:
 	PORT='$(OUTPUT_HOLD_PORT)' REFERENCE_PIN='$(OUTPUT_HOLD_REFERENCE)' \
 	openroad -no_splash -no_init -threads 1 -exit scripts/output_hold_path.tcl > $(OUTPUT_HOLD_LOG) 2>&1; status=$$?; \
 	grep -E "^(Startpoint|Endpoint|reference)| slack |clk_tx_root_buffer|clk_tx \(in\)|data required time" $(OUTPUT_HOLD_LOG); test $$status -eq 0
+
+# Clock insertion and skew of the flat routed block (scripts/report_clocks_flat.tcl):
+# both netlists with each level's parasitics from the sign-off command, in the
+# functional mode, one corner a session. The divider's skew with the rest of
+# clk_tx passes only while signoff/pending lists it (clocks_divider_skew).
+.PHONY: report-clocks-flat report-clocks-flat-fails
+
+CLOCKS_FLAT_CORNERS ?= slow fast
+# The router's timer, as for the flat timing. OpenROAD with the hierarchy
+# kept leaves the nets across each slice boundary without parasitics.
+CLOCKS_FLAT_EXE ?= $(OPENROAD_EXE)
+CLOCKS_FLAT_CMD = $(CLOCKS_FLAT_EXE) -threads $(FLAT_THREADS) -exit scripts/report_clocks_flat.tcl
+
+clocks_flat_environment = FLAT_CORNER=$(1) LIB_FILES="$(call flat_libs,$(1))" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(1)) TOP_SDC=constraints/$(TOP).func.sdc \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(call flat_spef,$(FLAT_SLICE_PARASITICS),$(1)) \
+  SLICE_SDC=constraints/$(SLICE).func.sdc SLICE_VIEWS_SDC=constraints/$(SLICE).views.sdc PENDING_FILE=signoff/pending
+
+clocks_flat_lines = grep -E "^(PASS|FAIL|MISS|pins|clocks_flat|report_clocks_flat: [0-9])" $(1)
+
+report-clocks-flat:
+	$(flat_check_inputs)
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	$(foreach corner,$(CLOCKS_FLAT_CORNERS),\
+	  echo "report-clocks-flat: the $(corner) corner, log $(FLAT_BUILD)/clocks_flat_$(corner).log"; \
+	  $(call clocks_flat_environment,$(corner)) $(CLOCKS_FLAT_CMD) > $(FLAT_BUILD)/clocks_flat_$(corner).log 2>&1 || failed=1; \
+	  $(call clocks_flat_lines,$(FLAT_BUILD)/clocks_flat_$(corner).log); ) \
+	test $$failed -eq 0
+
+# The report must fail on slice constraints that leave div2 and div4 no
+# window at the pins (tests/cases/slice_window_closed.sdc)
+report-clocks-flat-fails:
+	$(flat_check_inputs)
+	@mkdir -p $(FLAT_BUILD)
+	@echo "report-clocks-flat-fails: expecting the report to fail on slice constraints with no pin window"
+	@if $(call clocks_flat_environment,slow) SLICE_SDC=tests/cases/slice_window_closed.sdc \
+	  $(CLOCKS_FLAT_CMD) > $(FLAT_BUILD)/clocks_flat_window_closed.log 2>&1; then \
+	  echo "report-clocks-flat-fails: the report passed with no pin window"; exit 1; \
+	fi; \
+	grep -E "^(FAIL|report_clocks_flat: [0-9])" $(FLAT_BUILD)/clocks_flat_window_closed.log; \
+	if grep -q "^FAIL pin_window" $(FLAT_BUILD)/clocks_flat_window_closed.log; then \
+	  echo "report-clocks-flat-fails: the report failed on the pin window, as it must"; \
+	else \
+	  echo "report-clocks-flat-fails: the report failed, but not on the pin window"; exit 1; \
+	fi
