@@ -9,6 +9,7 @@ USB4 v2 transmit block
    clocking
    interface
    protocol_model
+   verification
    constraints
    design_review
    integration

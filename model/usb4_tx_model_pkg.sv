@@ -60,7 +60,18 @@ package usb4_tx_model_pkg;
     bit [1:0] kind;
     bit [63:0] data;
     longint bit_base;
+    bit cut;
   } lane_beat_t;
+
+  // group of the lane beats that a reset left after the last whole blocks,
+  // by logical lane; kind -1 when no lane holds the type beat
+  typedef struct {
+    longint slot;
+    int lanes;
+    int kind;
+    bit [191:0] beats;
+    bit [2:0] held;
+  } tail_group_t;
 
   typedef struct {
     bit [7:0] value;
@@ -402,6 +413,14 @@ package usb4_tx_model_pkg;
     endfunction
   endclass
 
+  // bytes that a port was sent, for the groups that a reset cut
+  virtual class stream_reference;
+    virtual function bit byte_at(longint index, output bit [7:0] value);
+      value = 0;
+      return 0;
+    endfunction
+  endclass
+
   // receiver of one physical slot: PHY words back to frame slots and beats
   class slot_receiver;
     string name;
@@ -440,6 +459,21 @@ package usb4_tx_model_pkg;
     longint block_count;
     longint data_beat_count;
 
+    // end of the epoch: the first frame slot not wholly held, and the first
+    // one whose kind went with its type beat
+    longint end_slot;
+    longint unknown_from;
+    bit [64*3-1:0] cut_parity;
+    longint cut_parity_slot;
+    bit cut_parity_known;
+
+    // observed bit of frame slot 0 when the bench knows it, else -1
+    longint expected_offset;
+
+    longint cut_beats;
+    longint added_slots;
+    longint loose_marker_checks;
+
     function new(string name);
       this.name = name;
       start_epoch();
@@ -469,6 +503,10 @@ package usb4_tx_model_pkg;
       scrambled = 0;
       beats.delete();
       busy_slots.delete();
+      end_slot = 0;
+      unknown_from = 0;
+      cut_parity_known = 0;
+      expected_offset = -1;
     endfunction
 
     // 64 observed bits from bit position
@@ -536,6 +574,7 @@ package usb4_tx_model_pkg;
     function void find_marker();
       bit [63:0] candidate;
       longint count;
+      longint new_offset;
       while (search_position + 64 <= PHY_BITS * longint'(words.size())) begin
         candidate = bits_at(search_position);
         if (candidate[47:0] == MARKER_PATTERN && candidate[63:56] == ~candidate[55:48]) begin
@@ -545,16 +584,57 @@ package usb4_tx_model_pkg;
             search_position++;
             continue;
           end
-          if (!aligned || offset != search_position - 64 * (INTERVAL_SLOTS * count + MARKER_POSITION))
-            $display("%s: frame aligned on marker %0d, frame slot 0 at observed bit %0d", name, count,
-                     search_position - 64 * (INTERVAL_SLOTS * count + MARKER_POSITION));
-          offset = search_position - 64 * (INTERVAL_SLOTS * count + MARKER_POSITION);
+          new_offset = search_position - 64 * (INTERVAL_SLOTS * count + MARKER_POSITION);
+          if (!aligned || offset != new_offset)
+            $display("%s: frame aligned on marker %0d, frame slot 0 at observed bit %0d", name, count, new_offset);
+          if (aligned && new_offset > offset) move_frame_later(new_offset);
+          offset = new_offset;
           aligned = 1;
           holding = 0;
           return;
         end
         search_position++;
       end
+    endfunction
+
+    // A slot that comes on again behind a longer skew line starts its new
+    // frame later than the old one. Decoding goes back to the first new frame
+    // slot after the bits that the old frame decoded, so the slots that the
+    // line added are decoded as off slots and the marker that turns the slot
+    // on is decoded in its own place. Windows that the old frame classified
+    // from there on, and the phy_active of their words, are judged again.
+    function void move_frame_later(longint new_offset);
+      longint resume_bit = 64 * next_slot + offset;
+      longint first_slot = (resume_bit > new_offset) ? (resume_bit - new_offset + 63) / 64 : 0;
+      longint gap_bits = 64 * first_slot + new_offset - resume_bit;
+      place_t first_place = place_of(first_slot);
+      longint first_window = first_place.window;
+      longint first_word;
+      longint window;
+      bit [63:0] gap;
+      longint stale [$];
+
+      // bits between the old frame's last slot and the first whole new one
+      if (gap_bits > 0 && gap_bits < 64) begin
+        gap = bits_at(resume_bit) & ((64'b1 << gap_bits) - 1);
+        if (gap != 0) report($sformatf("slot came on again with a longer skew, and the %0d bits before its new frame slot %0d carry %h",
+                                       gap_bits, first_slot, gap));
+      end
+
+      // windows and words to judge again
+      if (window_state.first(window))
+        do if (window >= first_window) stale.push_back(window);
+        while (window_state.next(window));
+      foreach (stale[i]) window_state.delete(stale[i]);
+      stale.delete();
+      if (window_active.first(window))
+        do if (window >= first_window) stale.push_back(window);
+        while (window_active.next(window));
+      foreach (stale[i]) window_active.delete(stale[i]);
+      first_word = (64 * first_slot + new_offset + PHY_BITS - 1) / PHY_BITS;
+      if (first_word < checked_words) checked_words = first_word;
+      if (first_slot < next_slot) added_slots += next_slot - first_slot;
+      next_slot = first_slot;
     endfunction
 
     function void advance();
@@ -664,29 +744,41 @@ package usb4_tx_model_pkg;
       bit [63:0] marker = marker_beat(int'(place.interval % 256)) & held_mask;
       int state = window_state.exists(place.window) ? window_state[place.window] : STATE_UNKNOWN;
       bit good;
+      bit [63:0] clear;
+      bit [63:0] type_fields;
       if (state == STATE_UNKNOWN && place.role == ROLE_MARKER) begin
         if (window_active.exists(place.window)) good = line == (window_active[place.window] ? marker : 64'b0);
         else good = line == 0 || line == marker;
       end else if (state == STATE_UNKNOWN || state == STATE_OFF) good = line == 0;
       else if (place.role == ROLE_MARKER) good = line == marker;
       else if (state == STATE_TRAINING) good = line == (TRAINING_BEAT & held_mask);
-      else good = 1;
+      else if (place.role == ROLE_PARITY && cut_parity_known && frame_slot == cut_parity_slot + place.index)
+        good = line == (64'(cut_parity >> (64 * place.index)) & held_mask);
+      else if (place.role == ROLE_TYPE && scrambled < SCRAMBLED_PER_INTERVAL) begin
+        // zero top bits and the block index, as far as they are held
+        clear = line ^ (scramble_mask(scrambled) & held_mask);
+        type_fields = {5'b00000, 3'(place.block), 56'b0};
+        good = ((clear ^ type_fields) & held_mask & 64'hFF00_0000_0000_0000) == 0;
+      end else good = 1;
       if (!good) report($sformatf("frame slot %0d cut by the reset after %0d bits sends %h", frame_slot, bits, line));
     endfunction
 
-    // Decode every whole frame slot that the reset left, then the bits of the
-    // slot that it cut. A data block cut before its parity keeps the checks of
-    // its type beat, and its beats are lost with the reset.
+    // Decode every whole frame slot that the reset left, then the block that
+    // it cut and the held bits of the slot that it cut. The cut block's
+    // payload beats go to the port, which matches them to the stream.
     function void decode_rest();
       place_t place;
       while (bits_held(next_slot) == 64) begin
         decode_slot(next_slot);
         next_slot++;
       end
+      end_slot = next_slot;
+      unknown_from = next_slot;
+      if (next_slot > 0) begin
+        place = place_of(next_slot - 1);
+        if (!(place.role == ROLE_PARITY && place.index == 2)) finish_block(next_slot - 1, place, 1);
+      end
       if (bits_held(next_slot) > 0) check_cut_slot(next_slot, bits_held(next_slot));
-      if (next_slot == 0) return;
-      place = place_of(next_slot - 1);
-      if (!(place.role == ROLE_PARITY && place.index == 2)) finish_block(next_slot - 1, place, 1);
     endfunction
 
     function void count_busy(longint interval);
@@ -712,8 +804,11 @@ package usb4_tx_model_pkg;
       bit [64*3-1:0] parity;
       bit [1:0] kind;
       int slot;
+      if (cut && place.block_slot < type_slot) begin
+        cut_before_type(first_slot, place);
+        return;
+      end
       if (early_state != STATE_DATA && late_state != STATE_DATA) return;
-      if (cut && place.block_slot < type_slot) return;
       block_count++;
 
       // payload cut by a state change
@@ -730,12 +825,17 @@ package usb4_tx_model_pkg;
       if (type_clear[63:59] != 0 || type_clear[58:56] != place.block[2:0])
         report($sformatf("type beat %h of block %0d at frame slot %0d has wrong block bits", type_clear, place.block, first_slot));
 
-      // parity over the line beats of slots 0 to 28
-      if (first_payload == 0 && !cut) begin
+      // parity over the line beats of slots 0 to 28, as far as the block was sent
+      if (first_payload == 0) begin
         for (int i = 0; i < PAYLOAD_SLOTS; i++) line_beats[64*i +: 64] = block_line[block_slot_of_payload(place.block, i)];
         line_beats[64*28 +: 64] = block_line[type_slot];
         parity = fec_parity_beats(line_beats);
-        for (int t = 0; t < 3; t++)
+        if (cut) begin
+          cut_parity = parity;
+          cut_parity_slot = first_slot + type_slot + 1;
+          cut_parity_known = 1;
+        end
+        for (int t = 0; t < 3 && type_slot + 1 + t <= place.block_slot; t++)
           if (block_line[type_slot + 1 + t] != parity[64*t +: 64])
             report($sformatf("parity beat %0d of block %0d at frame slot %0d is %h, expected %h", t, place.block, first_slot,
                              block_line[type_slot + 1 + t], parity[64*t +: 64]));
@@ -748,16 +848,48 @@ package usb4_tx_model_pkg;
         if (kind == KIND_IDLE) begin
           if (block_clear[slot] != 0)
             report($sformatf("idle beat %h at frame slot %0d", block_clear[slot], first_slot + slot));
-        end else if (!cut) begin
+        end else begin
           lane_beat_t beat;
           beat.slot = first_slot + slot;
           beat.kind = kind;
           beat.data = block_clear[slot];
           beat.bit_base = 64 * beat.slot + offset;
+          beat.cut = 0;
           beats.push_back(beat);
+          if (cut) cut_beats++;
           data_beat_count++;
           count_busy(place.interval);
         end
+      end
+    endfunction
+
+    // Payload of a block that the reset cut before its type beat. Every beat
+    // in data goes to the port with its kind unknown, idle beats too.
+    function void cut_before_type(longint first_slot, place_t place);
+      lane_beat_t beat;
+      int slot;
+
+      // a slot that leaves data at the block's marker sent no beat before it
+      if (place.block == 0 && place.block_slot >= MARKER_POSITION && block_state[0] == STATE_DATA &&
+          block_state[MARKER_POSITION] != STATE_DATA) begin
+        for (int i = 0; i < MARKER_POSITION; i++)
+          if (block_clear[i] != 0)
+            report($sformatf("payload slot %0d of the block at frame slot %0d carries a beat but the slot leaves data at this marker", i, first_slot));
+        return;
+      end
+
+      unknown_from = first_slot;
+      for (int i = 0; i < PAYLOAD_SLOTS; i++) begin
+        slot = block_slot_of_payload(place.block, i);
+        if (slot > place.block_slot) break;
+        if (block_state[slot] != STATE_DATA) continue;
+        beat.slot = first_slot + slot;
+        beat.kind = KIND_IDLE;
+        beat.data = block_clear[slot];
+        beat.bit_base = 64 * beat.slot + offset;
+        beat.cut = 1;
+        beats.push_back(beat);
+        cut_beats++;
       end
     endfunction
 
@@ -775,13 +907,36 @@ package usb4_tx_model_pkg;
       return 0;
     endfunction
 
+    // With the frame's place known, the marker must stand where the frame puts
+    // it and carry that interval's count. Without it, any marker start passes.
+    function automatic bit ends_in_marker(longint index);
+      longint first_bit = PHY_BITS * index;
+      longint reach = first_bit + 1 - expected_offset - 64 * MARKER_POSITION;
+      longint interval;
+      int start;
+      bit [127:0] expected;
+      bit [109:0] tail;
+      bit [109:0] low_mask;
+      if (expected_offset < 0) begin
+        loose_marker_checks++;
+        return starts_marker(words[index]);
+      end
+      interval = (reach > 0) ? (reach + 64 * INTERVAL_SLOTS - 1) / (64 * INTERVAL_SLOTS) : 0;
+      start = int'(expected_offset + 64 * (INTERVAL_SLOTS * interval + MARKER_POSITION) - first_bit);
+      if (start < 1 || start >= PHY_BITS) return 0;
+      expected = {TRAINING_BEAT, marker_beat(int'(interval % 256))};
+      tail = words[index] >> start;
+      low_mask = (110'b1 << start) - 1;
+      return (words[index] & low_mask) == 0 && ((tail ^ expected[109:0]) & ((110'b1 << (PHY_BITS - start)) - 1)) == 0;
+    endfunction
+
     // end of the epoch: nothing may be left unexplained
     function void finish_epoch();
       if (holding) report($sformatf("slot came on at word %0d but sent no marker", hold_word));
       if (aligned && !holding) decode_rest();
       if (!aligned) begin
         for (longint i = 0; i < (seen_active ? hold_word - 1 : words.size()); i++)
-          if (words[i] != 0 && !(i == words.size() - 1 && starts_marker(words[i]))) begin
+          if (words[i] != 0 && !(i == words.size() - 1 && ends_in_marker(i))) begin
             report($sformatf("slot never on but word %0d is %h", i, words[i]));
             break;
           end
@@ -812,6 +967,12 @@ package usb4_tx_model_pkg;
     lane_config_t switch_configs [$];
     longint switch_last_old [$];
     longint switch_first_new [$];
+
+    // stream that was sent, and the groups that resets cut
+    stream_reference reference;
+    longint tail_groups;
+    longint tail_bytes;
+    longint tail_bytes_unchecked;
 
     function new(string name);
       this.name = name;
@@ -987,9 +1148,172 @@ package usb4_tx_model_pkg;
       return 0;
     endfunction
 
-    function void finish_epoch();
+    // One group of the epoch's tail. A slot that still held the frame slot
+    // gives its beat, or an idle beat where its block says so, and a slot
+    // that the reset had already cut holds nothing. The configuration is the
+    // current one, or the first expected one, whose slots fit every slot that
+    // still held the frame slot.
+    function bit tail_group(longint group_slot, output tail_group_t item);
+      bit [3:0] present = 0;
+      bit [3:0] alive = 0;
+      bit [3:0] on = 0;
+      bit [3:0] fitting;
+      lane_config_t setting;
+      realtime first_time = 0;
+      int slot;
+      int kind = -1;
+      bit mixed = 0;
+
+      for (int s = 0; s < 4; s++) begin
+        if (slots[s].beats.size() > 0 && slots[s].beats[0].slot == group_slot) begin
+          group[s] = slots[s].beats.pop_front();
+          present[s] = 1;
+          if (first_time == 0) first_time = slots[s].time_of_word(slots[s].word_of_bit(group[s].bit_base));
+        end
+        alive[s] = slots[s].aligned && group_slot < slots[s].end_slot;
+      end
+      on = present;
+      for (int s = 0; s < 4; s++)
+        if (alive[s] && slots[s].state_at(group_slot) == STATE_DATA) on[s] = 1;
+      fitting = slots_of(current);
+      if (current.lanes == 0 || (fitting & alive) != on)
+        for (int i = 0; i < pending.size() && pending_time[i] <= first_time; i++)
+          if ((slots_of(pending[i]) & alive) == on) begin
+            fitting = slots_of(pending[i]);
+            break;
+          end
+      setting = (fitting == slots_of(current) && current.lanes > 0) ? current : config_for(fitting | on, group_slot, first_time);
+      item.slot = group_slot;
+      item.lanes = setting.lanes;
+      item.beats = 0;
+      item.held = 0;
+      if (setting.lanes == 0) return 0;
+
+      for (int lane = 0; lane < setting.lanes; lane++) begin
+        slot = slot_of_lane(setting.lanes, setting.map, lane);
+        if (present[slot]) begin
+          item.beats[64*lane +: 64] = group[slot].data;
+          item.held[lane] = 1;
+          if (!group[slot].cut) begin
+            if (kind >= 0 && kind != group[slot].kind) mixed = 1;
+            kind = group[slot].kind;
+          end
+        end else if (alive[slot]) begin
+          item.held[lane] = 1;
+          if (group_slot >= slots[slot].unknown_from || slots[slot].state_at(group_slot) != STATE_DATA)
+            report($sformatf("slot %0d sends no beat at frame slot %0d of a block that the reset cut, where the other lanes do", slot, group_slot));
+          if (kind > 0) mixed = 1;
+          kind = KIND_IDLE;
+        end
+      end
+      if (mixed) report($sformatf("kinds differ between lanes at frame slot %0d of a block that the reset cut", group_slot));
+      item.kind = kind;
+      return 1;
+    endfunction
+
+    function int tail_bytes_of(tail_group_t item, int kind);
+      if (kind == KIND_IDLE) return 0;
+      return bytes_of_kind(item.lanes, 2'(kind));
+    endfunction
+
+    // the bytes held by a group read with this kind, from this stream byte on
+    function bit tail_fits(tail_group_t item, int kind, longint position);
+      int count = tail_bytes_of(item, kind);
+      bit [7:0] value;
+      bit [7:0] expected;
+      if ((kind == KIND_CLOSED8 || kind == KIND_CLOSED16) && (item.lanes != 3 || (position + count) % 16 != 0)) return 0;
+      for (int k = 0; k < 8 * item.lanes; k++) begin
+        if (!item.held[k % item.lanes]) continue;
+        value = item.beats[64*(k % item.lanes) + 8*(k / item.lanes) +: 8];
+        if (k >= count) begin
+          if (value != 0) return 0;
+        end else if (reference != null) begin
+          if (!reference.byte_at(position + k, expected)) return 0;
+          if (value != expected) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Match the tail to the stream. A group whose type beat was cut is tried
+    // as idle, full and closed in turn, and the first readings that fit every
+    // later group are taken; a reading that fails later is undone.
+    function void take_tail();
+      tail_group_t groups [$];
+      tail_group_t item;
+      longint group_slot;
+      longint start [$];
+      int choice [$];
+      int candidates [4] = '{KIND_IDLE, KIND_FULL, KIND_CLOSED16, KIND_CLOSED8};
+      int index;
+      int deepest = 0;
+      int steps = 0;
+      int kind;
+      bit found;
+
+      forever begin
+        found = 0;
+        for (int s = 0; s < 4; s++)
+          if (slots[s].beats.size() > 0 && (!found || slots[s].beats[0].slot < group_slot)) begin
+            group_slot = slots[s].beats[0].slot;
+            found = 1;
+          end
+        if (!found) break;
+        if (tail_group(group_slot, item)) groups.push_back(item);
+      end
+      if (groups.size() == 0) return;
+
+      for (int i = 0; i <= groups.size(); i++) begin
+        start.push_back(stream_bytes);
+        choice.push_back(-1);
+      end
+      index = 0;
+      while (index >= 0 && index < groups.size() && steps < 100000) begin
+        steps++;
+        found = 0;
+        for (int c = choice[index] + 1; c < 4 && !found; c++) begin
+          kind = (groups[index].kind >= 0) ? groups[index].kind : candidates[c];
+          if (groups[index].kind >= 0 && c > 0) break;
+          if (tail_fits(groups[index], kind, start[index])) begin
+            choice[index] = c;
+            start[index + 1] = start[index] + tail_bytes_of(groups[index], kind);
+            found = 1;
+          end
+        end
+        if (found) begin
+          index++;
+          if (index < groups.size()) choice[index] = -1;
+        end else begin
+          if (index > deepest) deepest = index;
+          index--;
+        end
+      end
+      if (index != groups.size()) begin
+        report($sformatf("the groups that the reset cut do not continue the stream: frame slots %0d to %0d, none fits at frame slot %0d (lanes %b held, kind %0d)",
+                         groups[0].slot, groups[groups.size() - 1].slot, groups[deepest].slot, groups[deepest].held, groups[deepest].kind));
+        return;
+      end
+
+      foreach (groups[i]) begin
+        kind = (groups[i].kind >= 0) ? groups[i].kind : candidates[choice[i]];
+        if (kind == KIND_IDLE) continue;
+        tail_groups++;
+        for (int k = 0; k < tail_bytes_of(groups[i], kind); k++)
+          if (groups[i].held[k % groups[i].lanes] && reference != null) tail_bytes++;
+          else tail_bytes_unchecked++;
+      end
+      stream_bytes = start[groups.size()];
+    endfunction
+
+    // whole groups first, then the tail
+    function void finish_slots();
       for (int s = 0; s < 4; s++) slots[s].finish_epoch();
       collect();
+    endfunction
+
+    function void finish_epoch();
+      finish_slots();
+      take_tail();
     endfunction
   endclass
 

@@ -10,7 +10,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 include tools/sim.mk
 
-.PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails
+.PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails reset-checks-fails
 
 # Design in dependency order, the SRAM macro model and the kit cells behind the wrappers
 TB_DESIGN_FILES := \
@@ -48,10 +48,12 @@ TB_DESIGN_FILES := \
 
 TB_FILES := model/usb4_tx_model_pkg.sv tb/usb4_tx_tb_pkg.sv tb/usb4_tx_tb.sv
 
-# Runs, each with its own plusargs; reset_both also starts from random register contents here
+# Runs, each with its own plusargs; reset_tx and reset_both also start from
+# random register contents here, since their first resets are at minimum length
 TB_RUNS := workload two_lane latency lane_change reset_tx reset_ring reset_both ring stripe_buffer skew skew_range protocol
 TB_ARGS_reset_both := +seed=7
 TB_VERILATOR_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
+TB_VERILATOR_ARGS_reset_tx := +verilator+rand+reset+2 +verilator+seed+3
 
 VERILATOR_FLAGS := --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4
 
@@ -120,3 +122,30 @@ latency-sweep-fails: $(TB_BIN)
 	  echo "latency-sweep-fails: the run passed with an even spacing"; exit 1; \
 	fi
 	@grep -m 2 -E 'missed|BENCH FAIL' $(TB_BUILD)/sweep/latency_even.log
+
+# Faults that the bench puts into its own view, one for each check of the
+# model at resets, with the run that meets it and the message of the check
+RESET_FAULTS := cut_payload past_slowest never_on_marker added_skew
+RESET_FAULT_RUN_cut_payload := reset_tx
+RESET_FAULT_CHECK_cut_payload := groups that the reset cut do not continue the stream
+RESET_FAULT_RUN_past_slowest := skew
+RESET_FAULT_CHECK_past_slowest := groups that the reset cut do not continue the stream
+RESET_FAULT_RUN_never_on_marker := reset_tx
+RESET_FAULT_CHECK_never_on_marker := slot never on but word
+RESET_FAULT_RUN_added_skew := skew
+RESET_FAULT_CHECK_added_skew := off slot sends
+
+define reset_fault_run
+echo "fault $(1) in run $(RESET_FAULT_RUN_$(1)), which must fail"; \
+$(TB_BIN) +verilator+seed+1 +test=$(RESET_FAULT_RUN_$(1)) +fault=$(1) $(TB_ARGS_$(RESET_FAULT_RUN_$(1))) \
+  $(TB_VERILATOR_ARGS_$(RESET_FAULT_RUN_$(1))) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/faults/$(1).log 2>&1; \
+if tail -n 40 $(TB_BUILD)/faults/$(1).log | grep -q '^BENCH PASS'; then echo "reset-checks-fails: run passed with fault $(1)"; exit 1; fi; \
+grep -q '^fault $(1) applied [1-9]' $(TB_BUILD)/faults/$(1).log || { echo "reset-checks-fails: fault $(1) was never applied"; exit 1; }; \
+grep -m 1 '$(RESET_FAULT_CHECK_$(1))' $(TB_BUILD)/faults/$(1).log || { echo "reset-checks-fails: $(1) failed, but not by its check"; exit 1; };
+endef
+
+reset-checks-fails: $(TB_BIN)
+	@mkdir -p $(TB_BUILD)/faults
+	@echo "bench: $(words $(RESET_FAULTS)) faults in the bench's view at resets, logs in $(TB_BUILD)/faults"
+	@$(foreach fault,$(RESET_FAULTS),$(call reset_fault_run,$(fault)))
+	@echo "reset-checks-fails: every fault failed its run with the message of its check"

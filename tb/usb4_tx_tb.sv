@@ -58,6 +58,19 @@ module usb4_tx_tb;
   bit all_phases;
   random_source random;
 
+  // How a run leaves power-up: both pins held long (the default), the ring
+  // alone and then the datapath alone, or both together, each pin for its
+  // minimum length from the power-up register contents
+  localparam int START_HELD = 0;
+  localparam int START_ALONE = 1;
+  localparam int START_TOGETHER = 2;
+  int start_mode;
+
+  // a fault that the bench puts into its own view, to see a check fail
+  string fault;
+  int faults_applied;
+  bit fault_armed;
+
   // clocks, resets and DUT pins
   logic clk_tx = 1'b0;
   logic clk_ring = 1'b0;
@@ -196,6 +209,9 @@ module usb4_tx_tb;
   longint last_credit_cycle [2];
   int initial_run [2];
   bit word_driven [2];
+  bit first_cycle_word [2];
+  int first_cycle_offers;
+  int first_cycle_arrivals;
   longint words_sent [2];
   bit mirror;
 
@@ -228,12 +244,12 @@ module usb4_tx_tb;
         credit_pulses[p]++;
         if (credit_pulses[p] == 1) begin
           first_credit_cycle[p] = tx_cycle;
-          $display("%0t: port %0d enabled, first credit %.1f ns after rst_tx_n rose", $realtime, p, $realtime - tx_release_time);
+          if (monitoring) $display("%0t: port %0d enabled, first credit %.1f ns after rst_tx_n rose", $realtime, p, $realtime - tx_release_time);
         end
-        if (credit_pulses[p] <= INGRESS_CREDITS && credit_pulses[p] > 1 && tx_cycle != last_credit_cycle[p] + 1)
+        if (monitoring && credit_pulses[p] <= INGRESS_CREDITS && credit_pulses[p] > 1 && tx_cycle != last_credit_cycle[p] + 1)
           fail($sformatf("port %0d initial credit %0d not in the cycle after the one before", p, credit_pulses[p]));
         last_credit_cycle[p] = tx_cycle;
-        if (credits[p] > INGRESS_CREDITS) fail($sformatf("port %0d returned more than %0d credits", p, INGRESS_CREDITS));
+        if (monitoring && credits[p] > INGRESS_CREDITS) fail($sformatf("port %0d returned more than %0d credits", p, INGRESS_CREDITS));
       end
     end
   end
@@ -264,6 +280,12 @@ module usb4_tx_tb;
           tp_data[p] <= word;
           credits[p]--;
           words_sent[p]++;
+
+          // a word offered in the first cycle that the first credit allows
+          if (boards[p].words.size() == 1 && tx_cycle == first_credit_cycle[p]) begin
+            first_cycle_word[p] = 1;
+            first_cycle_offers++;
+          end
         end
         if (p == 0) begin
           mirrored = word;
@@ -295,6 +317,7 @@ module usb4_tx_tb;
 
   // PHY monitors
 
+  bit last_pushed_active [8];
   realtime rise_time [8];
   realtime previous_rise [8];
   realtime longest_gap [8];
@@ -321,15 +344,87 @@ module usb4_tx_tb;
       last_word[s] = phy_word[s];
       last_active[s] = phy_active[s] === 1'b1;
       if (monitoring && (datapath_live || rise_time[s] < datapath_end)) begin
-        receivers[s / 4].push(s % 4, phy_word[s], phy_active[s] === 1'b1, rise_time[s]);
+        if (fault != "" && phy_active[s] === 1'b1 && !last_pushed_active[s]) slot_turns_on(s);
+        last_pushed_active[s] = phy_active[s] === 1'b1;
+        receivers[s / 4].push(s % 4, faulty_word(s, phy_word[s]), phy_active[s] === 1'b1, rise_time[s]);
         boards[s / 4].take(receivers[s / 4]);
-      end else if (monitoring && rise_time[s] > tx_fall_time + RESET_ZERO_CYCLES * period_ns) begin
+      end else if (monitoring && tx_epoch > 0 && rise_time[s] > tx_fall_time + RESET_ZERO_CYCLES * period_ns) begin
         reset_words_checked++;
         if (phy_word[s] !== 110'b0 || phy_active[s] !== 1'b0)
           fail($sformatf("phy%0d sends %h active %b during rst_tx_n", s, phy_word[s], phy_active[s]));
       end
     end
   end
+
+  // Bench faults, each put into the bench's own view of the PHY words once,
+  // to see one check of the model fail. cut_payload flips a payload bit of
+  // port 0 slot 0 in the block that the first reset in data cuts.
+  // never_on_marker makes the last frame word of phy6, a slot that never
+  // came on, start a marker out of place.
+  function automatic bit [109:0] faulty_word(int s, bit [109:0] word);
+    slot_receiver slot = receivers[s / 4].slots[s % 4];
+    bit [109:0] changed = word;
+    longint frame_slot;
+    place_t place;
+    if (faults_applied > 0 || datapath_live) return word;
+    if (fault == "cut_payload" && s == 0 && slot.aligned && slot.last_state == STATE_DATA) begin
+      for (int b = 0; b < 47; b++) begin
+        frame_slot = (PHY_BITS * longint'(slot.words.size()) + b - slot.offset) / 64;
+        place = place_of(frame_slot);
+        if (place.role == ROLE_PAYLOAD && place.block_slot <= 24) begin
+          changed[b] = ~word[b];
+          faults_applied++;
+          $display("%0t: fault: bit %0d of phy0 word %0d flipped, payload slot of frame slot %0d", $realtime, b, slot.words.size(), frame_slot);
+          break;
+        end
+      end
+    end
+    if (fault == "never_on_marker" && s == 6 && !slot.aligned && !slot.seen_active && rise_time[s] + 4 * period_ns >= datapath_end) begin
+      changed = 110'({TRAINING_BEAT, marker_beat(9)} << 30);
+      faults_applied++;
+      $display("%0t: fault: last word of phy6 before the reset starts marker 9 at bit 30", $realtime);
+    end
+    return changed;
+  endfunction
+
+  // added_skew flips a bit just past the old frame's last decoded slot when
+  // slice 2 comes on again behind a longer skew line
+  function automatic void slot_turns_on(int s);
+    slot_receiver slot = receivers[s / 4].slots[s % 4];
+    longint position;
+    bit [109:0] word;
+    if (fault != "added_skew" || !fault_armed || s != 2 || !slot.aligned || faults_applied > 0) return;
+    position = 64 * slot.next_slot + slot.offset + 10;
+    if (position / PHY_BITS >= slot.words.size()) return;
+    word = slot.words[position / PHY_BITS];
+    word[position % PHY_BITS] = ~word[position % PHY_BITS];
+    slot.words[position / PHY_BITS] = word;
+    faults_applied++;
+    $display("%0t: fault: observed bit %0d of phy2 flipped, past frame slot %0d of the old frame", $realtime, position, slot.next_slot);
+  endfunction
+
+  // past_slowest changes the bench's copy of the bytes that follow the whole
+  // groups, where a lane holds a whole block past the slowest lane's last one.
+  // A slice that sent wrong bytes under good parity looks the same.
+  function automatic void corrupt_tail(int port);
+    bit known = 0;
+    longint index;
+    bit [127:0] word;
+    for (int s = 0; s < 4; s++)
+      if (receivers[port].slots[s].beats.size() > 0 && !receivers[port].slots[s].beats[0].cut) known = 1;
+    if (!known) return;
+    for (int k = 0; k < 24; k++) begin
+      index = receivers[port].stream_bytes + k;
+      if (index / 16 < boards[port].words.size()) begin
+        word = boards[port].words[index / 16];
+        word[8*(index % 16) +: 8] = ~word[8*(index % 16) +: 8];
+        boards[port].words[index / 16] = word;
+      end
+    end
+    faults_applied++;
+    $display("%0t: fault: port %0d stream bytes %0d to %0d changed in the bench's copy", $realtime, port, receivers[port].stream_bytes,
+             receivers[port].stream_bytes + 23);
+  endfunction
 
   // A divided clock is high for two clk_tx cycles, and stops low
   int clock_high_cycles [8];
@@ -384,7 +479,7 @@ module usb4_tx_tb;
     timing_edge++;
 
     // open a release on edge 0
-    if (pin_high && !pin_was_high) begin
+    if (pin_high && !pin_was_high && monitoring) begin
       release_timed = 1;
       releases_timed++;
       release_start = timing_edge;
@@ -862,6 +957,7 @@ module usb4_tx_tb;
 
   // every slot starts its frame on the same PHY word, less its own skew
   bit skew_unknown [8];
+  longint frame_start_bit;
 
   task automatic check_frame_starts();
     longint first_word = -1;
@@ -872,13 +968,32 @@ module usb4_tx_tb;
       if (!slot.aligned || skew_unknown[s]) continue;
       start_bit = slot.offset - 64 * longint'(datapath_skew[s]);
       if (start_bit % PHY_BITS != 0)
-        fail($sformatf("slice %0d frame starts at bit %0d of a PHY word", s, start_bit % PHY_BITS));
+        fail($sformatf("slice %0d frame starts at bit %0d of a PHY word, so its skew line does not run at SKEW %0d", s, start_bit % PHY_BITS,
+                       datapath_skew[s]));
       else if (first_word < 0) begin
         first_word = start_bit / PHY_BITS;
+        frame_start_bit = start_bit;
         $display("%0t: frame slot 0 is carried by PHY word %0d after the clocks start", $realtime, first_word);
       end else if (start_bit / PHY_BITS != first_word)
         fail($sformatf("slice %0d frame starts on PHY word %0d, others on %0d", s, start_bit / PHY_BITS, first_word));
     end
+  endtask
+
+  // The release is fixed, so the frame starts on the same PHY word in every
+  // epoch, and a slot that never came on would send its first marker there
+  // less its own skew
+  task automatic place_frames();
+    for (int s = 0; s < 8; s++)
+      if (frame_start_bit >= 0 && !skew_unknown[s]) receivers[s / 4].slots[s % 4].expected_offset = frame_start_bit + 64 * datapath_skew[s];
+  endtask
+
+  task automatic close_receiver(int port);
+    receivers[port].finish_slots();
+    if (fault == "past_slowest" && faults_applied == 0) corrupt_tail(port);
+    receivers[port].take_tail();
+    boards[port].take(receivers[port]);
+    if (first_cycle_word[port] && boards[port].matched >= 16) first_cycle_arrivals++;
+    first_cycle_word[port] = 0;
   endtask
 
   // resets
@@ -899,13 +1014,13 @@ module usb4_tx_tb;
 
   task automatic change_epoch();
     check_frame_starts();
+    place_frames();
     for (int s = 0; s < 8; s++) datapath_skew[s] = skew_register[s];
     for (int p = 0; p < 2; p++) begin
       check_switches(p);
       change_start[p] = $realtime;
       changes_requested[p] = 1;
-      receivers[p].finish_epoch();
-      boards[p].take(receivers[p]);
+      close_receiver(p);
       if (tx_epoch > 0)
         $display("%0t: port %0d epoch %0d closed, %0d of %0d words arrived before the reset", $realtime, p, tx_epoch - 1,
                  boards[p].matched / 16, boards[p].words.size());
@@ -979,12 +1094,15 @@ module usb4_tx_tb;
     reset_register_model();
   endtask
 
+  // The pin falls just after a clk_ring edge and rises just after the edge
+  // that ends its last cycle, so it is low for exactly the cycles asked for
   task automatic pulse_ring_reset(int cycles, bit junk);
     take_ring(0);
-    ring_fall_after();
+    @(posedge clk_ring);
+    #(1.0);
     $display("%0t: rst_ring_n low for %0d cycles", $realtime, cycles);
     assert_ring_reset();
-    ring_cycles(cycles - 1);
+    ring_cycles(cycles - (junk ? 2 : 1));
     if (junk) begin
       // a write to SCRATCH of port 0 that the ring must drop
       @(negedge clk_ring);
@@ -1067,26 +1185,67 @@ module usb4_tx_tb;
   // both resets from power-up; LANE_CFG and SKEW written while the datapath is held
   int early_skew [8];
 
+  // Both pins from power-up for exactly their minimum lengths, or the ring's
+  // alone. Each pin falls just after a clk_ring edge, and rst_ring_n rises
+  // just after the edge that ends its eighth cycle (80 ns).
+  task automatic start_at_minimum();
+    rst_tx_n = 1'b1;
+    rst_ring_n = 1'b1;
+    @(posedge clk_ring);
+    #(1.0);
+    if (start_mode == START_TOGETHER) begin
+      $display("%0t: rst_tx_n and rst_ring_n low together from power-up, for 32 clk_tx and 8 clk_ring cycles", $realtime);
+      monitoring = 1;
+      assert_ring_reset();
+      assert_tx_reset();
+      fork
+        begin
+          #(32 * period_ns);
+          release_tx_reset();
+        end
+        begin
+          ring_cycles(7);
+          release_ring_reset();
+        end
+      join
+    end else begin
+      $display("%0t: rst_ring_n low alone from power-up for 8 clk_ring cycles, the datapath running from its power-up state", $realtime);
+      assert_ring_reset();
+      ring_cycles(7);
+      release_ring_reset();
+    end
+    release_ring();
+    ring_cycles(4);
+  endtask
+
   task automatic start_block(int lanes0, int map0, int lanes1, int map1);
     bit [15:0] depth_status;
     bit early_writes;
-    rst_tx_n = 1'b0;
-    rst_ring_n = 1'b0;
-    tx_fall_time = 0;
-    ring_fall_time = 0;
     ring_busy = 1;
     reset_register_model();
-    #(20 * ring_period_ns);
-    release_ring_reset();
-    release_ring();
-    ring_cycles(4);
-    monitoring = 1;
+    if (start_mode == START_HELD) begin
+      rst_tx_n = 1'b0;
+      rst_ring_n = 1'b0;
+      tx_fall_time = 0;
+      ring_fall_time = 0;
+      #(20 * ring_period_ns);
+      release_ring_reset();
+      release_ring();
+      ring_cycles(4);
+      monitoring = 1;
+    end else start_at_minimum();
     ring_read(slice_node(0), ADDRESS_STATUS, depth_status);
     skew_depth = depth_status[12:8];
     $display("%0t: SKEW_DEPTH %0d", $realtime, skew_depth);
     if (skew_depth < 8 || skew_depth > 31) fail($sformatf("SKEW_DEPTH %0d outside 8 to 31", skew_depth));
     if (lanes0 != 2 || map0 != 0) prepare_write(port_node(0), ADDRESS_CONFIG, value_of(lanes0, map0), 1);
     if (lanes1 != 2 || map1 != 0) prepare_write(port_node(1), ADDRESS_CONFIG, value_of(lanes1, map1), 1);
+
+    // after a release the port may take the default first and the written value next
+    if (start_mode == START_TOGETHER) begin
+      if (lanes0 != 2 || map0 != 0) changes_requested[0]++;
+      if (lanes1 != 2 || map1 != 0) changes_requested[1]++;
+    end
 
     // A power-up state can skip the sequence that resets the slices, which
     // refuse SKEW unless they are off, so cycle rst_tx_n once before writing it
@@ -1102,8 +1261,20 @@ module usb4_tx_tb;
     for (int s = 0; s < 8; s++)
       if (early_skew[s] == -1) prepare_write(slice_node(s), ADDRESS_CONFIG, 16'(skew_depth - 1), 1);
     if (batch_requests.size() > 0) ring_flush();
-    @(negedge clk_tx);
-    release_tx_reset();
+
+    // the datapath alone from its power-up state, the ring already working
+    if (start_mode == START_ALONE) begin
+      @(negedge clk_tx);
+      #(period_ns / 4);
+      $display("%0t: rst_tx_n low alone for 32 cycles from the datapath's power-up state", $realtime);
+      assert_tx_reset();
+      monitoring = 1;
+      #(32 * period_ns);
+      release_tx_reset();
+    end else if (start_mode == START_HELD) begin
+      @(negedge clk_tx);
+      release_tx_reset();
+    end
     $display("%0t: resets released", $realtime);
     wait_enabled(200);
     $asserton;
@@ -1388,6 +1559,8 @@ module usb4_tx_tb;
 
   task automatic run_reset_tx();
     int short_pulses [3] = '{2, 9, 20};
+    start_mode = START_ALONE;
+    expect_first_cycle = 1;
     start_block(3, 0, 2, 1);
     for (int p = 0; p < 2; p++) begin
       sustained[p] = 1;
@@ -1405,11 +1578,13 @@ module usb4_tx_tb;
     wait_config(1, 2, 1, 8000);
     #(200.0);
 
-    // every clk_tx cycle of a div4 period
+    // every clk_tx cycle of a div4 period, with beats crossing into div2 on every lane
     for (int phase = 0; phase < 4; phase++) begin
       tx_reset_at_phase(phase);
       wait_enabled(200);
-      tx_cycles(20 + 7 * phase);
+      wait_config(0, 3, 0, 8000);
+      wait_config(1, 2, 1, 8000);
+      #(100.0 + 37.0 * phase);
     end
 
     // shorter pulses, which still run the whole sequence
@@ -1523,6 +1698,8 @@ module usb4_tx_tb;
 
   // both together, mid-traffic, at random times; the start state is random when the run asks for it
   task automatic run_reset_both();
+    start_mode = START_TOGETHER;
+    expect_first_cycle = 1;
     start_block(3, 1, 3, 0);
     for (int p = 0; p < 2; p++) begin
       sustained[p] = 1;
@@ -1808,6 +1985,17 @@ module usb4_tx_tb;
     #(500.0);
     $display("port 0 slot 3 runs %0d slots behind slot 0", slots_behind(0, 3));
     if (slots_behind(0, 3) != skew_depth - 1) fail("port 0 slot 3 does not run at the deepest skew");
+
+    // slot 2, off on the reversed map, comes back behind the deepest skew in the same epoch
+    prepare_write(slice_node(2), ADDRESS_CONFIG, 16'(skew_depth - 1), 1);
+    ring_flush();
+    fault_armed = 1;
+    set_lanes(0, 3, 0);
+    wait_config(0, 3, 0, 8000);
+    #(500.0);
+    fault_armed = 0;
+    $display("port 0 slot 2 runs %0d slots behind slot 0 after coming back", slots_behind(0, 2));
+    if (slots_behind(0, 2) != skew_depth - 1) fail("port 0 slot 2 does not come back at the deepest skew");
     stop_traffic();
     drain(3000);
 
@@ -2010,6 +2198,34 @@ module usb4_tx_tb;
     drain(3000);
   endtask
 
+  // what the model checked at resets
+  bit expect_first_cycle;
+
+  task automatic report_reset_checks();
+    slot_receiver slot;
+    longint cut_beats = 0;
+    longint added_slots = 0;
+    longint loose_checks = 0;
+    for (int s = 0; s < 8; s++) begin
+      slot = receivers[s / 4].slots[s % 4];
+      cut_beats += slot.cut_beats;
+      added_slots += slot.added_slots;
+      loose_checks += slot.loose_marker_checks;
+    end
+    for (int p = 0; p < 2; p++)
+      $display("port %0d: %0d groups after the last whole ones matched at resets, %0d bytes checked, %0d bytes on slots already cut", p,
+               receivers[p].tail_groups, receivers[p].tail_bytes, receivers[p].tail_bytes_unchecked);
+    $display("reset checks: %0d beats of cut blocks, %0d added skew slots decoded, %0d never-on slots judged without the frame's place", cut_beats,
+             added_slots, loose_checks);
+    $display("reset checks: %0d transport words offered in the first cycle after enable, %0d of them reached the PHY", first_cycle_offers,
+             first_cycle_arrivals);
+    if (expect_first_cycle && first_cycle_arrivals == 0) fail("no transport word offered in the first cycle after enable reached the PHY");
+    if (fault != "") begin
+      $display("fault %s applied %0d times", fault, faults_applied);
+      if (faults_applied == 0) fail($sformatf("fault %s was never applied", fault));
+    end
+  endtask
+
   // main
 
   initial begin
@@ -2034,9 +2250,11 @@ module usb4_tx_tb;
       credit_pulses[p] = 0;
       word_driven[p] = 0;
       words_sent[p] = 0;
+      first_cycle_word[p] = 0;
     end
     for (int s = 0; s < 8; s++) begin
       rises[s] = 0;
+      last_pushed_active[s] = 0;
       early_skew[s] = 0;
       skew_unknown[s] = 0;
       datapath_skew[s] = 0;
@@ -2048,6 +2266,13 @@ module usb4_tx_tb;
     tx_cycle = 0;
     ring_cycle = 0;
     errors = 0;
+    start_mode = START_HELD;
+    faults_applied = 0;
+    fault_armed = 0;
+    frame_start_bit = -1;
+    first_cycle_offers = 0;
+    first_cycle_arrivals = 0;
+    expect_first_cycle = 0;
     tx_epoch = 0;
     datapath_live = 0;
     monitoring = 0;
@@ -2069,6 +2294,7 @@ module usb4_tx_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6835;
     ring_trace = $test$plusargs("ring_trace");
+    if (!$value$plusargs("fault=%s", fault)) fault = "";
     all_phases = $test$plusargs("all_phases");
     random = new(seed);
     ring_period_ns = 10.0;
@@ -2077,6 +2303,7 @@ module usb4_tx_tb;
     for (int p = 0; p < 2; p++) begin
       receivers[p] = new($sformatf("port %0d", p));
       boards[p] = new($sformatf("port %0d stream", p));
+      receivers[p].reference = boards[p];
     end
     $timeformat(-9, 2, " ns", 0);
     $display("usb4_tx_tb: test %s, seed %0d, clk_tx %.4f ns", test_name, seed, period_ns);
@@ -2131,13 +2358,14 @@ module usb4_tx_tb;
     $display("%0t: %0d rst_tx_n releases timed", $realtime, releases_timed);
     if (releases_timed == 0) fail("no rst_tx_n release was timed");
     check_frame_starts();
+    place_frames();
     for (int p = 0; p < 2; p++) begin
       check_switches(p);
-      receivers[p].finish_epoch();
-      boards[p].take(receivers[p]);
+      close_receiver(p);
       $display("port %0d: %0d words sent, %0d groups, %0d closed groups, %0d bytes checked in the last epoch", p, boards[p].total_words,
                receivers[p].group_count, receivers[p].closed_groups, boards[p].matched);
     end
+    report_reset_checks();
     $display("%0t: %s done, %0d errors", $realtime, test_name, total_errors());
     verdict_given = 1;
     if (total_errors() == 0) $display("BENCH PASS");

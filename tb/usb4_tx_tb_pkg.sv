@@ -34,7 +34,7 @@ package usb4_tx_tb_pkg;
   endclass
 
   // transport words of one port against the bytes that the PHY carried
-  class stream_scoreboard;
+  class stream_scoreboard extends stream_reference;
     string name;
     int errors;
     int report_limit = 12;
@@ -105,6 +105,14 @@ package usb4_tx_tb_pkg;
 
     function longint outstanding();
       return 16 * longint'(words.size()) - matched;
+    endfunction
+
+    // byte of the epoch's stream, for the groups that a reset cut
+    virtual function bit byte_at(longint index, output bit [7:0] value);
+      value = 0;
+      if (index < 0 || index / 16 >= words.size()) return 0;
+      value = words[index / 16][8*(index % 16) +: 8];
+      return 1;
     endfunction
 
     function void take(port_receiver receiver);

@@ -6,6 +6,21 @@ module model_selftest;
   int failures;
   int checks;
 
+  // skews of the four slots, random where negative
+  int forced_skew [4] = '{-1, -1, -1, -1};
+
+  // the bytes that a port was sent
+  class source_bytes extends stream_reference;
+    bit [7:0] values [$];
+
+    virtual function bit byte_at(longint index, output bit [7:0] value);
+      value = 0;
+      if (index >= values.size()) return 0;
+      value = values[index];
+      return 1;
+    endfunction
+  endclass
+
   function void check(bit condition, string what);
     checks++;
     if (!condition) begin
@@ -87,11 +102,17 @@ module model_selftest;
     check(slot_of_lane(3, 1, 2) == 3 && slot_of_lane(2, 1, 0) == 1, "reversed map");
   endtask
 
+  // skew slots that slot 2 gains while it is off
+  localparam int ADDED_SKEW = 7;
+  longint tail_bytes_seen;
+  longint added_slots_seen;
+
   // transmit a port through the model and decode it again, up to a reset after last_slot frame slots
   task automatic run_port(int corruption, longint last_slot, string label, output int receiver_errors, output bit stream_equal);
     slice_transmitter transmitters [4];
     gearbox_model gearboxes [4];
     port_receiver receiver;
+    source_bytes sent;
     bit [7:0] source [$];
     int position;
     int group_bytes_count;
@@ -108,10 +129,13 @@ module model_selftest;
     int skew [4];
     int corrupt_word;
     int corrupt_bit;
+    int added;
     place_t place;
     lane_beat_t beat;
 
     receiver = new("selftest port");
+    sent = new();
+    receiver.reference = sent;
     setting_a.lanes = 3;
     setting_a.map = 0;
     setting_b.lanes = 3;
@@ -122,7 +146,7 @@ module model_selftest;
     for (int s = 0; s < 4; s++) begin
       transmitters[s] = new();
       gearboxes[s] = new();
-      skew[s] = $urandom_range(5);
+      skew[s] = (forced_skew[s] >= 0) ? forced_skew[s] : $urandom_range(5);
       word_count[s] = 0;
     end
     for (int s = 0; s < 3; s++) begin
@@ -136,6 +160,10 @@ module model_selftest;
       transmitters[1].state_of_window[w] = STATE_DATA;
       transmitters[3].state_of_window[w] = STATE_DATA;
     end
+
+    // slot 2 leaves at marker 8 and trains again from marker 10 behind a
+    // longer skew line
+    for (int w = 10; w < 12; w++) transmitters[2].state_of_window[w] = STATE_TRAINING;
 
     // one flipped bit on slot 1: in a data window, in the first training
     // marker, or in a training beat just before the reset
@@ -154,6 +182,12 @@ module model_selftest;
       corrupt_bit = (64 * (INTERVAL_SLOTS + MARKER_POSITION + 6 + skew[1]) + 7 * PHY_BITS + 9) % PHY_BITS;
     end
 
+    // a payload bit ten slots before the reset, in the block that it cuts
+    if (corruption == 4) begin
+      corrupt_word = (64 * (last_slot - 10 + skew[1]) + 7 * PHY_BITS + 20) / PHY_BITS;
+      corrupt_bit = (64 * (last_slot - 10 + skew[1]) + 7 * PHY_BITS + 20) % PHY_BITS;
+    end
+
     // fixed latency and skew ahead of the frame
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 7; i++) begin
@@ -169,7 +203,8 @@ module model_selftest;
       place = place_of(f);
       setting = (place.window >= 8) ? setting_b : setting_a;
       if (place.window == 8 && place.position == MARKER_POSITION + 1) receiver.expect_config(setting_b, 0);
-      if (place.role == ROLE_PAYLOAD && place.window >= 3 && place.window != 7 && place.window < 11 && $urandom_range(9) < 7) begin
+      if (place.role == ROLE_PAYLOAD && place.window >= 3 && place.window != 7 && place.window < 11 &&
+          ($urandom_range(9) < 7 || (corruption == 5 && f == last_slot - 12))) begin
         if (position % 16 == 0) group_bytes_count = ($urandom_range(4) == 0) ? 16 : 24;
         else group_bytes_count = ($urandom_range(4) == 0) ? 8 : 24;
         for (int k = 0; k < 24; k++) begin
@@ -184,20 +219,36 @@ module model_selftest;
           beat.kind = kind_of(3, group_bytes_count);
           beat.data = beats[64*lane +: 64];
           beat.bit_base = 0;
+          beat.cut = 0;
+
+          // a wrong byte that the slice encodes as its own, so only the stream shows it
+          if (corruption == 5 && lane == 0 && f == last_slot - 12) beat.data[7:0] ^= 8'h5A;
           transmitters[slot_of_lane(3, setting.map, lane)].input_beats.push_back(beat);
         end
       end
       for (int s = 0; s < 4; s++) begin
+        // a reset stops every slice at once, so a slot with more skew has sent fewer frame slots
+        if (last_slot < 12 * INTERVAL_SLOTS && f >= last_slot - skew[s]) continue;
         line = transmitters[s].next_beat(state);
-        gearboxes[s].push_beat(line, state);
-        while (gearboxes[s].ready()) begin
-          word = gearboxes[s].pop_word(active);
-          if (word_count[s] == corrupt_word && s == 1) word[corrupt_bit] ^= 1'b1;
-          receiver.push(s, word, active, 2.734 * word_count[s]);
-          word_count[s]++;
+        added = (s == 2 && f == 9 * INTERVAL_SLOTS + 100) ? ADDED_SKEW : 0;
+        for (int i = 0; i <= added; i++) begin
+          if (i < added) gearboxes[s].push_beat((corruption == 7 && i == added / 2) ? 64'h20 : 64'h0, STATE_OFF);
+          else gearboxes[s].push_beat(line, state);
+          while (gearboxes[s].ready()) begin
+            word = gearboxes[s].pop_word(active);
+            if (word_count[s] == corrupt_word && s == 1) word[corrupt_bit] ^= 1'b1;
+            receiver.push(s, word, active, 2.734 * word_count[s]);
+            word_count[s]++;
+          end
         end
       end
     end
+    // a never-on slot whose last word starts a marker in the wrong place
+    if (corruption == 6) receiver.slots[3].words[receiver.slots[3].words.size() - 1] = 110'({TRAINING_BEAT, marker_beat(9)} << 30);
+
+    // the frame's place, as the bench knows it from the other slots
+    for (int s = 0; s < 4; s++) receiver.slots[s].expected_offset = 7 * PHY_BITS + 64 * skew[s];
+    foreach (source[k]) sent.values.push_back(source[k]);
     receiver.finish_epoch();
 
     receiver_errors = receiver.total_errors();
@@ -205,8 +256,11 @@ module model_selftest;
     if (last_slot < 12 * INTERVAL_SLOTS) stream_equal = receiver.received.size() <= source.size();
     for (int k = 0; k < source.size() && k < receiver.received.size(); k++)
       if (receiver.received[k].value != source[k]) stream_equal = 0;
-    $display("%s: %0d bytes sent, %0d received, %0d groups, %0d closed, %0d receiver errors", label, source.size(),
-             receiver.received.size(), receiver.group_count, receiver.closed_groups, receiver_errors);
+    $display("%s: %0d bytes sent, %0d received, %0d groups, %0d closed, %0d cut groups with %0d bytes, %0d receiver errors", label,
+             source.size(), receiver.received.size(), receiver.group_count, receiver.closed_groups, receiver.tail_groups, receiver.tail_bytes,
+             receiver_errors);
+    tail_bytes_seen += receiver.tail_bytes;
+    added_slots_seen += receiver.slots[2].added_slots;
   endtask
 
   initial begin
@@ -244,8 +298,40 @@ module model_selftest;
     end
     run_port(0, INTERVAL_SLOTS + MARKER_POSITION + 12, "port cut in its first training interval", errors, equal);
     check(errors == 0, "a port cut after its first training marker decodes without errors");
+    forced_skew = '{-1, 0, -1, -1};
     run_port(3, INTERVAL_SLOTS + MARKER_POSITION + 12, "corrupted training beat before the reset", errors, equal);
+    forced_skew = '{-1, -1, -1, -1};
     check(errors > 0, "a flipped bit in a training beat just before a reset is reported");
+
+    $display("model self-test: the groups of blocks that a reset cuts");
+    run_port(4, 5 * INTERVAL_SLOTS + 53, "corrupted payload in the block that the reset cuts", errors, equal);
+    check(errors > 0, "a flipped payload bit in a block cut before its type beat is reported");
+    forced_skew = '{0, 5, 5, 5};
+    run_port(0, 5 * INTERVAL_SLOTS + 67, "whole block on slot 0 past the last whole block of slots 1 and 2", errors, equal);
+    check(errors == 0 && equal, "a port cut with whole blocks past the slowest slot's decodes without errors");
+    run_port(5, 5 * INTERVAL_SLOTS + 67, "wrong byte in a whole block past the slowest slot's last", errors, equal);
+    check(errors > 0, "a wrong byte in a whole block past the slowest slot's last whole block is reported");
+
+    $display("model self-test: a slot cut as its first marker starts");
+    forced_skew = '{3, 1, 4, 0};
+    run_port(0, 5 * INTERVAL_SLOTS + MARKER_POSITION + 1, "port cut in the first marker of slot 3", errors, equal);
+    check(errors == 0, "a never-on slot that ends in the start of its first marker decodes without errors");
+    forced_skew = '{-1, -1, -1, -1};
+    run_port(6, 4 * INTERVAL_SLOTS + 100, "never-on slot ending in a marker start out of place", errors, equal);
+    check(errors > 0, "a never-on slot whose last word starts a marker out of place is reported");
+
+    $display("model self-test: a slot that comes on again with a longer skew");
+    run_port(7, 12 * INTERVAL_SLOTS, "bit set in the added skew slots", errors, equal);
+    check(errors > 0, "a bit in the slots that a longer skew line adds is reported");
+
+    $display("model self-test: a reset at every seventh frame slot");
+    for (longint cut = 8; cut < 12 * INTERVAL_SLOTS; cut += 7) begin
+      run_port(0, cut, $sformatf("port cut at frame slot %0d", cut), errors, equal);
+      check(errors == 0 && equal, $sformatf("a port cut at frame slot %0d decodes without errors", cut));
+    end
+    check(tail_bytes_seen > 0, "cut blocks gave bytes to match");
+    check(added_slots_seen > 0, "added skew slots were decoded");
+    $display("model self-test: %0d bytes of cut blocks matched to the stream, %0d added skew slots decoded", tail_bytes_seen, added_slots_seen);
 
     $display("model self-test: %0d checks, %0d failed", checks, failures);
     if (failures == 0) $display("SELFTEST PASS");
