@@ -96,8 +96,7 @@ $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRI
 # top's clock tree hooks restart it from the tree only. Scripts that only
 # report or write views restart nothing.
 SHARED_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_util.tcl tapcell.tcl post_resize.tcl)
-SLICE_SCRIPTS := $(addprefix flow/scripts/,slice_pins.tcl pdn_slice.tcl scan_stitch_slice.tcl post_cts.tcl sram_clock_join.tcl) \
-  flow/$(SLICE)/pins.tcl
+SLICE_SCRIPTS := $(addprefix flow/scripts/,slice_pins.tcl pdn_slice.tcl scan_stitch_slice.tcl post_cts.tcl sram_clock_join.tcl)
 TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,sram_clock_apart.tcl sram_clock_join.tcl clock_trunks.tcl \
   clock_padding.tcl clock_model.tcl post_cts_top.tcl post_cts.tcl)
 TOP_SCRIPTS := $(addprefix flow/scripts/,clock_root_keep.tcl macro_place_top.tcl tapcell_top.tcl top_pins.tcl pdn_top.tcl \

@@ -37,8 +37,3 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     error "pins: port [$bterm getName] has no edge"
   }
 }
-
-# Fix every signal pin where the routed slice of run 036 has it, so that a
-# change inside the slice leaves the top's floorplan, trunks and channels as
-# they were built around those pins
-source [file join [file dirname [info script]] .. usb4_tx_slice pins.tcl]
