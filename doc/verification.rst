@@ -198,29 +198,36 @@ encodes a wrong byte ahead of the Reed-Solomon encoder. It also cuts a port
 by a reset at every seventh frame slot of twelve intervals, with the lanes at
 different skews, and each cut must decode without an error.
 
-Power-up with both resets
--------------------------
+Known failure
+-------------
 
-``reset_both`` found a fault of the RTL of RTL freeze in its first epoch
-(run 042). When both pins fall together from the power-up contents, the
-slices leave reset about 48 ns after the fall, while ``rst_ring_n`` still
-holds the ring. A slice's SKEW request synchronizer (in
-``slice_config_sync``) has no reset, and neither has the value that the ring
-side holds for a transfer (``held_skew_q`` in ``slice_regs``). A request
-left in the synchronizer from power-up was therefore taken as a transfer of
-an unknown delay. The ring side does not send SKEW again once it leaves its
-reset, so the skew line kept that delay while SKEW read zero. The bench
-reported it as a frame that starts inside a PHY word::
+``reset_both`` fails on the RTL in its first epoch, in the Verilator runs
+(``make sim``), and this failure stays in the run. When both pins fall
+together from the power-up contents at their minimum lengths, the slices
+can leave reset before the ring side of each slice has cleared a SKEW
+request left high from power-up. That request then reaches the datapath,
+whose acknowledge leaves reset low, and is taken as a transfer of
+the unknown value in ``held_skew_q``, which has no reset. The ring side does
+not send SKEW again once it leaves its own reset, so the skew line keeps
+that delay while SKEW reads zero. The bench reports it as a frame that
+starts inside a PHY word::
 
   ERROR 5988.31 ns: slice 0 frame starts at bit 14 of a PHY word, so its skew line does not run at SKEW 0
 
-Seeds 7 and 13 of the run's power-up contents failed, seed 12 passed. The
-acknowledge register of ``slice_config_sync`` now leaves reset high, so the
-datapath takes a request only after it has seen the request low. A request
-that a datapath reset cuts is then dropped, and the ring side sends SKEW
-again when the datapath leaves reset, as it did before. With that change
-``reset_both`` passes at seeds 7, 12, 13, 21 and 34, and ``reset_tx`` at
-seeds 3, 5 and 9.
+Seeds 7 and 13 of the power-up contents fail, seed 12 passes. The
+four-state simulator does not show it, because there the stale request is
+unknown and not taken, and neither do the sign-off command's bench and
+gate-level runs. Software that writes SKEW after the first release of
+``rst_tx_n``, as the specification's reset section asks before any SKEW
+write, overwrites the stale delay.
+
+The fix is known: the acknowledge register of ``slice_config_sync`` leaves
+reset high, so the datapath takes a request only after it has seen it low.
+With that change every run passes, ``reset_both`` at seeds 7, 12, 13, 21
+and 34 (run 042). It is not in the RTL, because rebuilding the slice from
+changed RTL moved its layout and the top then did not close (run 042). It
+is listed in ``signoff/pending`` as ``reset_both_power_up`` and is to be
+made as an ECO on the routed slice, which keeps the layout of the top.
 
 Gaps
 ----

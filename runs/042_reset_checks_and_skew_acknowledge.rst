@@ -1,5 +1,5 @@
-Reset checks of the model, and the SKEW acknowledge at power-up
-===============================================================
+Reset checks of the model, and a power-up fault of the SKEW transfer
+====================================================================
 
 The README listed four weaknesses of the reference model at resets. Each
 now has a check (``doc/verification.rst``), and each check was seen failing
@@ -23,34 +23,32 @@ on again at a larger skew within one reset epoch. The test plan is in
 Fault found
 -----------
 
-``reset_both`` then failed on the RTL of RTL freeze in its first epoch::
+``reset_both`` then failed on the RTL in its first epoch, in Verilator::
 
   ERROR 5988.31 ns: slice 0 frame starts at bit 14 of a PHY word, so its skew line does not run at SKEW 0
   92253.80 ns: reset_both done, 1 errors
   BENCH FAIL
 
-The slices leave reset about 48 ns after the pins fall, while
-``rst_ring_n`` still holds the ring. Until the divider first runs, the
-slice's SKEW request synchronizer holds its power-up contents, and its
-acknowledge left reset low, so a request left there was taken as a transfer
-of the unknown value in ``held_skew_q``. The ring side leaves its reset with
-``running_seen_q`` set and sends nothing, so the skew line kept that delay
-while SKEW read zero. Seeds 7 and 13 of the power-up contents failed it.
-The four-state simulator did not show it, because there the stale request
-is unknown and not taken.
+The slices can leave reset before the ring side of each slice has cleared a
+SKEW request left high from power-up. The datapath's acknowledge
+(``acknowledge_q`` in ``slice_config_sync``) leaves reset low, so it takes
+that request as a transfer of the unknown value in ``held_skew_q``. The ring
+side leaves its reset with ``running_seen_q`` set and sends nothing, so the
+skew line keeps that delay while SKEW reads zero. Seeds 7 and 13 of the
+power-up contents failed it, seed 12 passed. The four-state simulator does
+not show it, and neither do the sign-off command's bench and gate-level
+runs: on the netlists of runs 036 and 037 they passed 17 and 24 items with
+this bench.
 
-Fix
----
+Fix tried
+---------
 
-``acknowledge_q`` of ``slice_config_sync`` now leaves reset high, so the
-datapath takes a request only once it has seen it low. A request that a
-datapath reset cuts is dropped, and the ring side sends SKEW again when the
-datapath leaves reset, as the specification's reset section asks. This is
-the one RTL change since RTL freeze. It changes one register's reset value
-in each slice, and the outline of RTL freeze stays.
+With ``acknowledge_q`` leaving reset high, the datapath takes a request only
+once it has seen it low, and the ring side still sends SKEW again when the
+datapath leaves reset. In simulation that fixed it:
 
 =====================================  ==========  ==========
-run                                    before      after
+run                                    RTL         RTL with the fix
 =====================================  ==========  ==========
 ``make sim``, 12 runs                  11 pass     12 pass
 ``make sim-four-state``, 12 runs       12 pass     12 pass
@@ -62,13 +60,22 @@ run                                    before      after
 ``make xcheck``                        pass        pass
 =====================================  ==========  ==========
 
-The figures of the bench did not move: ``port_gbps`` 120.70,
-``latency_ns`` 20.50, ``lane_align_words`` 1. The Verilator runs take 0.4 to
-2.4 s each.
+The layout did not follow. Rebuilt from the changed RTL, the slice routed
+clean with 158.1 ps of ``div2`` setup at SS, but its placement moved:
 
-Not changed: ``tx_cfg_receive``, the port's LANE_CFG receiver, has the same
-form, with its acknowledge leaving reset low. Its clock runs through the
-reset, so its synchronizer holds no power-up contents when the port leaves
-reset, and the ring clears its request before a port of minimum reset
-length is enabled. No seed showed a fault there. The gaps that stay are
-listed in ``doc/verification.rst``.
+* with its pins left to the placer, 146 pin shapes moved along the slice's
+  edges, the top's repair after the tree inserted 4,135 hold buffers against
+  2,942, and its detailed route still held 7 to 50 violations after 20
+  minutes at the PHY pins of slices 2 and 4; the run was stopped;
+* with every pin fixed where run 036 has it, 15 PHY outputs of the slice
+  came out 155 to 181 ps slower at SS and 2 more than 100 ps faster, the
+  top's repair after the tree left ``scan_out[3]`` 31 ps short of setup,
+  and its global route overflowed by 66% at slice 5's PHY pins
+  (``GRT-0116``).
+
+The RTL therefore stays as it was, the bench keeps the failing run, and the
+miss is listed in ``signoff/pending`` as ``reset_both_power_up``. The fix is
+to be made as an ECO on the routed slice, which changes the one gate in
+front of ``acknowledge_q`` and keeps the layout of both levels. Until then,
+software that writes SKEW after the first release of ``rst_tx_n``, as the
+specification asks before any SKEW write, overwrites the stale delay.
