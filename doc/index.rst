@@ -15,3 +15,4 @@ USB4 v2 transmit block
    integration
    timing_reports
    eco
+   release

@@ -63,3 +63,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 039,usb4_tx,report,,,,,,,,make report-output-hold: the sign-off timer counts the hold of phy5_word[86] from its reference register's early arrival (263.2 ps; late 303.3 ps); slack 80.24 ps equals the command's
 041,usb4_tx,report,,,,,,,,make report-clocks-flat on the layout of runs 028-037: insertion 546.3/594.0 ps SS, 306.6/327.5 ps FF; skew clk_tx 67.5/63.5 ps; crossing pairs within 96.1 ps; divider 411-479 ps ahead (listed); report-clocks-flat-fails fails on the pin window
 042,usb4_tx_slice,bench,,,,,,,,reset checks of the model (4 faults fail as they must); reset_both fails on the RTL at power-up (stale SKEW request taken); the fix (acknowledge leaving reset high) passes every run but the rebuilt layouts did not close at the top; listed as reset_both_power_up
+043,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at 6261cec from a clean clone (bench of run 036): SIGNOFF PASS at both levels; 11 of 11 steps
+044,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at dfe8544 from a clean clone (bench of run 042): slice SIGNOFF PASS; top SIGNOFF FAIL on gatesim reset_both seed3 (power-up SKEW fault); 10 project steps pass; release 1.0 not made

@@ -8,131 +8,128 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Routed top level of run 028 (M3 to M6, drawn by scripts/layout_picture.py): slices along the south edge, SRAM pairs and port logic along the north edge](doc/images/usb4_tx_routed.png)
+![Routed top level in the layout of runs 028 to 044](doc/images/usb4_tx_routed.png)
+
+*The routed top in the layout of runs 028 to 044, drawn by `make picture`: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Figures come from the commits and runs named in the table; `runs/runs.csv`
-lists every run, and `runs/signoff.csv` the sign-off command's recorded
-figures. `make signoff` at commit b3e41cf (run 036), which empties the
-build folders of both levels, rebuilds them and runs the sign-off command
-with its release bars, gave SIGNOFF PASS at both levels and passed every
-project check and report; its status is below.
+**The block is not signed off.** The release run (run 044, `make signoff`
+from a clean clone of commit dfe8544 with an empty `build/`) gave SIGNOFF
+PASS for the slice and SIGNOFF FAIL for the top: the sign-off command's
+gate-level run of `reset_both` from one random start meets a power-up fault
+of the slice's SKEW transfer, which the reset checks of run 042 exposed
+(see Status). Every other check of the command and every project step
+passed. The run before those reset checks (run 043, commit 6261cec) gave
+SIGNOFF PASS at both levels and passed all 11 steps, on the same layout.
+Figures below come from run 044 unless the table names another;
+`runs/runs.csv` lists every run and `runs/signoff.csv` the sign-off
+command's recorded figures. [doc/release.rst](doc/release.rst) gives the
+state of release 1.0.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 036 (`make signoff`), commit b3e41cf |
-| slice setup, worst of func and shift | >= 0 | +133 ps (func SS) | run 025 |
-| slice hold, worst of func and shift | >= 0 | +5.6 ps (shift FF) | run 025 |
-| slice IR drop | <= 1% | 0.20% (1.37 mV) | run 025 |
-| slice power at TT | none | 5.90 mW | run 025 |
-| slice utilization | 70% | 70.1% of a 69.12 x 50.76 um die | run 025 |
-| channels between slices | <= 10 um | 6.048 um | `make check-floorplan` |
-| top setup / hold, sign-off, worst | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 028 |
-| top setup / hold, flow report after the hold ECO | >= 0 | +10.7 ps SS / +1.3 ps FF | run 028 (`make eco-top`) |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 036 (`make signoff`), commit b3e41cf |
-| top IR drop | <= 2% | 1.68% VDD (11.7 mV), 1.35% VSS (9.5 mV), SRAMs at 8.09 mW | run 028 |
-| IR drop at the specification's 4 mW per SRAM (`make report-ir`) | top <= 2%, slice <= 1%, both <= 3% | top 1.67% VDD / 1.23% VSS, slice 0.20% / 0.19%, both 1.87% / 1.42% | run 035, and run 036 (`make signoff`) |
-| top power at TT | none | 137.6 mW | run 028 |
-| top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 028 |
-| insertion to full-rate flops, SS / FF | <= 650 ps | 547 / 305 ps | run 028 layout, `make report-clocks` |
-| insertion to divided-clock flops, SS / FF | <= 765 ps | 593 / 324 ps (slice part from its model) | same |
-| skew within clk_tx, SS / FF | <= 120 ps | 65 / 61 ps, the divider's two registers aside (listed) | same |
-| skew at crossing pairs | <= 120 ps | at most 86 ps | same |
-| flat timing, both modes, SS and FF | >= 0 | all met; worst +11.8 ps setup (func SS), +1.3 ps hold (shift FF) | `make flat-timing`, run 028 layout |
-| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.80 ns FF | run 028 layout, bench of dca8c65 |
-| latency in RTL simulation (`latency_ns`), sampled phases | <= 23 ns | 20.50 ns (30 cycles) | bench of dca8c65 |
-| latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep`, dca8c65 |
-| lane alignment (`lane_align_words`) | <= 1 word | 1 | bench of 638297c |
-| throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | bench of 638297c |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | run 036 |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 036 |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 036 |
-| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim` |
-| SLVT share | <= 35% | slice 0.0%, top 4.0% (routed) | `scripts/check_vt.tcl`, run 028 layout |
-| slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 025 |
-| top own size | about 30,000 cells | 19,161 cells | run 022 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 044 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF FAIL: gatesim, 23 of 24 runs (`reset_both`, listed); 28 other checks pass. SIGNOFF PASS, 29 checks, with the bench of run 036 | run 044; run 043 |
+| slice setup / hold, worst of both modes | >= 0 | +133 ps (func SS) / +5.6 ps (shift FF) | run 044 |
+| top setup / hold, worst of both modes | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 044 |
+| flat timing, both modes, SS and FF | >= 0 | all met; worst +11.8 ps setup (func SS), +1.3 ps hold (shift FF) | `make flat-timing`, run 044 |
+| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 044 |
+| slice utilization | 70% | 70.1% | run 044 |
+| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 044 |
+| top IR drop, SRAMs at their model's 4.09 mW | <= 2% | 1.67% VDD (11.66 mV) | run 044 |
+| slice IR drop | <= 1% | 0.20% (1.37 mV) | run 044 |
+| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 1.87% VDD / 1.42% VSS (top 1.67% / 1.23%, slice 0.20% / 0.19%) | run 044 |
+| power at TT | none | top 105.6 mW (slices and SRAMs included), slice 5.90 mW | run 044 |
+| top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 044 |
+| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 546.3 / 306.6 ps | `make report-clocks-flat`, run 044 |
+| insertion to divided-clock flops, SS / FF | <= 765 ps | 594.0 / 327.5 ps | same |
+| skew within clk_tx, SS / FF | <= 120 ps | 67.5 / 63.5 ps, the divider's two registers aside (listed) | same |
+| skew within div2, div4, clk_ring, SS | <= 120 ps | 20.3, 10.6, 20.8 ps | same |
+| skew at crossing register pairs, SS / FF | <= 120 ps | at most 96.1 / 52.4 ps over 7,440 pairs | same |
+| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.80 ns FF | run 044 |
+| latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep` |
+| lane alignment (`lane_align_words`) | <= 1 word | 1 | run 044 |
+| throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | run 044 |
+| coverage, lines and branches, both levels | 90% | 100% / 100% | run 044 |
+| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 044 |
+| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 044 |
+| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 044 |
+| SLVT share | <= 35% | slice 0.0%, top 4.0% | `scripts/check_vt.tcl`, run 044 |
+| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures, largest +1.37 ps | `make compare-views`, run 044 |
+| slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 044 |
+| top own size | about 30,000 cells | 19,161 cells | run 044 |
 
 ## Status
 
-RTL freeze is declared at commit b2207b8 (`runs/024_rtl_freeze.rst`): die
-609.12 x 152.28 um (92,757 um2), slice 69.12 x 50.76 um (3,509 um2) at 70%
-utilization.
+The layout is that of RTL freeze (commit b2207b8, `runs/024_rtl_freeze.rst`),
+which every run from 028 to 044 rebuilds to the same figures. The outline is
+now one of the locked goals, and the SRAMs count at their own model's power.
 
-Closed: the specification, interface and review tables (doc/), the Murphi
-model of the lane-change protocol, the full-size RTL and the reference model
-with its self-checking bench (twelve runs), coverage and mutants in CI, the
-constraints of both modes at both levels with a written reason for every
-exception, and the flow of both levels to GDS with the plan's own clock
-trunks. Both levels pass the sign-off command in full, and the project's
-own checks and reports pass, from one `make signoff` run that rebuilt both
-levels (run 036, the same layout figures as runs 028, 029, 031 and 034). Scan shift
-through all 13 chains, the four-state reset run, flat timing, the clock,
-latency and IR reports and the hand-off views (`make views`) are the
-project's own checks and reports; the sign-off command runs none of them
-(its own IR check counts 8.09 mW per SRAM, the project's IR report the
-specification's 4 mW).
+Closed: the specification, interface, review, verification and integration
+pages (doc/), the Murphi model of the lane-change protocol, the RTL and the
+reference model with its self-checking bench and its reset checks,
+coverage and mutants in CI, the constraints of both modes at both levels
+with a written reason for every exception, the flow of both levels to GDS
+with the plan's own clock trunks, and the hand-off views with their
+comparison against the routed levels. The slice passes the sign-off command
+in full with its release bars. Scan shift through all 13 chains, the
+four-state reset run, flat timing, the clock reports (from the flat routed
+block), latency, IR drop at 4 mW per SRAM and the views are the project's own
+checks and reports, and they pass.
 
-The flat timing's three port-budget misses of run 027 came from the flat
-session counting budgets from references inside the slices; it now counts
-them from the references of the top alone, as the top's sign-off and
-hand-off views do, and reads the sign-off command's parasitics. That showed
-353 PHY outputs short of shift-mode hold by up to 25 ps at FF, which the
-flow never timed; the flow's SDC now pads them (run 028,
-`runs/028_flat_port_budgets.rst`).
+Open, as listed in `signoff/pending`:
 
-Open, as listed in `signoff/pending` (project rows, which the sign-off
-command does not judge):
-
-- The divider's own two registers stand 414 to 479 ps ahead of the rest of
-  clk_tx at SS, which the specification's clock structure sets.
-- The limits file adds its 4 mW per SRAM to the 4.09 mW of the SRAM's
-  Liberty model, so the sign-off command's power and IR drop count 8.09 mW
-  per SRAM where the specification counts 4 mW. The top passes even so.
-  The project's own report (`make report-ir`, `scripts/report_ir.tcl`)
-  gives the figure at 4 mW per SRAM: 1.67% VDD at the top and 1.87% for
-  both levels together (run 035, `runs/035_ir_at_spec_power.rst`).
+- `clocks_divider_skew`: the divider's own two registers stand 411 to
+  479 ps ahead of the rest of `clk_tx` at SS. Joining the band needs at
+  most 240 ps, less the band's spread, from their clock pin to every
+  divided-clock register, and the fastest trial tree gave 338 to 446 ps.
+  Three trees were tried (`runs/038_divider_skew_trials.rst`, derivation in
+  [doc/clocking.rst](doc/clocking.rst)).
+- `reset_both_power_up` and `usb4_tx:gatesim`: the bench run `reset_both`
+  fails in Verilator (`make sim`), and in the sign-off command's gate-level
+  run of the top from one random start (run 044), when both resets fall
+  together from power-up at their minimum lengths. A slice can take a SKEW
+  request left from power-up, so its skew line runs at an unknown delay
+  while SKEW reads zero, until software writes SKEW. The fix (the SKEW acknowledge leaving reset high)
+  passes every run, but the slice rebuilt from it moved its layout and the
+  top did not close in two attempts (`runs/042_reset_checks_and_skew_acknowledge.rst`).
+  It is to be made as an ECO on the routed slice, which keeps the layout of
+  both levels. This is the one item that stands between the block and
+  sign-off.
 
 Weaknesses found and not mended:
 
-- The sign-off command's timer took the early derate on the reference
-  register's clock for the hold check of an output counted against a
-  register (`phy5_word[86]` read +13.6 ps there and -25.1 ps in the flat
-  timing before the fix, run 028). Its hold figures at such outputs are
-  optimistic by about 10% of that register's clock latency; the flat timing
-  (`make flat-timing`), which applies the derates on both sides, stands in.
-- The worst IR point moved to a hold pad on a PHY output at the south edge
-  (1.68% VDD, run 028), inside the 2% limit.
+- The sign-off command's timer counts the hold of an output whose budget
+  counts from a register from that register's early clock arrival, with no
+  reconvergence credit (`make report-output-hold`,
+  `runs/039_output_hold_reference.rst`): at `phy5_word[86]` it reads
+  +80.2 ps where the late arrival gives about 43 ps. The flat timing, which
+  applies the derates on both sides, stands in at these ports.
 - The flat timing's worst hold ends are thin: +1.3 ps (shift, FF, to
-  `scan_out[7]`) and +1.8 ps (func, FF, from `tp0_valid`).
+  `scan_out[7]`) and +1.8 ps (func, FF, from `tp0_valid`). The pairs
+  between `div2` and `div4` inside the slices reach 96.1 ps at SS, 24 ps
+  inside the skew limit.
 - Four mutants survive the sign-off command's draws, all judged equivalent
-  at the ports (`runs/030_mutant_survivors.rst`, with the reasoning and the
-  probes); the arguments cover the RTL's form of each, not the wider netlist
-  node that the draw may stick.
-- At a reset the reference model checks every word that a slice sent, but
-  a FEC block that the reset cuts keeps only its marker, type and idle
-  checks. Its payload and parity are not checked, and the port compares
-  bytes only up to the slowest slot's last whole block (run 033).
-- The model accepts a wrong last word of a slot that never came on if the
-  word looks like the start of a marker, and a slot that turns on again
-  between two resets with a larger skew is decoded without the added
-  off slots being checked.
+  at the ports (`runs/030_mutant_survivors.rst`); the arguments cover the
+  RTL's form of each, not the wider netlist node that the draw may stick.
+- The reference model does not check the held bits of a payload beat that
+  a reset cuts mid-beat, the bytes that a more-skewed lane never sent, or a
+  cut group whose bytes fit two readings ([doc/verification.rst](doc/verification.rst)).
+- The port's LANE_CFG receiver (`tx_cfg_receive`) has the same form as the
+  slice's SKEW receiver. Its clock runs through the reset, and no run
+  showed a fault there, but it rests on the same timing of the two resets.
+- The IR percentages are of the nominal 0.70 V; against the slow corner's
+  0.63 V both levels together give 2.07%, still within 3%. Power and IR
+  drop rest on the SRAM's typical-only model and are estimates.
+- The model-based clock report and the flat one read the `clk_tx` copy of
+  the divider's output multiplexer 3.4 ps apart in two timers; the cause
+  was not settled (`runs/041_flat_clock_report.rst`).
 
-The top's IR drop was mended in run 026 by a denser M7 to M9 grid and a bump
-plan with three shared rows (`runs/026_top_ir_and_hold_eco.rst`), and its
-last hold miss by a scripted ECO on the routed database (`make eco-top`,
-[doc/eco.rst](doc/eco.rst)). Power and IR drop rest on the SRAM's
-typical-only model and are estimates.
-
-The bench's latency run, which the sign-off command runs, gives 20.50 ns (30
-clk_tx cycles) from a sample of the 32,896 arrival phases. `make
-latency-sweep` times a lone word at every phase and gives 31 cycles
-(21.19 ns) on three lanes, within the 23 ns limit and equal to the
-specification's stage total; with the routed clocks that is an estimated
-21.8 ns at SS. Both levels are far below their estimated sizes, and neither
-was padded.
+Both levels are far below their estimated sizes (all levels 108,272 cells
+against about 270,000 at SKEW_DEPTH 31), and neither was padded.
 
 ## Using the repository
 
@@ -147,7 +144,8 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | every bench run in Verilator |
+| `make sim` | every bench run in Verilator (`reset_both` fails, listed) |
+| `make reset-checks-fails`, `model-selftest` | the model's reset checks seen failing on faults, and the model's own test |
 | `make latency-sweep`, `latency-sweep-fails` | the latency run at every arrival phase, and the check seen failing |
 | `make synth-slice`, `route-slice`, `views-slice` | the slice, to GDS and its timing views |
 | `make synth-top`, `place-top` | the top level |
@@ -155,12 +153,17 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 | `make xcheck`, `xcheck-fails` | four-state reset run, and the check seen failing |
 | `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO, and its clock report at both corners |
 | `make signoff` | every level rebuilt from a clean build, the sign-off command with its release bars on each, and the project's checks and reports |
-| `make picture` | the layout picture of the README from the top's GDS |
+| `make picture`, `picture-fails` | the layout pictures of the top and the slice from their GDS and DEF, and the picture seen failing |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
 | `make report-latency` | latency and alignment from the bench and the routed clocks |
 | `make report-ir`, `report-ir-fails` | IR drop of both levels at 4 mW per SRAM, and the report seen failing |
 | `make scan-sim`, `scan-sim-fails` | scan shift through every chain of the final netlists |
-| `make views`, `check-clock-file` | hand-off views of the top, and the check of its clock file |
+| `make views`, `views-fails` | hand-off views of both levels with their list, and the list seen failing on an empty view |
+| `make compare-views`, `compare-views-fails` | each timing model against its routed level at SS and FF, and the comparison seen failing |
+| `make check-clock-file`, `check-clock-file-fails` | the clock file under a parent's prefix, and the check seen failing |
+| `make report-clocks-flat`, `report-clocks-flat-fails` | insertion and skew of the flat routed block at SS and FF, and the report seen failing |
+| `make report-output-hold` | the hold path of one output as the sign-off timer reads it |
+| `make trial-divider-band`, `trial-slice-tree` | the trial trees of the divider registers (run 038) |
 | `make model`, `model-weak` | the Murphi models of the lane-change protocol (needs the Debian package `rumur`; outside CI) |
 
 The project needs the installed sign-off command `signoff`, which alone
