@@ -66,7 +66,11 @@ clean with 158.1 ps of ``div2`` setup at SS, but its placement moved:
 * with its pins left to the placer, 146 pin shapes moved along the slice's
   edges, the top's repair after the tree inserted 4,135 hold buffers against
   2,942, and its detailed route still held 7 to 50 violations after 20
-  minutes at the PHY pins of slices 2 and 4; the run was stopped;
+  minutes at the PHY pins of slices 2 and 4; that run was stopped, and a
+  repeat left to finish (``make signoff-build`` on 6 cores from a clean
+  clone, 18:53 to 19:15) ended with 4 violations, shorts at slice 4's PHY
+  pins, which the final extraction refused (``RCX-0577: 8 faults of the
+  layout``);
 * with every pin fixed where run 036 has it, 15 PHY outputs of the slice
   came out 155 to 181 ps slower at SS and 2 more than 100 ps faster, the
   top's repair after the tree left ``scan_out[3]`` 31 ps short of setup,
