@@ -27,7 +27,9 @@ SIGNOFF PASS at both levels and passed all 11 steps, on the same layout.
 Figures below come from run 044 unless the table names another;
 `runs/runs.csv` lists every run and `runs/signoff.csv` the sign-off
 command's recorded figures. [doc/release.rst](doc/release.rst) gives the
-state of release 1.0.
+state of release 1.0. CI (`.ci/run` with an empty HOME) passed 4 of 4
+steps on commit da72322 (run 045); the commits after it change documents and
+run records only.
 
 | target | limit | measured | from |
 |---|---|---|---|
