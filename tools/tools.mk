@@ -12,7 +12,7 @@ export OPENROAD_EXE PNR_TOOL
 
 # Settings of the layout tool at the top, given to the stock flow as hooks
 TOP_ROUTE_HOOKS := tools/route_settings.tcl
-TOP_TOOL_SETTINGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOP_ROUTE_HOOKS)
+TOP_TOOL_SETTINGS = PRE_GLOBAL_ROUTE_TCL=$(abspath $(call input,$(TOP_ROUTE_HOOKS)))
 
 # Equivalence
 EQUIV_EXE ?= eqcheck
