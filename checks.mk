@@ -2,7 +2,8 @@
 
 XCHECK_BUILD := $(BUILD_DIR)/xcheck
 XCHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-XCHECK_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+XCHECK_DESIGN ?= design.json
+XCHECK_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))') \
   model/fakeram_256x128.sv \
   $(XCHECK_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(XCHECK_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \

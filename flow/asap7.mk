@@ -2,7 +2,9 @@
 
 export PLATFORM = asap7
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+# The stock flow reads the hooks from the build's content copies, so that
+# their dates move only with their content
+export FLOW_SCRIPTS = $(if $(BUILD_DIR),$(abspath $(BUILD_DIR))/inputs/flow/scripts,$(PROJECT_DIR)/flow/scripts)
 
 # Cells and corners; macro views differ by corner, so each level names its own
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -14,6 +14,15 @@ SHELL := /bin/bash
 .PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
 .PHONY: cts-top grt-top gds-top eco-top eco-top-apply picture picture-fails report-clocks report-clocks-fails
 
+# Copies of the checkout's inputs, whose dates move only when their content
+# does. Expensive stages name them as prerequisites, so that a fresh
+# checkout beside an old build redoes only what its changes reach.
+INPUTS := $(BUILD_DIR)/inputs
+INPUT_ROOTS := rtl flow constraints tools designs design.json eco scripts
+SYNC_STATUS := $(shell python3 scripts/sync_inputs.py $(INPUTS) $(INPUT_ROOTS) >&2 && echo done)
+$(if $(SYNC_STATUS),,$(error inputs: the copy to $(INPUTS) failed))
+input = $(foreach file,$(1),$(if $(wildcard $(INPUTS)/$(file)),$(INPUTS)/$(file),$(file)))
+
 # Sources and constraints
 json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))' 2>/dev/null)
 SLICE_FILES ?= $(call json_list,designs/$(SLICE).json,files)
@@ -89,7 +98,7 @@ endef
 # Slice
 synth-slice: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v
 
-$(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT_TCL)
+$(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(call input,$(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT_TCL))
 	$(call synthesize,$(SLICE),$(SLICE_FILES),$(SLICE_INCLUDES),$(SLICE_SDC),,,$(SLICE_PARAMETERS))
 
 # A change to a level's settings or to its hooks starts its layout anew. The
@@ -104,8 +113,8 @@ TOP_SCRIPTS := $(addprefix flow/scripts/,clock_root_keep.tcl macro_place_top.tcl
 SLICE_SETTINGS := flow/asap7.mk $(SHARED_SCRIPTS) $(SLICE_SCRIPTS)
 TOP_SETTINGS := flow/asap7.mk $(SHARED_SCRIPTS) $(TOP_SCRIPTS)
 
-$(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v flow/$(SLICE)/config.mk $(SLICE_SETTINGS) \
-  constraints/$(SLICE).flow.sdc $(SLICE_SDC)
+$(call results,$(SLICE))/1_2_yosys.v: $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v \
+  $(call input,flow/$(SLICE)/config.mk $(SLICE_SETTINGS) constraints/$(SLICE).flow.sdc $(SLICE_SDC))
 	$(call hand_over,$(SLICE))
 
 place-slice: $(call results,$(SLICE))/1_2_yosys.v
@@ -149,23 +158,23 @@ define write_view
 	@echo "view $(2): insertion of each clock, rise and fall"; grep -E "^Clock | latency$$" $(SLICE_VIEWS)/$(2).log
 endef
 
-$(SLICE_SLOW_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(VIEWS_SDC)
+$(SLICE_SLOW_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(call input,$(VIEWS_SDC))
 	$(call write_view,$(SLOW_LIBS),slow)
 
-$(SLICE_FAST_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(VIEWS_SDC)
+$(SLICE_FAST_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(call input,$(VIEWS_SDC))
 	$(call write_view,$(FAST_LIBS),fast)
 
-$(SLICE_TYPICAL_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(VIEWS_SDC)
+$(SLICE_TYPICAL_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(call input,$(VIEWS_SDC))
 	$(call write_view,$(TYPICAL_LIBS),typical)
 
 # Top
 synth-top: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
 
-$(BUILD_DIR)/$(TOP)/synth/$(TOP).v: $(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT_TCL)
+$(BUILD_DIR)/$(TOP)/synth/$(TOP).v: $(call input,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT_TCL))
 	$(call synthesize,$(TOP),$(TOP_FILES),$(TOP_INCLUDES),$(TOP_SDC),$(SLICE),$(SRAM_LIB))
 
-$(call results,$(TOP))/1_2_yosys.v: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v flow/$(TOP)/config.mk $(TOP_SETTINGS) \
-  constraints/$(TOP).flow.sdc $(TOP_SDC) $(SLICE_LEF)
+$(call results,$(TOP))/1_2_yosys.v: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v \
+  $(call input,flow/$(TOP)/config.mk $(TOP_SETTINGS) constraints/$(TOP).flow.sdc $(TOP_SDC)) $(SLICE_LEF)
 	$(call hand_over,$(TOP))
 
 TOP_MACRO_LIBS := SLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(SLICE_SLOW_LIB))" \
@@ -181,14 +190,14 @@ place-top: $(call results,$(TOP))/1_2_yosys.v views-slice
 # the stock flow then goes on from the placed design
 TOP_CTS_STAMP := $(BUILD_DIR)/$(TOP)/cts_hooks.stamp
 
-$(TOP_CTS_STAMP): $(TOP_CTS_SCRIPTS)
+$(TOP_CTS_STAMP): $(call input,$(TOP_CTS_SCRIPTS))
 	rm -f $(call results,$(TOP))/4_*.odb $(call results,$(TOP))/4_*.sdc
 	mkdir -p $(dir $@) && touch $@
 
 # A change to the router's settings drops global routing and what follows
 TOP_ROUTE_STAMP := $(BUILD_DIR)/$(TOP)/route_hooks.stamp
 
-$(TOP_ROUTE_STAMP): $(TOP_ROUTE_HOOKS)
+$(TOP_ROUTE_STAMP): $(call input,$(TOP_ROUTE_HOOKS))
 	rm -f $(call results,$(TOP))/5_*.odb $(call results,$(TOP))/5_*.sdc
 	mkdir -p $(dir $@) && touch $@
 
@@ -319,11 +328,15 @@ picture-fails: $(call results,$(SLICE))/6_final.gds $(call results,$(SLICE))/6_f
 # exceeded at either
 CLOCK_STAGE ?= $(lastword $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(if $(wildcard $(call results,$(TOP))/$(stage).odb),$(stage))))
 
+# Slice views of the report, which the release points at the ECO's
+REPORT_SLICE_SLOW_LIB ?= $(SLICE_SLOW_LIB)
+REPORT_SLICE_FAST_LIB ?= $(SLICE_FAST_LIB)
+
 report-clocks:
 	@test -n "$(CLOCK_STAGE)" || { echo "report-clocks: the top has no clock tree yet; run make cts-top"; exit 1; }
 	@failed=0; \
-	$(call report_clocks,$(CLOCK_STAGE),slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),$(call clock_parasitics,$(CLOCK_STAGE))) || failed=1; \
-	$(call report_clocks,$(CLOCK_STAGE),fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),$(call clock_parasitics,$(CLOCK_STAGE))) || failed=1; \
+	$(call report_clocks,$(CLOCK_STAGE),slow,$(SLOW_LIBS) $(SRAM_LIB) $(REPORT_SLICE_SLOW_LIB),$(REPORT_SLICE_SLOW_LIB),$(call clock_parasitics,$(CLOCK_STAGE))) || failed=1; \
+	$(call report_clocks,$(CLOCK_STAGE),fast,$(FAST_LIBS) $(SRAM_LIB) $(REPORT_SLICE_FAST_LIB),$(REPORT_SLICE_FAST_LIB),$(call clock_parasitics,$(CLOCK_STAGE))) || failed=1; \
 	test $$failed -eq 0
 
 # The clock report must fail on a limit set below the measured insertion
@@ -354,7 +367,9 @@ CHECK_CMD = openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
-check-floorplan-slice: $(call results,$(SLICE))/6_final.def
+CHECK_SLICE_DEF ?= $(call results,$(SLICE))/6_final.def
+
+check-floorplan-slice: $(CHECK_SLICE_DEF)
 	CHECK_LEVEL=$(SLICE) CHECK_DEF=$< CHECK_CONFIG=flow/$(SLICE)/config.mk \
 	CHECK_LEFS="$(CELL_LEFS)" $(CHECK_CMD)
 
@@ -423,6 +438,7 @@ equiv-top: $(TOP_NETLIST)
 	$(call equivalence,$(TOP),$(TOP_NETLIST),scan_out,$(SLICE),,$(TOP_FILES),clk_tx clk_ring,$(SRAM_LIB),scan_ring_in)
 
 include flow/ci.mk
+include flow/eco.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/trials.mk

@@ -144,13 +144,19 @@ IR_CMD = openroad -no_init -threads $(FLAT_THREADS) -exit scripts/report_ir.tcl
 ir_limit = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(1).limits.toml","rb"))["limits"]["ir_drop_pct"])')
 ir_power = $(BUILD_DIR)/signoff/$(1)/power/instances.tsv
 
-ir_slice_environment = IR_LEVEL=$(SLICE) IR_DEF=$(call results,$(SLICE))/6_final.def \
-  IR_LEFS="$(filter-out %/fakeram_256x128.lef,$(CELL_LEFS))" IR_RC=$(IR_RC) IR_POWER=$(call ir_power,$(SLICE)) \
+# Layouts and sign-off runs of each level, which the release points at the ECO's
+IR_SLICE_DEF ?= $(call results,$(SLICE))/6_final.def
+IR_SLICE_LEF ?= $(SLICE_LEF)
+IR_SLICE_RUN ?= $(SLICE)
+IR_TOP_RUN ?= $(TOP)
+
+ir_slice_environment = IR_LEVEL=$(SLICE) IR_DEF=$(IR_SLICE_DEF) \
+  IR_LEFS="$(filter-out %/fakeram_256x128.lef,$(CELL_LEFS))" IR_RC=$(IR_RC) IR_POWER=$(call ir_power,$(IR_SLICE_RUN)) \
   IR_VOLTS=$(IR_VOLTS) IR_LIMIT_PCT=$(call ir_limit,$(SLICE)) IR_OUT=$(IR_BUILD)
 
 ir_top_environment = IR_LEVEL=$(TOP) IR_DEF=$(call results,$(TOP))/6_final.def \
-  IR_LEFS="$(CELL_LEFS) $(SLICE_LEF)" IR_RC=$(IR_RC) IR_POWER=$(call ir_power,$(TOP)) \
-  IR_MACRO_MW="fakeram_256x128=$(IR_SRAM_MW)" IR_BLOCK_POWER="$(SLICE)=$(call ir_power,$(SLICE))" \
+  IR_LEFS="$(CELL_LEFS) $(IR_SLICE_LEF)" IR_RC=$(IR_RC) IR_POWER=$(call ir_power,$(IR_TOP_RUN)) \
+  IR_MACRO_MW="fakeram_256x128=$(IR_SRAM_MW)" IR_BLOCK_POWER="$(SLICE)=$(call ir_power,$(IR_SLICE_RUN))" \
   IR_VOLTS=$(IR_VOLTS) IR_LIMIT_PCT=$(call ir_limit,$(TOP)) IR_OUT=$(IR_BUILD) \
   IR_BELOW=$(IR_BUILD)/$(SLICE).txt IR_TOTAL_LIMIT_PCT=$(IR_TOTAL_LIMIT_PCT)
 

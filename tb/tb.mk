@@ -12,35 +12,37 @@ include tools/sim.mk
 
 .PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails reset-checks-fails
 
-# Design in dependency order, the SRAM macro model and the kit cells behind the wrappers
+# Design in dependency order, the SRAM macro model and the kit cells behind
+# the wrappers. TB_RTL can name the ECO's patched copy of rtl/.
+TB_RTL ?= rtl
 TB_DESIGN_FILES := \
-  rtl/usb4_tx_pkg.sv \
-  rtl/sync_2ff.sv \
-  rtl/clk_buf.sv \
-  rtl/clk_mux.sv \
-  rtl/clk_gate.sv \
-  rtl/sram_256x128.sv \
-  rtl/ring_node.sv \
-  rtl/tx_cfg_receive.sv \
-  rtl/slice_config_sync.sv \
-  rtl/slice_regs.sv \
-  rtl/slice_in_fifo.sv \
-  rtl/slice_scrambler.sv \
-  rtl/slice_rs_encoder.sv \
-  rtl/slice_marker_gen.sv \
-  rtl/slice_skew_line.sv \
-  rtl/slice_gearbox.sv \
-  rtl/usb4_tx_slice.sv \
-  rtl/tx_ingress_fifo.sv \
-  rtl/tx_stripe_buffer.sv \
-  rtl/tx_striper.sv \
-  rtl/tx_lane_map.sv \
-  rtl/tx_port_ctrl.sv \
-  rtl/tx_port_regs.sv \
-  rtl/tx_port.sv \
-  rtl/tx_clock_div.sv \
-  rtl/tx_reset_seq.sv \
-  rtl/usb4_tx.sv \
+  $(TB_RTL)/usb4_tx_pkg.sv \
+  $(TB_RTL)/sync_2ff.sv \
+  $(TB_RTL)/clk_buf.sv \
+  $(TB_RTL)/clk_mux.sv \
+  $(TB_RTL)/clk_gate.sv \
+  $(TB_RTL)/sram_256x128.sv \
+  $(TB_RTL)/ring_node.sv \
+  $(TB_RTL)/tx_cfg_receive.sv \
+  $(TB_RTL)/slice_config_sync.sv \
+  $(TB_RTL)/slice_regs.sv \
+  $(TB_RTL)/slice_in_fifo.sv \
+  $(TB_RTL)/slice_scrambler.sv \
+  $(TB_RTL)/slice_rs_encoder.sv \
+  $(TB_RTL)/slice_marker_gen.sv \
+  $(TB_RTL)/slice_skew_line.sv \
+  $(TB_RTL)/slice_gearbox.sv \
+  $(TB_RTL)/usb4_tx_slice.sv \
+  $(TB_RTL)/tx_ingress_fifo.sv \
+  $(TB_RTL)/tx_stripe_buffer.sv \
+  $(TB_RTL)/tx_striper.sv \
+  $(TB_RTL)/tx_lane_map.sv \
+  $(TB_RTL)/tx_port_ctrl.sv \
+  $(TB_RTL)/tx_port_regs.sv \
+  $(TB_RTL)/tx_port.sv \
+  $(TB_RTL)/tx_clock_div.sv \
+  $(TB_RTL)/tx_reset_seq.sv \
+  $(TB_RTL)/usb4_tx.sv \
   model/fakeram_256x128.sv \
   $(KIT_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(KIT_CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
