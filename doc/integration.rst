@@ -266,11 +266,11 @@ While ``rst_tx_n`` holds the divider, ``phy{s}_clk`` stays low and the
 ``phy{s}_word`` and ``phy{s}_active`` pins are zero. After the first reset that
 follows power-up these pins are unknown until the release, with
 ``phy{s}_clk`` low. Release ``rst_tx_n`` once before software writes a
-slice's SKEW register. Write every slice's SKEW after that first release,
-zero included. When both resets fall together at power-up, a slice can
-take a SKEW request left from power-up and run its skew line at an unknown
-delay while SKEW reads zero, until SKEW is written. This fault is listed in
-``signoff/pending`` as ``reset_both_power_up`` (:doc:`verification`).
+slice's SKEW register. A SKEW request left over from power-up is never
+taken, since the released slice's acknowledge leaves reset high (the SKEW
+acknowledge ECO, :doc:`verification`). The frozen layout before that ECO
+can take such a request when both resets fall together at power-up, and
+must not be integrated.
 
 A port leaves reset with all four slots off. The ring then sends the LANE_CFG
 value again and the port trains its lanes for two marker intervals before

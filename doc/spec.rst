@@ -366,7 +366,11 @@ transfer after every write to a datapath register. A port that has left
 reset and holds no LANE_CFG value yet asks for one on a status bit, and the
 ring side then sends the register's value, so that a port that leaves reset
 takes up the latest value written. A slice's SKEW is sent again whenever the
-slice's datapath leaves reset. Status bits cross to ``clk_ring``
+slice's datapath leaves reset. The slice's acknowledge leaves reset high, so
+the datapath takes a request only after it has seen it low, and a request
+left over from power-up or cut by a reset is never taken. The released
+block has this from the SKEW acknowledge ECO, while the frozen RTL in
+``rtl/`` clears the acknowledge in reset (:doc:`verification`). Status bits cross to ``clk_ring``
 through ``sync_2ff`` one bit each; a multi-bit status field reads coherently
 when the port reports no change in progress.
 

@@ -198,36 +198,44 @@ encodes a wrong byte ahead of the Reed-Solomon encoder. It also cuts a port
 by a reset at every seventh frame slot of twelve intervals, with the lanes at
 different skews, and each cut must decode without an error.
 
-Known failure
--------------
+Power-up SKEW fault and its ECO
+-------------------------------
 
-``reset_both`` fails on the RTL in its first epoch, in the Verilator runs
-(``make sim``), and this failure stays in the run. When both pins fall
-together from the power-up contents at their minimum lengths, the slices
-can leave reset before the ring side of each slice has cleared a SKEW
-request left high from power-up. That request then reaches the datapath,
-whose acknowledge leaves reset low, and is taken as a transfer of
-the unknown value in ``held_skew_q``, which has no reset. The ring side does
-not send SKEW again once it leaves its own reset, so the skew line keeps
-that delay while SKEW reads zero. The bench reports it as a frame that
-starts inside a PHY word::
+``reset_both`` fails on the frozen RTL in ``rtl/`` in its first epoch, in
+the Verilator runs (``make sim``), and this failure stays in the run. When
+both pins fall together from the power-up contents at their minimum
+lengths, the slices can leave reset before the ring side of each slice has
+cleared a SKEW request left high from power-up. That request then reaches
+the datapath, whose acknowledge leaves reset low in the frozen RTL, and is
+taken as a transfer of the unknown value in ``held_skew_q``, which has no
+reset. The ring side does not send SKEW again once it leaves its own reset,
+so the skew line keeps that delay while SKEW reads zero. The bench reports
+it as a frame that starts inside a PHY word::
 
   ERROR 5988.31 ns: slice 0 frame starts at bit 14 of a PHY word, so its skew line does not run at SKEW 0
 
 Seeds 7 and 13 of the power-up contents fail, seed 12 passes. The
 four-state simulator does not show it, because there the stale request is
-unknown and not taken, and neither do the sign-off command's bench and
-gate-level runs. Software that writes SKEW after the first release of
-``rst_tx_n``, as the specification's reset section asks before any SKEW
-write, overwrites the stale delay.
+unknown and not taken. The sign-off command's gate-level run of the frozen
+top meets it from its third random start (run 044).
 
-The fix is known: the acknowledge register of ``slice_config_sync`` leaves
-reset high, so the datapath takes a request only after it has seen it low.
-With that change every run passes, ``reset_both`` at seeds 7, 12, 13, 21
-and 34 (run 042). It is not in the RTL, because rebuilding the slice from
-changed RTL moved its layout and the top then did not close (run 042). It
-is listed in ``signoff/pending`` as ``reset_both_power_up`` and is to be
-made as an ECO on the routed slice, which keeps the layout of the top.
+The SKEW acknowledge ECO mends it. Its patch (``eco/skew_acknowledge.patch``)
+makes the acknowledge register of ``slice_config_sync`` leave reset high, so
+the datapath takes a request only after it has seen it low. On the routed
+slice the ECO turns the AND2 in front of that register into a NAND2 of the
+same width, in place, fed from the synchronizer's inverted output, and
+routes its four nets again (run 046). The released block is the frozen
+layout after this ECO. To run the bench on the patched RTL, give the
+testbench its copy::
+
+  make skew-eco-rtl
+  make sim BUILD_DIR=build/tb_eco TB_RTL=build/eco/source/rtl
+
+All 12 runs pass there, and the sign-off command's bench, gate-level runs,
+equivalence and RTL checks pass on both ECO configurations
+(``signoff/usb4_tx_slice_eco.toml``, ``signoff/usb4_tx_eco.toml``). The
+frozen RTL keeps the failing run, listed in ``signoff/pending`` as
+``reset_both_power_up``.
 
 Gaps
 ----

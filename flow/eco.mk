@@ -56,6 +56,9 @@ $(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/6_1_fill.odb
 
 skew-eco-slice: $(ECO_SLICE_SYNTH) $(ECO_SLICE_DIR)/6_final.gds
 
+# The final report writes the database, netlist and SPEF beside the GDS
+$(addprefix $(ECO_SLICE_DIR)/6_final.,odb v spef): $(ECO_SLICE_DIR)/6_final.gds ;
+
 # Timing and flow figures of a variant's final stage at one corner, as
 # report_stage gives them for the frozen layout: level, variant, corner,
 # Liberty
@@ -104,7 +107,7 @@ $(ECO_SLICE_VIEWS)/$(SLICE)_typical.lib: $(ECO_SLICE_DIR)/6_final.gds $(call inp
 ECO_TOP_COPIES := $(addprefix $(ECO_TOP_DIR)/6_final.,odb def v spef sdc)
 
 $(ECO_TOP_DIR)/6_final.gds: $(addprefix $(call results,$(TOP))/6_final.,odb def v spef sdc) $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_LEF)
-	rm -rf $(ECO_TOP_DIR) && mkdir -p $(ECO_TOP_DIR)
+	rm -rf $(ECO_TOP_DIR) && mkdir -p $(ECO_TOP_DIR) $(call logs,$(TOP))/../eco $(call reports,$(TOP))/../eco
 	cp $(addprefix $(call results,$(TOP))/6_final.,odb def v spef sdc) $(ECO_TOP_DIR)/
 	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) \
 	  SLICE_GDS=$(ECO_SLICE_DIR)/6_final.gds FLOW_VARIANT=eco do-gds

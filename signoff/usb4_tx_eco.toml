@@ -8,26 +8,13 @@ related_clocks = [["clk_tx", "div2", "div4"]]
 slice_views = "build/usb4_tx_slice/abstract_eco"
 
 # The top's own netlist and layout are the frozen ones, and its GDS is
-# merged again with the changed slice
+# merged again with the changed slice. The table of frozen items stands in
+# the slice's configuration: the command takes no start equal to the final
+# layout, which the top's is.
 [files]
 synth = "build/usb4_tx/synth/usb4_tx.v"
-def = "build/usb4_tx/results/asap7/usb4_tx/eco/6_final.def"
+def = "build/usb4_tx/results/asap7/usb4_tx/base/6_final.def"
 gds = "build/usb4_tx/results/asap7/usb4_tx/eco/6_final.gds"
-
-[frozen]
-start = "build/usb4_tx/results/asap7/usb4_tx/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
-reason = "the ECO changes one gate inside the slice, and the top's netlist, placement and wiring stay as frozen"
-
-# The ECO leaves the top's own layout alone
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 [[mode]]
 name = "func"
