@@ -87,6 +87,10 @@ RELEASE_SETTINGS = SLICE_FINAL=$(ECO_SLICE_DIR)/6_final SLICE_VIEW_DIR=$(ECO_SLI
 
 .PHONY: signoff signoff-build signoff-slice signoff-top signoff-frozen
 
+# One step on the released layout, as make signoff runs it (make release-views)
+release-%:
+	$(MAKE) --no-print-directory $* $(RELEASE_SETTINGS)
+
 signoff:
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

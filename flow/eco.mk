@@ -129,3 +129,23 @@ equiv-skew-eco: $(ECO_SLICE_SYNTH) $(ECO_SLICE_DIR)/6_final.gds
 
 equiv-skew-eco-job:
 	$(call equivalence,$(SLICE),$(ECO_NETLIST),scan_out scan_ring_out,,$(SLICE_PARAMETERS),$(SLICE_FILES),clk_div2 clk_div4 clk_ring,)
+
+# Setup and hold into the acknowledge register, before and after the ECO, on
+# the layout and parasitics of each level's sign-off run at SS and FF, one
+# corner a session. OpenROAD reads the command's own database.
+.PHONY: report-skew-eco-path
+
+define eco_path
+	CORNER=$(2) LIB_FILES="$(3)" ODB_FILE=$(BUILD_DIR)/signoff/$(1)/layout/final.odb \
+	SPEF_FILE=$(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef SDC_FILE=constraints/$(SLICE).func.sdc \
+	openroad -no_splash -no_init -threads 1 -exit scripts/eco_path.tcl \
+	  > $(ECO_BUILD)/path_$(1)_$(2).log 2>&1 || { tail -5 $(ECO_BUILD)/path_$(1)_$(2).log; exit 1; }
+	@grep "^eco_path" $(ECO_BUILD)/path_$(1)_$(2).log | sed 's/^/$(1): /'
+endef
+
+report-skew-eco-path:
+	@mkdir -p $(ECO_BUILD)
+	$(call eco_path,$(SLICE),SS,$(SLOW_LIBS))
+	$(call eco_path,$(SLICE),FF,$(FAST_LIBS))
+	$(call eco_path,$(SLICE)_eco,SS,$(SLOW_LIBS))
+	$(call eco_path,$(SLICE)_eco,FF,$(FAST_LIBS))
