@@ -167,6 +167,9 @@ $(SLICE_FAST_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))
 $(SLICE_TYPICAL_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(call input,$(VIEWS_SDC))
 	$(call write_view,$(TYPICAL_LIBS),typical)
 
+# The SKEW acknowledge ECO on the routed slice, after the slice's views
+include flow/eco.mk
+
 # Top
 synth-top: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
 
@@ -291,15 +294,19 @@ eco-top-apply:
 # top, and the slice's trees of its three clock pins, gated branches aside.
 PICTURE_CMD = klayout -zz -r scripts/layout_picture.py
 TOP_PICTURE_CLOCKS := ^(clk_tx|div2|div4)_(trunk_[a-z]+[0-9]*|tap_slice[0-9]+)$$
-picture_of = -rd gds=$(call results,$(1))/6_final.gds -rd def=$(call results,$(1))/6_final.def
 SLICE_PICTURE_DEF = -rd def=$(call results,$(SLICE))/6_final.def
 
-picture: $(foreach level,$(TOP) $(SLICE),$(call results,$(level))/6_final.gds $(call results,$(level))/6_final.def)
-	$(PICTURE_CMD) $(call picture_of,$(TOP)) -rd png=doc/images/usb4_tx_routed.png \
+# Both pictures show the released layout: the top's GDS merged with the slice
+# after the SKEW acknowledge ECO, and that slice
+PICTURE_TOP = -rd gds=$(ECO_TOP_DIR)/6_final.gds -rd def=$(call results,$(TOP))/6_final.def
+PICTURE_SLICE = -rd gds=$(ECO_SLICE_DIR)/6_final.gds -rd def=$(ECO_SLICE_DIR)/6_final.def
+
+picture: $(ECO_TOP_DIR)/6_final.gds $(call results,$(TOP))/6_final.def $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_DIR)/6_final.def
+	$(PICTURE_CMD) $(PICTURE_TOP) -rd png=doc/images/usb4_tx_routed.png \
 	  -rd width=1200 -rd oversampling=2 -rd clock_width=4 \
 	  -rd sram='fakeram_*' -rd slice=$(SLICE) -rd lefs=$(PLATFORM_LEF)/fakeram_256x128.lef \
 	  -rd clocks='$(TOP_PICTURE_CLOCKS)'
-	$(PICTURE_CMD) $(call picture_of,$(SLICE)) -rd png=doc/images/usb4_tx_slice_routed.png \
+	$(PICTURE_CMD) $(PICTURE_SLICE) -rd png=doc/images/usb4_tx_slice_routed.png \
 	  -rd width=900 -rd oversampling=1 -rd clock_width=3 \
 	  -rd slice=$(SLICE) -rd clocks='(clk_div[24]|clk_ring)$$' -rd use=CLOCK
 
@@ -438,7 +445,6 @@ equiv-top: $(TOP_NETLIST)
 	$(call equivalence,$(TOP),$(TOP_NETLIST),scan_out,$(SLICE),,$(TOP_FILES),clk_tx clk_ring,$(SRAM_LIB),scan_ring_in)
 
 include flow/ci.mk
-include flow/eco.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/trials.mk
