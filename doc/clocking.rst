@@ -271,7 +271,7 @@ layout of runs 028 to 037 passes every check with these figures. A pair's figure
 capturing clock's arrival less the launching clock's.
 
 =================================================  ===================  ===================
-figure of the flat clock report, run 041          slow corner          fast corner
+figure of the flat clock report, run 041           slow corner          fast corner
 =================================================  ===================  ===================
 ``clk_tx``, registers and SRAMs                    478.8 to 546.3 ps    243.1 to 306.6 ps
 ``div2`` inside the slices                         573.7 to 594.0 ps    311.2 to 327.5 ps

@@ -1,5 +1,8 @@
+ECOs on the routed layout
+=========================
+
 Hold ECO of the routed top
-==========================
+--------------------------
 
 Hold repair runs before detailed routing, on estimated wires. Once the top
 is routed and extracted, an end can read a fraction of a picosecond short of
@@ -45,3 +48,40 @@ On the layout of run 028 the ECO again swapped that cell, AND2x2 LVT to RVT
 on the same end (``u_port0.u_ingress.sender_credits[3]``, -0.81 ps before),
 after which the flow's reports read +1.3 ps of hold at FF and +10.7 ps of
 setup at SS.
+
+SKEW acknowledge ECO
+--------------------
+
+The released block carries one functional change made after RTL freeze: the
+slice's SKEW acknowledge leaves reset high, so that a SKEW request left over
+from power-up is never taken (:doc:`verification`). The frozen RTL in
+``rtl/`` and the flow's scripts stay as they are, so ``make`` still rebuilds
+the frozen layout, and the change is made on that layout by
+``make skew-eco``:
+
+#. ``eco/skew_acknowledge.patch`` is applied to a copy of ``rtl/`` in
+   ``build/eco/source``, beside design descriptions that name the copy, and
+   the patched slice is synthesized into ``build/eco/usb4_tx_slice/synth``.
+#. ``eco/skew_acknowledge.tcl`` reads the routed slice's final fill stage in
+   the flow variant ``eco``. It finds ``u_config_sync.acknowledge_q``, the
+   synchronizer's second stage and the gate in front of the register, and
+   stops unless that gate is an AND2 of the reset and the inverted
+   synchronizer output. It swaps the AND2 for a NAND2x1 of the same width in
+   its place, moves the request input to the synchronizer's QN, and routes
+   the four nets whose pins changed. The stock flow's final report and GDS
+   merge then run in the variant.
+#. The slice's abstract and timing views are written again from the changed
+   layout, one corner a session, and the top's GDS is merged again with the
+   changed slice in the top's variant ``eco``. The top's database, DEF and
+   netlist stay those of the frozen top.
+
+``signoff/usb4_tx_slice_eco.toml`` signs the changed slice off against the
+patched RTL's synthesis, with a ``[frozen]`` table that holds ports, pins,
+pin order, outline, placement and clock tree, and goals of no cell added,
+removed or moved and at most four nets routed again.
+``signoff/usb4_tx_eco.toml`` signs the top off with the changed slice's views
+and run. ``make equiv-skew-eco`` proves the changed netlist equal to the
+patched RTL, and ``make report-skew-eco-path`` gives the setup and hold into
+the acknowledge before and after the change
+(``runs/046_skew_acknowledge_eco.rst``).
+

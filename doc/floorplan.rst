@@ -72,7 +72,7 @@ blue, M4 green, M5 orange, M6 magenta) over dim power straps.
 
 .. figure:: images/usb4_tx_slice_routed.png
 
-   The routed slice in the layout of run 036, with the trees of its three clock pins in red.
+   The routed slice of release 1.0, after the SKEW acknowledge ECO of run 046, with the trees of its three clock pins in red.
 
 Slice pins
 ----------

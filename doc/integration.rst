@@ -13,7 +13,10 @@ block routes its signals on M1 to M7 and takes its supply on M9.
 The block's function is given in :doc:`spec`, its ports and registers in
 :doc:`interface`, and its constraints in :doc:`constraints`. The layout
 figures on this page come from the routed layout of run 036 and the views
-that ``make views`` wrote from it, unless a table names another source.
+that ``make views`` wrote from it, unless a table names another source. The
+released layout of run 046 is that layout with one gate of the slice
+changed by the SKEW acknowledge ECO, and its timing views differ from run
+036's by at most 0.01 ps.
 
 Pins
 ----
@@ -401,10 +404,12 @@ glitch power out.
 Hand-off views
 --------------
 
-``make views`` builds the views of the routed block in
-``build/views/usb4_tx/``. Each file is taken from the final stage of the top
-or the slice and is made again when a file that it is made from changes.
-Where a level has not been routed yet, make routes it first.
+``make views`` builds the views of the released block in
+``build/views/usb4_tx/``. Each file is taken from the final stage of the top,
+or of the slice after the SKEW acknowledge ECO, and the top's GDS is the one
+merged with that slice. A file is made again when a file that it is made
+from changes. Where a level has not been routed yet, make routes it first,
+and ``make skew-eco`` makes the ECO.
 
 =============================================  ==============================================
 file                                           content
@@ -421,7 +426,8 @@ file                                           content
 ``usb4_tx.v``                                  final netlist, slices and SRAMs as instances
 ``usb4_tx.spef``                               extracted parasitics of the top level
 ``usb4_tx.clocks.sdc``                         the block's clocks, for your own constraints
-``usb4_tx_slice.odb``, ``usb4_tx_slice.def``   final database of the slice and its DEF
+``usb4_tx_slice.odb``, ``usb4_tx_slice.def``   final database of the slice after the ECO,
+                                               and its DEF
 ``usb4_tx_slice.gds``, ``usb4_tx_slice.lef``   layout and abstract of the slice
 ``usb4_tx_slice_{slow,fast,typical}.lib``      timing models of the slice
 ``usb4_tx_slice.v``, ``usb4_tx_slice.spef``    netlist and parasitics of the slice

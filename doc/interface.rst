@@ -39,31 +39,31 @@ meaning.
 Slice ports
 -----------
 
-============================  ===  =====  ==========  ==============================================
-port                          dir  width  clock       meaning
-============================  ===  =====  ==========  ==============================================
-``clk_div2``                  in   1                  ``div2``
-``clk_div4``                  in   1                  ``div4``
-``clk_ring``                  in   1                  ring clock
-``rst_div``                   in   1      div4        synchronous reset of the datapath, active high
-``ring_rst``                  in   1      clk_ring    synchronous reset of the ring node
-``in_data``                   in   64     div2        beat from the slot register
-``in_kind``                   in   2      div2        kind code of the beat
-``in_valid``                  in   1      div2        a beat is present
-``lane_state``                in   2      div2        slot state requested by the port
-``in_credit``                 out  1      div2        one input-FIFO entry freed
-``in_marker``                 out  1      div2        the read stage passed the marker slot
-``phy_word``                  out  110    div4        PHY word
-``phy_clk``                   out  1                  forwarded ``div4``
-``phy_active``                out  1      div4        the word belongs to an active slot
-``ring_in_valid``, ``_data``  in   1, 32  clk_ring    ring flit in
-``ring_out_valid``, ``_data`` out  1, 32  clk_ring    ring flit out
-``scan_en``, ``test_mode``    in   1      static      scan controls
-``scan_in``, ``scan_out``     in,  1      shift       chain of the ``div2`` and ``div4`` flops
-                              out
-``scan_ring_in``,             in,  1      shift       part of ring-domain chain 10
-``scan_ring_out``             out
-============================  ===  =====  ==========  ==============================================
+==============================  ===  =====  ==========  ==============================================
+port                            dir  width  clock       meaning
+==============================  ===  =====  ==========  ==============================================
+``clk_div2``                    in   1                  ``div2``
+``clk_div4``                    in   1                  ``div4``
+``clk_ring``                    in   1                  ring clock
+``rst_div``                     in   1      div4        synchronous reset of the datapath, active high
+``ring_rst``                    in   1      clk_ring    synchronous reset of the ring node
+``in_data``                     in   64     div2        beat from the slot register
+``in_kind``                     in   2      div2        kind code of the beat
+``in_valid``                    in   1      div2        a beat is present
+``lane_state``                  in   2      div2        slot state requested by the port
+``in_credit``                   out  1      div2        one input-FIFO entry freed
+``in_marker``                   out  1      div2        the read stage passed the marker slot
+``phy_word``                    out  110    div4        PHY word
+``phy_clk``                     out  1                  forwarded ``div4``
+``phy_active``                  out  1      div4        the word belongs to an active slot
+``ring_in_valid``, ``_data``    in   1, 32  clk_ring    ring flit in
+``ring_out_valid``, ``_data``   out  1, 32  clk_ring    ring flit out
+``scan_en``, ``test_mode``      in   1      static      scan controls
+``scan_in``, ``scan_out``       in,  1      shift       chain of the ``div2`` and ``div4`` flops
+                                out
+``scan_ring_in``,               in,  1      shift       part of ring-domain chain 10
+``scan_ring_out``               out
+==============================  ===  =====  ==========  ==============================================
 
 A beat is presented for exactly one ``div2`` cycle: the slice takes it at the
 ``div2`` edge at which ``in_valid`` is high. The port never presents a beat

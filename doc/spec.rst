@@ -133,12 +133,12 @@ Lane map
 The map places the logical lanes on the port's four slots. Slots 0 and 1 are
 the fixed transmit pairs, slots 2 and 3 the two turnable pairs.
 
-=======  ======  ======  ======================
-map      lane 0  lane 1  lane 2 (three lanes)
-=======  ======  ======  ======================
-normal   slot 0  slot 1  slot 2
-reversed slot 1  slot 0  slot 3
-=======  ======  ======  ======================
+========  ======  ======  ======================
+map       lane 0  lane 1  lane 2 (three lanes)
+========  ======  ======  ======================
+normal    slot 0  slot 1  slot 2
+reversed  slot 1  slot 0  slot 3
+========  ======  ======  ======================
 
 A slot that carries no logical lane is off. The crossbar from the beat
 registers to the slot registers is one ``clk_tx`` cycle. The slot register
@@ -377,15 +377,15 @@ when the port reports no change in progress.
 Clocks
 ------
 
-=============  ==============================  ==========  ==========  =====================
-clock          source                          func (ns)   shift (ns)  drives
-=============  ==============================  ==========  ==========  =====================
-``clk_tx``     port, south edge centre         0.6835      10          top logic and SRAMs
-``div2``       divider, divide by 2            1.367       clk_tx      slice datapath
-``div4``       divider, divide by 4            2.734       clk_tx      PHY words
-``clk_ring``   port, west edge                 10          10          ring and registers
-``phy{s}_clk`` forwarded ``div4``, port pin    2.734       stopped     PHY interface
-=============  ==============================  ==========  ==========  =====================
+==============  ==============================  ==========  ==========  =====================
+clock           source                          func (ns)   shift (ns)  drives
+==============  ==============================  ==========  ==========  =====================
+``clk_tx``      port, south edge centre         0.6835      10          top logic and SRAMs
+``div2``        divider, divide by 2            1.367       clk_tx      slice datapath
+``div4``        divider, divide by 4            2.734       clk_tx      PHY words
+``clk_ring``    port, west edge                 10          10          ring and registers
+``phy{s}_clk``  forwarded ``div4``, port pin    2.734       stopped     PHY interface
+==============  ==============================  ==========  ==========  =====================
 
 One divider in the top (``u_clkdiv``) makes ``div2`` and ``div4`` for all
 eight slices. Each divided clock leaves its register through a clock buffer

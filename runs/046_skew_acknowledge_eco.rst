@@ -59,18 +59,18 @@ The slice's goals hold the change to no cell added, removed or moved and at
 most four nets routed again; the run measured one cell resized and four
 nets rerouted.
 
-========================================  ===============  ===============
-figure                                    frozen (run 044)  ECO (run 046)
-========================================  ===============  ===============
-slice setup, worst (func SS)              +133.1 ps        +133.9 ps
-slice hold, worst                         +5.6 ps          +5.6 ps
-slice power at TT                         5.90 mW          5.90 mW
-acknowledge D, setup at SS                +1004.1 ps       +1000.0 ps
-acknowledge D, hold at FF                 +21.8 ps         +11.9 ps
-top setup / hold, worst                   +16.1 / +4.7 ps  +16.1 / +4.7 ps
-top power at TT                           105.6 mW         105.6 mW
-top gatesim                               23 of 24         24 of 24
-========================================  ===============  ===============
+============================  ================  ===============
+figure                        frozen (run 044)  ECO (run 046)
+============================  ================  ===============
+slice setup, worst (func SS)  +133.1 ps         +133.9 ps
+slice hold, worst             +5.6 ps           +5.6 ps
+slice power at TT             5.90 mW           5.90 mW
+acknowledge D, setup at SS    +1004.1 ps        +1000.0 ps
+acknowledge D, hold at FF     +21.8 ps          +11.9 ps
+top setup / hold, worst       +16.1 / +4.7 ps   +16.1 / +4.7 ps
+top power at TT               105.6 mW          105.6 mW
+top gatesim                   23 of 24          24 of 24
+============================  ================  ===============
 
 The acknowledge figures come from ``make report-skew-eco-path`` on each
 run's sign-off layout and parasitics. The hold path at FF starts at

@@ -67,3 +67,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 044,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at dfe8544 from a clean clone (bench of run 042): slice SIGNOFF PASS; top SIGNOFF FAIL on gatesim reset_both seed3 (power-up SKEW fault); 10 project steps pass; release 1.0 not made
 045,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on da72322: 4 of 4 steps passed in 14 min
 046,usb4_tx,eco,0.016,0.000,0.005,0,0,5286,19161,SKEW acknowledge ECO on the routed slice (one AND2 to NAND2 in place, 4 nets rerouted) and the top GDS merged again; signoff --record: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS, top gatesim 24 of 24; patched RTL passes make sim 12 of 12
+047,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at 1a96671 from a clean clone: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS; 12 of 12 steps; release 1.0
+048,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on 1a96671: 4 of 4 steps passed in 20 min, the ECO steps and the ECO configurations function checks among them

@@ -8,99 +8,96 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Routed top level in the layout of runs 028 to 044](doc/images/usb4_tx_routed.png)
+![Routed top level of release 1.0](doc/images/usb4_tx_routed.png)
 
-*The routed top in the layout of runs 028 to 044, drawn by `make picture`: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
+*The routed top of release 1.0 (run 046), drawn by `make picture` from its final GDS: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
-**The block is not signed off.** The release run (run 044, `make signoff`
-from a clean clone of commit dfe8544 with an empty `build/`) gave SIGNOFF
-PASS for the slice and SIGNOFF FAIL for the top: the sign-off command's
-gate-level run of `reset_both` from one random start meets a power-up fault
-of the slice's SKEW transfer, which the reset checks of run 042 exposed
-(see Status). Every other check of the command and every project step
-passed. The run before those reset checks (run 043, commit 6261cec) gave
-SIGNOFF PASS at both levels and passed all 11 steps, on the same layout.
-Figures below come from run 044 unless the table names another;
-`runs/runs.csv` lists every run and `runs/signoff.csv` the sign-off
-command's recorded figures. [doc/release.rst](doc/release.rst) gives the
-state of release 1.0. CI (`.ci/run` with an empty HOME) passed 4 of 4
-steps on commit da72322 (run 045); the commits after it change documents and
-run records only.
+**Release 1.0 is signed off** (tag `v1.0`, commit 1a96671). Its run, run 047,
+is `make signoff` from a clean clone of that commit with an empty `build/`:
+SIGNOFF PASS with the release bars at both levels, and all 12 steps passed.
+The released block is the layout of RTL freeze after the SKEW acknowledge
+ECO, which changes one gate of the routed slice (run 046). Figures below come
+from run 047 unless the table names another; `runs/runs.csv` lists every run
+and `runs/signoff.csv` the sign-off command's recorded figures.
+[doc/release.rst](doc/release.rst) gives the release. CI (`.ci/run` with an
+empty HOME) passed 4 of 4 steps on commit 1a96671 (run 048); the commits after it
+change documents, run records, and the picture target with its pictures only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 044 |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF FAIL: gatesim, 23 of 24 runs (`reset_both`, listed); 28 other checks pass. SIGNOFF PASS, 29 checks, with the bench of run 036 | run 044; run 043 |
-| slice setup / hold, worst of both modes | >= 0 | +133 ps (func SS) / +5.6 ps (shift FF) | run 044 |
-| top setup / hold, worst of both modes | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 044 |
-| flat timing, both modes, SS and FF | >= 0 | all met; worst +11.8 ps setup (func SS), +1.3 ps hold (shift FF) | `make flat-timing`, run 044 |
-| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 044 |
-| slice utilization | 70% | 70.1% | run 044 |
-| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 044 |
-| top IR drop, SRAMs at their model's 4.09 mW | <= 2% | 1.67% VDD (11.66 mV) | run 044 |
-| slice IR drop | <= 1% | 0.20% (1.37 mV) | run 044 |
-| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 1.87% VDD / 1.42% VSS (top 1.67% / 1.23%, slice 0.20% / 0.19%) | run 044 |
-| power at TT | none | top 105.6 mW (slices and SRAMs included), slice 5.90 mW | run 044 |
-| top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 044 |
-| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 546.3 / 306.6 ps | `make report-clocks-flat`, run 044 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks (`usb4_tx_slice_eco`) | run 047 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (`usb4_tx_eco`) | run 047 |
+| slice setup / hold, worst of both modes | >= 0 | +134 ps (func SS) / +5.6 ps (shift FF) | run 047 |
+| top setup / hold, worst of both modes | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 047 |
+| flat timing, both modes, SS and FF | >= 0 | all met; worst +11.8 ps setup (func SS), +1.3 ps hold (shift FF) | `make flat-timing`, run 047 |
+| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 047 |
+| slice utilization | 70% | 70.1% | run 047 |
+| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 047 |
+| top IR drop, SRAMs at their model's 4.09 mW | <= 2% | 1.67% VDD (11.66 mV) | run 047 |
+| slice IR drop | <= 1% | 0.20% (1.37 mV) | run 047 |
+| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 1.87% VDD / 1.42% VSS (top 1.67% / 1.23%, slice 0.20% / 0.19%) | run 047 |
+| power at TT | none | top 105.6 mW (slices and SRAMs included), slice 5.90 mW | run 047 |
+| top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 047 |
+| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 546.3 / 306.6 ps | `make report-clocks-flat`, run 047 |
 | insertion to divided-clock flops, SS / FF | <= 765 ps | 594.0 / 327.5 ps | same |
 | skew within clk_tx, SS / FF | <= 120 ps | 67.5 / 63.5 ps, the divider's two registers aside (listed) | same |
 | skew within div2, div4, clk_ring, SS | <= 120 ps | 20.3, 10.6, 20.8 ps | same |
 | skew at crossing register pairs, SS / FF | <= 120 ps | at most 96.1 / 52.4 ps over 7,440 pairs | same |
-| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.80 ns FF | run 044 |
+| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.80 ns FF | run 047 |
 | latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep` |
-| lane alignment (`lane_align_words`) | <= 1 word | 1 | run 044 |
-| throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | run 044 |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | run 044 |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 044 |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 044 |
-| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 044 |
-| SLVT share | <= 35% | slice 0.0%, top 4.0% | `scripts/check_vt.tcl`, run 044 |
-| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures, largest +1.37 ps | `make compare-views`, run 044 |
-| slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,144 cells | run 044 |
-| top own size | about 30,000 cells | 19,161 cells | run 044 |
+| lane alignment (`lane_align_words`) | <= 1 word | 1 | run 047 |
+| throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | run 047 |
+| coverage, lines and branches, both levels | 90% | 100% / 100% | run 047 |
+| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 047 |
+| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 047 |
+| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 047 |
+| SLVT share | <= 35% | slice 0.0%, top 4.0% | `scripts/check_vt.tcl`, run 047 |
+| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures, largest +1.37 ps | `make compare-views`, run 047 |
+| slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,150 cells, synthesized from the patched RTL | run 047 |
+| top own size | about 30,000 cells | 19,161 cells | run 047 |
 
 ## Status
 
-The layout is that of RTL freeze (commit b2207b8, `runs/024_rtl_freeze.rst`),
-which every run from 028 to 044 rebuilds to the same figures. The outline is
-now one of the locked goals, and the SRAMs count at their own model's power.
+Release 1.0 is the layout of RTL freeze (commit b2207b8,
+`runs/024_rtl_freeze.rst`), which every run from 028 on rebuilds to the
+same figures, after the SKEW acknowledge ECO (`eco/`, `flow/eco.mk`,
+`runs/046_skew_acknowledge_eco.rst`). The reset checks of run 042 found that
+a slice could take a SKEW request left from power-up when both resets fall
+together. The ECO's patch makes the slice's acknowledge leave reset high,
+and on the routed slice it turns one AND2 into a NAND2 of the same width, in
+place, with four nets routed again. The frozen RTL stays in `rtl/`, and the
+top's own layout is unchanged.
 
 Closed: the specification, interface, review, verification and integration
 pages (doc/), the Murphi model of the lane-change protocol, the RTL and the
 reference model with its self-checking bench and its reset checks,
 coverage and mutants in CI, the constraints of both modes at both levels
 with a written reason for every exception, the flow of both levels to GDS
-with the plan's own clock trunks, and the hand-off views with their
-comparison against the routed levels. The slice passes the sign-off command
-in full with its release bars. Scan shift through all 13 chains, the
-four-state reset run, flat timing, the clock reports (from the flat routed
-block), latency, IR drop at 4 mW per SRAM and the views are the project's own
-checks and reports, and they pass.
+with the plan's own clock trunks, the ECO with its own sign-off
+configurations, and the hand-off views with their comparison against the
+routed levels. Both levels pass the sign-off command in full with its
+release bars. Scan shift through all 13 chains, the four-state reset run,
+flat timing, the clock reports (from the flat routed block), latency, IR
+drop at 4 mW per SRAM and the views are the project's own checks and
+reports, and they pass.
 
-Open, as listed in `signoff/pending`:
+Rows that stay in `signoff/pending`:
 
-- `clocks_divider_skew`: the divider's own two registers stand 411 to
-  479 ps ahead of the rest of `clk_tx` at SS. Joining the band needs at
-  most 240 ps, less the band's spread, from their clock pin to every
-  divided-clock register, and the fastest trial tree gave 338 to 446 ps.
-  Three trees were tried (`runs/038_divider_skew_trials.rst`, derivation in
+- `clocks_divider_skew`, the project's flat clock report: the divider's own
+  two registers stand 411 to 479 ps ahead of the rest of `clk_tx` at SS.
+  Joining the band needs at most 240 ps, less the band's spread, from their
+  clock pin to every divided-clock register, and the fastest trial tree
+  gave 338 to 446 ps. Three trees were tried
+  (`runs/038_divider_skew_trials.rst`, derivation in
   [doc/clocking.rst](doc/clocking.rst)).
-- `reset_both_power_up` and `usb4_tx:gatesim`: the bench run `reset_both`
-  fails in Verilator (`make sim`), and in the sign-off command's gate-level
-  run of the top from one random start (run 044), when both resets fall
-  together from power-up at their minimum lengths. A slice can take a SKEW
-  request left from power-up, so its skew line runs at an unknown delay
-  while SKEW reads zero, until software writes SKEW. The fix (the SKEW acknowledge leaving reset high)
-  passes every run, but the slice rebuilt from it moved its layout and the
-  top did not close in two attempts (`runs/042_reset_checks_and_skew_acknowledge.rst`).
-  It is to be made as an ECO on the routed slice, which keeps the layout of
-  both levels. This is the one item that stands between the block and
-  sign-off.
+- `reset_both_power_up` and `usb4_tx:gatesim`: the frozen RTL (`make sim`)
+  and the frozen top's gate-level runs keep the power-up SKEW fault
+  (run 044). The released block has the ECO, whose patched RTL passes all
+  12 bench runs and whose top passes all 24 gate-level runs (run 046).
 
 Weaknesses found and not mended:
 
@@ -130,7 +127,7 @@ Weaknesses found and not mended:
   the divider's output multiplexer 3.4 ps apart in two timers; the cause
   was not settled (`runs/041_flat_clock_report.rst`).
 
-Both levels are far below their estimated sizes (all levels 108,272 cells
+Both levels are far below their estimated sizes (all levels 108,320 cells
 against about 270,000 at SKEW_DEPTH 31), and neither was padded.
 
 ## Using the repository
@@ -140,13 +137,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the flow of both levels at full size from a clean
-`build/` to GDS, early sign-off of each level's placed database, the
-floorplan check, the scan shift runs and the SLVT check. Other targets:
+checks at both levels (lock, design and bench on the ECO configurations),
+the flow of both levels at full size from a clean `build/` to GDS with the
+SKEW acknowledge ECO and its equivalence proof, early sign-off of each
+level's placed database, the floorplan check, the scan shift runs and the
+SLVT check. The flow's expensive stages take content copies of their inputs
+(`build/inputs`), so a fresh checkout beside an old build redoes only what
+its changes reach. Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | every bench run in Verilator (`reset_both` fails, listed) |
+| `make sim` | every bench run in Verilator on the frozen RTL (`reset_both` fails, listed); `TB_RTL=build/eco/source/rtl` runs the ECO's patched RTL |
 | `make reset-checks-fails`, `model-selftest` | the model's reset checks seen failing on faults, and the model's own test |
 | `make latency-sweep`, `latency-sweep-fails` | the latency run at every arrival phase, and the check seen failing |
 | `make synth-slice`, `route-slice`, `views-slice` | the slice, to GDS and its timing views |
@@ -154,7 +155,10 @@ floorplan check, the scan shift runs and the SLVT check. Other targets:
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
 | `make xcheck`, `xcheck-fails` | four-state reset run, and the check seen failing |
 | `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO, and its clock report at both corners |
-| `make signoff` | every level rebuilt from a clean build, the sign-off command with its release bars on each, and the project's checks and reports |
+| `make skew-eco`, `equiv-skew-eco`, `report-skew-eco-path` | the SKEW acknowledge ECO on the routed slice and the top's GDS merge, its equivalence with the patched RTL, and the acknowledge's setup and hold before and after |
+| `make signoff` | every level rebuilt from a clean build with the ECO, the sign-off command with its release bars on both ECO configurations, and the project's checks and reports on the released layout |
+| `make release-STEP` | one step on the released layout, as `make signoff` runs it (`make release-views`) |
+| `make signoff-frozen` | the sign-off command on the frozen layout before the ECO |
 | `make picture`, `picture-fails` | the layout pictures of the top and the slice from their GDS and DEF, and the picture seen failing |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
 | `make report-latency` | latency and alignment from the bench and the routed clocks |
