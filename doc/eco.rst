@@ -69,7 +69,8 @@ the frozen layout, and the change is made on that layout by
    synchronizer output. It swaps the AND2 for a NAND2x1 of the same width in
    its place, moves the request input to the synchronizer's QN, and routes
    the four nets whose pins changed. The stock flow's final report and GDS
-   merge then run in the variant.
+   merge then run in the variant. ``make skew-eco-fails`` runs the script on the
+   changed slice, where it must stop on the NAND2.
 #. The slice's abstract and timing views are written again from the changed
    layout, one corner a session, and the top's GDS is merged again with the
    changed slice in the top's variant ``eco``. The top's database, DEF and

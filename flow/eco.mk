@@ -149,3 +149,22 @@ report-skew-eco-path:
 	$(call eco_path,$(SLICE),FF,$(FAST_LIBS))
 	$(call eco_path,$(SLICE)_eco,SS,$(SLOW_LIBS))
 	$(call eco_path,$(SLICE)_eco,FF,$(FAST_LIBS))
+
+# The ECO script must stop on a slice that it has changed already, whose
+# gate in front of the acknowledge is no longer an AND2
+.PHONY: skew-eco-fails
+
+ECO_TWICE_DIR := $(call variant_results,$(SLICE),eco_twice)
+
+skew-eco-fails: $(ECO_SLICE_DIR)/6_1_fill.odb
+	rm -rf $(ECO_TWICE_DIR) && mkdir -p $(ECO_TWICE_DIR)
+	cp $(ECO_SLICE_DIR)/6_1_fill.odb $(ECO_TWICE_DIR)/6_0_eco_start.odb
+	cp $(ECO_SLICE_DIR)/6_1_fill.sdc $(ECO_TWICE_DIR)/6_1_fill.sdc
+	@echo "skew-eco-fails: expecting the ECO script to stop on the changed slice"
+	-$(call orfs,$(SLICE)) FLOW_VARIANT=eco_twice RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run > $(ECO_TWICE_DIR)/run.log 2>&1
+	@if grep -q "^eco: wrote" $(call logs,$(SLICE))/../eco_twice/6_0_eco.log; then \
+	  echo "skew-eco-fails: the script changed the slice a second time"; exit 1; \
+	fi
+	@grep "not an AND2" $(call logs,$(SLICE))/../eco_twice/6_0_eco.log || \
+	  { tail -5 $(call logs,$(SLICE))/../eco_twice/6_0_eco.log; echo "skew-eco-fails: the script stopped, but not on the gate"; exit 1; }
+	@echo "skew-eco-fails: the script stopped on the changed slice, as it must"

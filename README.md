@@ -25,7 +25,7 @@ from run 047 unless the table names another; `runs/runs.csv` lists every run
 and `runs/signoff.csv` the sign-off command's recorded figures.
 [doc/release.rst](doc/release.rst) gives the release. CI (`.ci/run` with an
 empty HOME) passed 4 of 4 steps on commit 1a96671 (run 048); the commits after it
-change documents, run records, and the picture target with its pictures only.
+change documents, run records, the picture target with its pictures, and a check of the ECO script only.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -155,7 +155,7 @@ its changes reach. Other targets:
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
 | `make xcheck`, `xcheck-fails` | four-state reset run, and the check seen failing |
 | `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO, and its clock report at both corners |
-| `make skew-eco`, `equiv-skew-eco`, `report-skew-eco-path` | the SKEW acknowledge ECO on the routed slice and the top's GDS merge, its equivalence with the patched RTL, and the acknowledge's setup and hold before and after |
+| `make skew-eco`, `skew-eco-fails`, `equiv-skew-eco`, `report-skew-eco-path` | the SKEW acknowledge ECO on the routed slice and the top's GDS merge, the ECO script seen stopping on a slice that it has changed already, its equivalence with the patched RTL, and the acknowledge's setup and hold before and after |
 | `make signoff` | every level rebuilt from a clean build with the ECO, the sign-off command with its release bars on both ECO configurations, and the project's checks and reports on the released layout |
 | `make release-STEP` | one step on the released layout, as `make signoff` runs it (`make release-views`) |
 | `make signoff-frozen` | the sign-off command on the frozen layout before the ECO |
