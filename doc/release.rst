@@ -89,7 +89,8 @@ Weaknesses
 * The reference model leaves three cases at a reset unchecked
   (:doc:`verification`).
 * The port's LANE_CFG receiver has the form of the faulty SKEW receiver,
-  and no run showed a fault there.
+  and no run showed a fault there, 120 random starts of the reset runs
+  included (``runs/049_ci_and_reset_sweep.rst``).
 * The top's ECO configuration has no ``[frozen]`` table, because its layout
   is the frozen file itself and the command refuses a start equal to the
   final layout. The slice's table holds the change.

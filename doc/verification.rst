@@ -42,6 +42,8 @@ command                             what it does
 ``make reset-checks-fails``         the faults of the model's reset checks, each of which must
                                     fail its run
 ``make latency-sweep``              the latency run at every arrival phase
+``make reset-sweep``                the three reset runs from 40 random power-up contents
+                                    each, with ``TB_RTL`` set to the RTL to test
 ``make xcheck``                     the short four-state reset run, no control output unknown
 ==================================  ============================================================
 
@@ -236,6 +238,11 @@ equivalence and RTL checks pass on both ECO configurations
 (``signoff/usb4_tx_slice_eco.toml``, ``signoff/usb4_tx_eco.toml``). The
 frozen RTL keeps the failing run, listed in ``signoff/pending`` as
 ``reset_both_power_up``.
+
+``make reset-sweep`` runs the three reset cases from 40 random power-up
+contents each (``TB_RTL`` selects the RTL). On the patched RTL all 120 runs
+pass. On the frozen RTL ``reset_both`` fails at 9 of 40 seeds, each time on
+this fault (run 049).
 
 Gaps
 ----

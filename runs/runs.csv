@@ -69,3 +69,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 046,usb4_tx,eco,0.016,0.000,0.005,0,0,5286,19161,SKEW acknowledge ECO on the routed slice (one AND2 to NAND2 in place, 4 nets rerouted) and the top GDS merged again; signoff --record: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS, top gatesim 24 of 24; patched RTL passes make sim 12 of 12
 047,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at 1a96671 from a clean clone: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS; 12 of 12 steps; release 1.0
 048,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on 1a96671: 4 of 4 steps passed in 20 min, the ECO steps and the ECO configurations function checks among them
+049,usb4_tx,ci,,,,,,,,local CI on 89f1d6c: 4 of 4 in 19 min; make reset-sweep: patched RTL 120 of 120 (reset_both, reset_tx, reset_ring at 40 seeds), frozen RTL reset_both 31 of 40 (the power-up SKEW fault)

@@ -10,7 +10,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 include tools/sim.mk
 
-.PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails reset-checks-fails
+.PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails reset-checks-fails reset-sweep
 
 # Design in dependency order, the SRAM macro model and the kit cells behind
 # the wrappers. TB_RTL can name the ECO's patched copy of rtl/.
@@ -124,6 +124,28 @@ latency-sweep-fails: $(TB_BIN)
 	  echo "latency-sweep-fails: the run passed with an even spacing"; exit 1; \
 	fi
 	@grep -m 2 -E 'missed|BENCH FAIL' $(TB_BUILD)/sweep/latency_even.log
+
+# The three reset runs from many random power-up contents, outside the
+# sign-off bench because they take about five minutes. Each seed sets both
+# the register contents and the run's own random choices.
+RESET_SWEEP_RUNS ?= reset_both reset_tx reset_ring
+RESET_SWEEP_SEEDS ?= $(shell seq 1 40)
+
+reset-sweep: $(TB_BIN)
+	@mkdir -p $(TB_BUILD)/reset_sweep
+	@rm -f $(TB_BUILD)/reset_sweep/summary.txt
+	@echo "bench: $(RESET_SWEEP_RUNS) at $(words $(RESET_SWEEP_SEEDS)) seeds each, logs in $(TB_BUILD)/reset_sweep"
+	@for run in $(RESET_SWEEP_RUNS); do \
+	  for seed in $(RESET_SWEEP_SEEDS); do \
+	    $(TB_BIN) +verilator+seed+$$seed +verilator+rand+reset+2 +test=$$run +seed=$$seed +period_ns=$(TB_PERIOD_NS) \
+	      > $(TB_BUILD)/reset_sweep/$${run}_$$seed.log 2>&1; \
+	    verdict=$$(tail -n 40 $(TB_BUILD)/reset_sweep/$${run}_$$seed.log | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
+	    echo "$$run $$seed $${verdict:-BENCH FAIL (no verdict)}" >> $(TB_BUILD)/reset_sweep/summary.txt; \
+	  done; \
+	done
+	@awk '{count[$$1 " " $$4]++} END {for (key in count) print key, count[key]}' $(TB_BUILD)/reset_sweep/summary.txt | sort
+	@grep -v 'BENCH PASS' $(TB_BUILD)/reset_sweep/summary.txt || true
+	@! grep -qv 'BENCH PASS' $(TB_BUILD)/reset_sweep/summary.txt
 
 # Faults that the bench puts into its own view, one for each check of the
 # model at resets, with the run that meets it and the message of the check

@@ -24,8 +24,10 @@ ECO, which changes one gate of the routed slice (run 046). Figures below come
 from run 047 unless the table names another; `runs/runs.csv` lists every run
 and `runs/signoff.csv` the sign-off command's recorded figures.
 [doc/release.rst](doc/release.rst) gives the release. CI (`.ci/run` with an
-empty HOME) passed 4 of 4 steps on commit 1a96671 (run 048); the commits after it
-change documents, run records, the picture target with its pictures, and a check of the ECO script only.
+empty HOME) passed 4 of 4 steps on commit 1a96671 (run 048) and on commit
+89f1d6c (run 049). The commits after 1a96671 change documents, run records,
+the picture target with its pictures, and add two checks outside CI
+(`make skew-eco-fails`, `make reset-sweep`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -119,7 +121,8 @@ Weaknesses found and not mended:
   cut group whose bytes fit two readings ([doc/verification.rst](doc/verification.rst)).
 - The port's LANE_CFG receiver (`tx_cfg_receive`) has the same form as the
   slice's SKEW receiver. Its clock runs through the reset, and no run
-  showed a fault there, but it rests on the same timing of the two resets.
+  showed a fault there, 120 random starts of `make reset-sweep` included
+  (run 049), but it rests on the same timing of the two resets.
 - The IR percentages are of the nominal 0.70 V; against the slow corner's
   0.63 V both levels together give 2.07%, still within 3%. Power and IR
   drop rest on the SRAM's typical-only model and are estimates.
@@ -150,6 +153,7 @@ its changes reach. Other targets:
 | `make sim` | every bench run in Verilator on the frozen RTL (`reset_both` fails, listed); `TB_RTL=build/eco/source/rtl` runs the ECO's patched RTL |
 | `make reset-checks-fails`, `model-selftest` | the model's reset checks seen failing on faults, and the model's own test |
 | `make latency-sweep`, `latency-sweep-fails` | the latency run at every arrival phase, and the check seen failing |
+| `make reset-sweep` | `reset_both`, `reset_tx` and `reset_ring` from 40 random power-up contents each (outside CI, about 5 minutes) |
 | `make synth-slice`, `route-slice`, `views-slice` | the slice, to GDS and its timing views |
 | `make synth-top`, `place-top` | the top level |
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
