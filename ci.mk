@@ -27,21 +27,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Lock, design description and bench (mutants join once the bench passes),
-# then the same but mutants on the ECO's patched RTL
-ci-function: skew-eco-rtl
+# Lock, design description, bench, coverage and mutants
+ci-function:
 	@for level in $(LEVELS); do \
 	  echo "ci: sign-off function checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$$level || exit 1; \
-	done; \
-	for level in $(ECO_LEVELS); do \
-	  echo "ci: sign-off function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_ECO_FUNCTION_CHECKS) --out $(CI_OUT)/function_$$level || exit 1; \
 	done
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_ECO_FUNCTION_CHECKS ?= lock,design,bench
-ECO_LEVELS := usb4_tx_slice_eco usb4_tx_eco
 
 # Constraints and taps of each level on the database that the flow placed
 ci-early:
@@ -62,40 +55,23 @@ ci-checks: check-floorplan scan-sim scan-sim-fails
 	done
 
 # Full sign-off, outside CI: every level rebuilt from a clean build to GDS
-# with the top's hold ECO, then the SKEW acknowledge ECO (flow/eco.mk), the
-# sign-off command in full on each level after the ECO (the slice first,
-# since the top reads its report), then the project's own checks and
-# reports on the released layout. Every step runs; the target fails at the
-# end if any of them failed.
+# with the top's hold ECO, the sign-off command in full on each level (the
+# slice first, since the top reads its report), then the project's own
+# checks and reports. Every step runs; the target fails at the end if any
+# of them failed.
 SIGNOFF_CORES ?= 8
 
 # Release bars on both levels, which a hand-off needs
 SIGNOFF_RUN_FLAGS ?= --release
 SIGNOFF_STEPS := signoff-build signoff-slice signoff-top ci-checks xcheck report-clocks flat-timing report-latency report-clocks-flat report-ir views compare-views
 
-# The released layout and the sign-off runs of the ECO, for the project's
-# own checks, reports and views
-RELEASE_SETTINGS = SLICE_FINAL=$(ECO_SLICE_DIR)/6_final SLICE_VIEW_DIR=$(ECO_SLICE_VIEWS) TOP_GDS=$(ECO_TOP_DIR)/6_final.gds \
-  FLAT_SLICE_DIR=$(ECO_SLICE_DIR) FLAT_SLICE_SLOW_LIB=$(ECO_SLICE_VIEWS)/$(SLICE)_slow.lib \
-  FLAT_SLICE_FAST_LIB=$(ECO_SLICE_VIEWS)/$(SLICE)_fast.lib \
-  FLAT_TOP_PARASITICS=$(BUILD_DIR)/signoff/$(TOP)_eco/parasitics FLAT_SLICE_PARASITICS=$(BUILD_DIR)/signoff/$(SLICE)_eco/parasitics \
-  IR_SLICE_DEF=$(ECO_SLICE_DIR)/6_final.def IR_SLICE_LEF=$(ECO_SLICE_LEF) IR_SLICE_RUN=$(SLICE)_eco IR_TOP_RUN=$(TOP)_eco \
-  REPORT_SLICE_SLOW_LIB=$(ECO_SLICE_VIEWS)/$(SLICE)_slow.lib REPORT_SLICE_FAST_LIB=$(ECO_SLICE_VIEWS)/$(SLICE)_fast.lib \
-  SCAN_SLICE_NETLIST=$(ECO_SLICE_DIR)/6_final.v CHECK_SLICE_DEF=$(ECO_SLICE_DIR)/6_final.def \
-  VT_NETLISTS="$(ECO_SLICE_DIR)/6_final.v $(call results,$(TOP))/6_final.v" \
-  TB_RTL=$(ECO_SOURCE)/rtl XCHECK_DESIGN=$(ECO_SOURCE)/design.json
-
-.PHONY: signoff signoff-build signoff-slice signoff-top signoff-frozen
-
-# One step on the released layout, as make signoff runs it (make release-views)
-release-%:
-	$(MAKE) --no-print-directory $* $(RELEASE_SETTINGS)
+.PHONY: signoff signoff-build signoff-slice signoff-top
 
 signoff:
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) $(RELEASE_SETTINGS); then \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES); then \
 	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else \
 	    failed="$$failed $$step"; echo "signoff: $$step FAILED"; \
@@ -106,19 +82,12 @@ signoff:
 	test -z "$$failed"
 
 signoff-build:
-	rm -rf $(BUILD_DIR)/$(SLICE) $(BUILD_DIR)/$(TOP) $(ECO_BUILD)
+	rm -rf $(BUILD_DIR)/$(SLICE) $(BUILD_DIR)/$(TOP)
 	$(MAKE) --no-print-directory -f flow/flow.mk synth-slice route-slice views-slice synth-top eco-top \
 	  NUM_CORES=$(SIGNOFF_CORES) BUILD_DIR=$(BUILD_DIR)
-	$(MAKE) --no-print-directory -f flow/flow.mk skew-eco check-flow-skew-eco NUM_CORES=$(SIGNOFF_CORES) BUILD_DIR=$(BUILD_DIR)
 
 signoff-slice:
-	$(SIGNOFF) run signoff/$(SLICE)_eco.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(SLICE).toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES)
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES)
-
-# The frozen layout before the ECO, whose top keeps the power-up SKEW fault
-# (signoff/pending, usb4_tx:gatesim)
-signoff-frozen:
-	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES)

@@ -2,7 +2,7 @@
 
 CI_CORES ?= 8
 CI_FLOW_LOG := $(BUILD_DIR)/flow/ci_flow.log
-CI_BUILD_STEPS := synth-slice route-slice views-slice synth-top gds-top eco-top skew-eco
+CI_BUILD_STEPS := synth-slice route-slice views-slice synth-top gds-top eco-top
 
 .PHONY: ci-flow
 
@@ -10,11 +10,11 @@ CI_BUILD_STEPS := synth-slice route-slice views-slice synth-top gds-top eco-top 
 # CI_CORES threads. A build step that fails stops the job; every check runs,
 # and the job fails at the end if any of them failed.
 ci-flow:
-	rm -rf $(BUILD_DIR)/$(SLICE) $(BUILD_DIR)/$(TOP) $(ECO_BUILD)
+	rm -rf $(BUILD_DIR)/$(SLICE) $(BUILD_DIR)/$(TOP)
 	@mkdir -p $(dir $(CI_FLOW_LOG)) && : > $(CI_FLOW_LOG)
 	@start=$$(date +%s); failed=""; \
 	for step in synth-slice route-slice views-slice check-flow-slice equiv-slice \
-	  synth-top gds-top eco-top check-flow-top equiv-top skew-eco check-flow-skew-eco equiv-skew-eco; do \
+	  synth-top gds-top eco-top check-flow-top equiv-top; do \
 	  begin=$$(date +%s); \
 	  echo "ci-flow: $$step"; \
 	  if $(MAKE) --no-print-directory -f flow/flow.mk $$step NUM_CORES=$(CI_CORES) BUILD_DIR=$(BUILD_DIR); then \

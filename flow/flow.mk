@@ -18,7 +18,7 @@ SHELL := /bin/bash
 # does. Expensive stages name them as prerequisites, so that a fresh
 # checkout beside an old build redoes only what its changes reach.
 INPUTS := $(BUILD_DIR)/inputs
-INPUT_ROOTS := rtl flow constraints tools designs design.json eco scripts
+INPUT_ROOTS := rtl flow constraints tools designs design.json scripts
 SYNC_STATUS := $(shell python3 scripts/sync_inputs.py $(INPUTS) $(INPUT_ROOTS) >&2 && echo done)
 $(if $(SYNC_STATUS),,$(error inputs: the copy to $(INPUTS) failed))
 input = $(foreach file,$(1),$(if $(wildcard $(INPUTS)/$(file)),$(INPUTS)/$(file),$(file)))
@@ -167,9 +167,6 @@ $(SLICE_FAST_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))
 $(SLICE_TYPICAL_LIB): $(call results,$(SLICE))/6_final.odb $(call results,$(SLICE))/6_final.spef $(call input,$(VIEWS_SDC))
 	$(call write_view,$(TYPICAL_LIBS),typical)
 
-# The SKEW acknowledge ECO on the routed slice, after the slice's views
-include flow/eco.mk
-
 # Top
 synth-top: $(BUILD_DIR)/$(TOP)/synth/$(TOP).v
 
@@ -296,12 +293,10 @@ PICTURE_CMD = klayout -zz -r scripts/layout_picture.py
 TOP_PICTURE_CLOCKS := ^(clk_tx|div2|div4)_(trunk_[a-z]+[0-9]*|tap_slice[0-9]+)$$
 SLICE_PICTURE_DEF = -rd def=$(call results,$(SLICE))/6_final.def
 
-# Both pictures show the released layout: the top's GDS merged with the slice
-# after the SKEW acknowledge ECO, and that slice
-PICTURE_TOP = -rd gds=$(ECO_TOP_DIR)/6_final.gds -rd def=$(call results,$(TOP))/6_final.def
-PICTURE_SLICE = -rd gds=$(ECO_SLICE_DIR)/6_final.gds -rd def=$(ECO_SLICE_DIR)/6_final.def
+PICTURE_TOP = -rd gds=$(call results,$(TOP))/6_final.gds -rd def=$(call results,$(TOP))/6_final.def
+PICTURE_SLICE = -rd gds=$(call results,$(SLICE))/6_final.gds $(SLICE_PICTURE_DEF)
 
-picture: $(ECO_TOP_DIR)/6_final.gds $(call results,$(TOP))/6_final.def $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_DIR)/6_final.def
+picture: $(addprefix $(call results,$(TOP))/6_final.,gds def) $(addprefix $(call results,$(SLICE))/6_final.,gds def)
 	$(PICTURE_CMD) $(PICTURE_TOP) -rd png=doc/images/usb4_tx_routed.png \
 	  -rd width=1200 -rd oversampling=2 -rd clock_width=4 \
 	  -rd sram='fakeram_*' -rd slice=$(SLICE) -rd lefs=$(PLATFORM_LEF)/fakeram_256x128.lef \
@@ -335,7 +330,7 @@ picture-fails: $(call results,$(SLICE))/6_final.gds $(call results,$(SLICE))/6_f
 # exceeded at either
 CLOCK_STAGE ?= $(lastword $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(if $(wildcard $(call results,$(TOP))/$(stage).odb),$(stage))))
 
-# Slice views of the report, which the release points at the ECO's
+# Slice views of the report
 REPORT_SLICE_SLOW_LIB ?= $(SLICE_SLOW_LIB)
 REPORT_SLICE_FAST_LIB ?= $(SLICE_FAST_LIB)
 

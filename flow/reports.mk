@@ -144,7 +144,7 @@ IR_CMD = openroad -no_init -threads $(FLAT_THREADS) -exit scripts/report_ir.tcl
 ir_limit = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(1).limits.toml","rb"))["limits"]["ir_drop_pct"])')
 ir_power = $(BUILD_DIR)/signoff/$(1)/power/instances.tsv
 
-# Layouts and sign-off runs of each level, which the release points at the ECO's
+# Layouts and sign-off runs of each level
 IR_SLICE_DEF ?= $(call results,$(SLICE))/6_final.def
 IR_SLICE_LEF ?= $(SLICE_LEF)
 IR_SLICE_RUN ?= $(SLICE)

@@ -9,15 +9,13 @@ TOP_VIEWS_SDC := constraints/$(TOP).views.sdc
 TOP_CLOCKS_SDC := constraints/$(TOP).clocks.sdc
 
 # Routed results that the views are taken from, each named without its
-# extension, and the slice's views. They default to the released layout:
-# the live build's top, with its GDS merged again after the SKEW
-# acknowledge ECO, and the slice after that ECO.
+# extension, and the slice's views
 LIVE_TOP_FINAL := $(call results,$(TOP))/6_final
 LIVE_SLICE_FINAL := $(call results,$(SLICE))/6_final
 TOP_FINAL ?= $(LIVE_TOP_FINAL)
-TOP_GDS ?= $(ECO_TOP_DIR)/6_final.gds
-SLICE_FINAL ?= $(ECO_SLICE_DIR)/6_final
-SLICE_VIEW_DIR ?= $(ECO_SLICE_VIEWS)
+TOP_GDS ?= $(LIVE_TOP_FINAL).gds
+SLICE_FINAL ?= $(LIVE_SLICE_FINAL)
+SLICE_VIEW_DIR ?= $(SLICE_VIEWS)
 
 VIEW_FILES := $(addprefix $(TOP_VIEWS)/,$(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef \
   $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_typical.lib $(TOP).v $(TOP).spef $(TOP).clocks.sdc \

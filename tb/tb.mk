@@ -13,7 +13,7 @@ include tools/sim.mk
 .PHONY: sim sim-four-state model-selftest latency-sweep latency-sweep-fails reset-checks-fails reset-sweep
 
 # Design in dependency order, the SRAM macro model and the kit cells behind
-# the wrappers. TB_RTL can name the ECO's patched copy of rtl/.
+# the wrappers. TB_RTL can name another copy of rtl/
 TB_RTL ?= rtl
 TB_DESIGN_FILES := \
   $(TB_RTL)/usb4_tx_pkg.sv \
