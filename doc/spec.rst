@@ -368,9 +368,7 @@ ring side then sends the register's value, so that a port that leaves reset
 takes up the latest value written. A slice's SKEW is sent again whenever the
 slice's datapath leaves reset. The slice's acknowledge leaves reset high, so
 the datapath takes a request only after it has seen it low, and a request
-left over from power-up or cut by a reset is never taken. The released
-block has this from the SKEW acknowledge ECO, while the frozen RTL in
-``rtl/`` clears the acknowledge in reset (:doc:`verification`). Status bits cross to ``clk_ring``
+left over from power-up or cut by a reset is never taken. Status bits cross to ``clk_ring``
 through ``sync_2ff`` one bit each; a multi-bit status field reads coherently
 when the port reports no change in progress.
 
@@ -437,6 +435,57 @@ The slice is hardened with ``div2`` and ``div4`` arriving at its pins within
 a window of plus or minus 40 ps of each other, which covers the mismatch and
 the 5% variation of the two trunks up to the farthest slice. The top's trunks
 are checked against that window.
+
+Clock gating
+~~~~~~~~~~~~
+
+Two units gate their clocks, each through ``clk_gate`` (an ICG cell whose
+test enable is ``test_mode``). In ``shift`` every gate is open, so scan
+shift and capture see a free-running clock and every chain still passes
+through every register. No other clock is gated.
+
+======================  =======  =====================================  =========================
+gate                    clock    enable                                 registers behind it
+======================  =======  =====================================  =========================
+``u_port{p}.u_buffer.   clk_tx   ``read_bank`` or ``write_bank`` of     SRAM bank *b*
+g_bank[b].u_clock_gate``         bank *b*, both registers of the
+                                 stripe buffer
+``u_skew_line.g_group   div2     reset, or ``advance`` with an          entries 4\ *g* to
+[g].u_gate``                     inactive beat at the line's input,     4\ *g* + 3
+                                 or ``advance`` with *g* in use
+``u_skew_line.          div2     the same, with the output stage in     output register
+u_output_gate``                  use (*d* > 0)
+======================  =======  =====================================  =========================
+
+*Stripe buffer banks.* A bank's gate opens in exactly the cycles in which
+its chip enable is high, so the bank is clocked for each read and write and
+at no other edge. Its enable comes from the two bank registers, which also
+drive the chip enable, so the first access after the gate opens is clocked
+like any other. While the gate is closed the bank keeps its read output,
+which is only used in the cycle after a read. Words that bypass an empty
+buffer clock no bank. The gate sits in the ``clk_tx`` tree one level above
+the bank's own clock buffer, in the place of the buffer that fed that
+buffer, so that the bank's clock passes as many stages as the registers
+around it and arrives with them. A gate placed in front of the bank's buffer
+instead would add about 40 ps at SS to the latest ``clk_tx`` sink.
+
+*Skew line.* Entry *k* of the line is used from a delay of *k* + 2 on, and
+the output register from a delay of 1 on. Every group of four entries and
+the output register has a gate, and each gate takes ``div2`` directly, in
+the place of the single gate that the line had before, so that no register
+of the line sits behind two gates. A gate opens at a frame advance when its
+group is in use, at every frame advance whose beat entering the line is
+inactive, and in every cycle of reset. An inactive beat comes from an off
+slot, so the whole line is clocked while the slot is off and shifts
+inactive beats through the entries that the delay does not use. SKEW is
+written only at least 100 ns after the slot turned off, which is over 70
+``div2`` cycles and more than twice the line's length, so the entries that a
+longer delay takes up hold only inactive beats. Reset clocks every entry,
+so that each active flag is cleared whatever the power-up contents and
+whether or not the frame advances in that cycle. The use flags of the
+groups are registers that follow a change of the delay one cycle late, like
+the taps. With the delay at zero and the slot on, no register of the line is
+clocked.
 
 Modes
 ~~~~~
