@@ -73,12 +73,15 @@ divider registers                       ``clk_tx``    not padded
 The padding inserts ``BUFx2`` ahead of each tap's buffer, one at a time, and
 times the tap's registers after each. The slice's insertion is read from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of its slow
-timing model at the slew on its pin. The SRAM clock pins are taken off before
-the tree builder. Afterwards each gets a buffer of its own beside its pin,
-alike to the leaf buffer of the nearest register of its port and driven from
-the net above that leaf, so that it lands with that leaf's registers. Hung
-on the leaf itself, an SRAM pin slowed the leaf's clock edges past the slew
-limit of sign-off.
+timing model at the slew on its pin. Each SRAM takes its clock from a clock
+gate of its own (spec, "Clock gating"), whose clock pin is taken off before
+the tree builder. Afterwards the gate joins the tree at the leaf of the
+nearest register of its port: it is driven from the net that feeds the
+leaf's parent buffer, beside that buffer, and it drives a buffer of its own
+beside the SRAM pin, alike to the leaf buffer. The SRAM's clock so passes as
+many stages as the leaf's registers and lands with them, and the gate drives
+nothing else. Hung on the leaf itself, an SRAM pin slowed the leaf's clock
+edges past the slew limit of sign-off.
 
 The two registers that start and stop the divider (``div_stop`` and
 ``div_clear``) are ordinary ``clk_tx`` registers, but their paths end at the

@@ -149,3 +149,110 @@ Second review
        (``make report-clocks``), and the gearbox crossings ``div2_div4`` and
        ``div4_div2`` met flat in both modes at SS and FF (``make
        flat-timing``, run 028).
+
+Clock gating review
+-------------------
+
+The clock gates of release 1.1 (spec, "Clock gating") were reviewed in the
+same way, by a reviewer who was given the requirements and the changed plan
+only. The reviewer worked the cases below through the text, recomputed the
+budgets from runs 036 and 041 and the kit's Liberty files, and marked the
+cases that pass. Figures at an SRAM pin rest on the macro's typical-only view
+and are estimates. The directed tests are ``make skew-line`` and ``make
+stripe-buffer`` (``make directed``), each seen to fail on faulty copies of its
+unit (``make directed-fails``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan put the bank gate "in the place of" the buffer that feeds the
+       bank's own clock buffer. That buffer also drives the leaf of the
+       nearest port registers, so they would be gated with the bank and miss
+       three edges in four in buffered traffic. If the bank's enable
+       registers sat on that leaf, the gate would never open again.
+     - high
+     - The gate is driven from the net that feeds that buffer, beside it, and
+       drives only the bank's own buffer (spec, "Clock gating"). The flow's
+       SRAM clock script builds exactly that and prints each gate's place.
+     - the top's flow log (``SRAM clock:`` lines) and sign-off of the top,
+       run 050
+   * - G2
+     - Timing of the bank gate beside that buffer: the SRAM pin moves by -35
+       to +28 ps at SS, so the latest ``clk_tx`` sink is at most 574 ps and
+       the band at most 95 ps. A gate in front of the bank's buffer would
+       give 586 ps, a band of 108 ps and 19 ps less hold at FF.
+     - passes
+     - None. The flow sizes the gate in repair.
+     - ``make report-clocks`` and ``make report-clocks-flat``, run 050
+   * - G3
+     - The bank gate's enable path at 1.463 GHz: about 110 ps of setup slack
+       at SS and 43 ps of hold at FF.
+     - passes
+     - None.
+     - sign-off of the top, run 050
+   * - G4
+     - A bank read or write in the first cycle after its gate opens, a lane
+       change that starts buffering in mid-traffic, the last word leaving as
+       a new one arrives, a write that waits for a read, the read return.
+     - passes
+     - None. Gate and chip enable come from the same registers.
+     - ``make stripe-buffer``; bench runs ``stripe_buffer`` and
+       ``lane_change``
+   * - G5
+     - ``rst_tx_n`` alone with a write waiting, both resets, ``rst_ring_n``
+       alone, power-up with a random gate latch, and the first access after
+       each reset.
+     - passes
+     - None. Reset empties the buffer.
+     - ``make stripe-buffer`` (six resets in mid-traffic); bench runs
+       ``reset_tx``, ``reset_both`` and ``make reset-sweep``
+   * - G6
+     - Skew line in reset: power-up from random contents at a nonzero delay,
+       and ``rst_tx_n`` alone at SKEW 20 with its first ``div2`` edge in a
+       gearbox gap.
+     - passes
+     - None. Reset opens every gate whatever the advance.
+     - ``make skew-line`` (13 power-ups, resets without an advance); ``make
+       reset-sweep``
+   * - G7
+     - A SKEW write that lengthens the line shortly before the slot turns on,
+       after a longer delay; on, off and on again; a write 100 ns after the
+       slot turned off.
+     - passes
+     - None. The line is clear after 32 inactive advances, and 100 ns gives
+       at least 55.
+     - ``make skew-line`` (28 to 3 to 28, 30 to 1 to 30, 28 to 0 to 28)
+   * - G8
+     - The worst ``div4`` to ``div2`` crossing ends on a line register at
+       96.1 ps of 120 ps at SS; a second gate level would give 136 ps.
+     - passes
+     - None. Each new gate takes ``div2`` directly, in the old gate's place.
+     - ``make report-clocks-flat``, run 050
+   * - G9
+     - Scan shift with ``test_mode`` = 1.
+     - passes
+     - None. Every gate is open and the chains are unchanged.
+     - ``make skew-line`` and ``make stripe-buffer`` in test mode;
+       ``make scan-sim``
+   * - G10
+     - The line's gates open at every advance whose beat is inactive, so an
+       off slot clocks all 30 line registers, about 1 mW in each off slice.
+       Under the SKEW rules the term changes no output.
+     - low
+     - Kept. The flush also clears the line of scan data and of the tail of
+       the last active beats whatever the SKEW writes, and the cost falls on
+       off slots only. The power section gives the figure.
+     - ``make skew-line`` (gate edges against the gating table)
+   * - G11
+     - The gate enables cannot be seen at the ports, so a mutant that holds
+       an enable high would survive every bench run.
+     - low
+     - The directed tests count each gate's edges against the enable rule.
+     - ``make skew-line`` and ``make stripe-buffer``

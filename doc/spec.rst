@@ -463,11 +463,14 @@ at no other edge. Its enable comes from the two bank registers, which also
 drive the chip enable, so the first access after the gate opens is clocked
 like any other. While the gate is closed the bank keeps its read output,
 which is only used in the cycle after a read. Words that bypass an empty
-buffer clock no bank. The gate sits in the ``clk_tx`` tree one level above
-the bank's own clock buffer, in the place of the buffer that fed that
-buffer, so that the bank's clock passes as many stages as the registers
-around it and arrives with them. A gate placed in front of the bank's buffer
-instead would add about 40 ps at SS to the latest ``clk_tx`` sink.
+buffer clock no bank. The bank's clock leaves the register tree at the
+nearest register leaf: the gate is driven from the net that feeds the
+leaf's parent buffer, beside that buffer, and drives only the bank's own
+clock buffer, which is alike to the leaf buffer. The bank's clock so passes
+as many stages as the registers around it and arrives with them, and no
+register shares the gated net. A gate placed between the leaf's parent
+net and the bank's buffer would add a stage, about 40 ps at SS on the
+latest ``clk_tx`` sink.
 
 *Skew line.* Entry *k* of the line is used from a delay of *k* + 2 on, and
 the output register from a delay of 1 on. Every group of four entries and
@@ -484,7 +487,7 @@ longer delay takes up hold only inactive beats. Reset clocks every entry,
 so that each active flag is cleared whatever the power-up contents and
 whether or not the frame advances in that cycle. The use flags of the
 groups are registers that follow a change of the delay one cycle late, like
-the taps. With the delay at zero and the slot on, no register of the line is
+the taps, and clear in reset, as the delay does. With the delay at zero and the slot on, no register of the line is
 clocked.
 
 Modes
