@@ -5,3 +5,4 @@ include tb/tb.mk
 include scan.mk
 include ci.mk
 -include checks.mk
+include tests/directed.mk

@@ -5,6 +5,7 @@ module tx_port
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_mode,
   input  logic                      phase_odd,
   input  logic                      clk_ring,
   input  logic                      ring_rst,
@@ -89,6 +90,7 @@ module tx_port
   tx_stripe_buffer u_buffer (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .change_pending (changing),
     .in_valid       (fifo_valid),
     .in_data        (fifo_data),

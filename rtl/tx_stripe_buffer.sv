@@ -5,6 +5,7 @@ module tx_stripe_buffer
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_mode,
   input  logic                 change_pending,
   input  logic                 in_valid,
   input  logic [WORD_BITS-1:0] in_data,
@@ -76,6 +77,7 @@ module tx_stripe_buffer
   logic [ROW_BITS-1:0]     bank_address [STRIPE_BANKS];
   logic [STRIPE_BANKS-1:0] bank_select;
   logic [STRIPE_BANKS-1:0] bank_write;
+  logic [STRIPE_BANKS-1:0] bank_clk;
 
   // Count the queue entries and the reads in flight against the queue depth
   assign queue_room = reserved != (QUEUE_BITS + 1)'(QUEUE_DEPTH);
@@ -174,12 +176,21 @@ module tx_stripe_buffer
   for (genvar bank = 0; bank < STRIPE_BANKS; bank++) begin : g_bank
     assign bank_address[bank] = read_bank[bank] ? read_row : write_row;
 
+    // Clock a bank only in the cycles that it is selected, since its clock
+    // pin takes most of its power whether it is accessed or not
+    clk_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (bank_select[bank]),
+      .test_enable (test_mode),
+      .gated_clk   (bank_clk[bank])
+    );
+
     sram_256x128 u_sram (
       .rd_out  (bank_read_data[bank]),
       .addr_in (bank_address[bank]),
       .we_in   (bank_write[bank]),
       .wd_in   (write_data),
-      .clk     (clk),
+      .clk     (bank_clk[bank]),
       .ce_in   (bank_select[bank])
     );
   end

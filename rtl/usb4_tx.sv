@@ -129,6 +129,7 @@ module usb4_tx
   tx_port u_port0 (
     .clk            (clk_root),
     .rst            (datapath_reset[0]),
+    .test_mode      (test_mode),
     .phase_odd      (phase[0]),
     .clk_ring       (clk_ring),
     .ring_rst       (ring_reset),
@@ -259,6 +260,7 @@ module usb4_tx
   tx_port u_port1 (
     .clk            (clk_root),
     .rst            (datapath_reset[1]),
+    .test_mode      (test_mode),
     .phase_odd      (phase[0]),
     .clk_ring       (clk_ring),
     .ring_rst       (ring_reset),
