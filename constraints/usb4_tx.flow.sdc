@@ -7,6 +7,12 @@ set scan_en_free 1
 set test_mode_free 1
 source [file join [file dirname [info script]] usb4_tx.func.sdc]
 
+# test_mode is left free here for the bypass multiplexers only. The stripe
+# buffer's clock gates take it as a constant test enable, 0 in func, so that
+# their enable pins are no open ends. The test clock still passes them, since
+# the timer carries a clock through a gate whatever its enables.
+set_case_analysis 0 [get_pins -hierarchical *.u_clock_gate.u_cell/SE]
+
 # With test_mode free, keep clk_tx off the bypass inputs of the divided
 # clocks' multiplexers, so that the functional clocks stay as in the
 # functional mode

@@ -398,7 +398,7 @@ check-floorplan-fails: $(MOVED_DEF)
 	  echo "check-floorplan-fails: the check did not catch the moved slice"; exit 1; \
 	fi
 
-# Flow checks of the last stage of each level against signoff/pending
+# Flow checks of the last stage of each level against tb/pending
 CHECK_FLOW = tclsh scripts/check_flow.tcl
 
 check-flow-slice:

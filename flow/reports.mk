@@ -123,7 +123,7 @@ report-latency: $(LATENCY_LOG)
 
 # Static IR drop at the specification's 4 mW per SRAM (scripts/report_ir.tcl).
 # The sign-off command's power check adds its limits file's 4 mW to the
-# 4.09 mW of the SRAM's Liberty model (signoff/pending, sram_power_limit), so
+# 4.09 mW of the SRAM's Liberty model (tb/pending, sram_power_limit), so
 # this report gives the figure that the specification counts: each level's
 # routed DEF, its workload power from the sign-off command's power table
 # (power/instances.tsv, which the command writes for checks of a project's
@@ -211,7 +211,7 @@ report-output-hold:
 # Clock insertion and skew of the flat routed block (scripts/report_clocks_flat.tcl):
 # both netlists with each level's parasitics from the sign-off command, in the
 # functional mode, one corner a session. The divider's skew with the rest of
-# clk_tx passes only while signoff/pending lists it (clocks_divider_skew).
+# clk_tx passes only while tb/pending lists it (clocks_divider_skew).
 .PHONY: report-clocks-flat report-clocks-flat-fails
 
 CLOCKS_FLAT_CORNERS ?= slow fast
@@ -223,7 +223,7 @@ CLOCKS_FLAT_CMD = $(CLOCKS_FLAT_EXE) -threads $(FLAT_THREADS) -exit scripts/repo
 clocks_flat_environment = FLAT_CORNER=$(1) LIB_FILES="$(call flat_libs,$(1))" \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(1)) TOP_SDC=constraints/$(TOP).func.sdc \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(call flat_spef,$(FLAT_SLICE_PARASITICS),$(1)) \
-  SLICE_SDC=constraints/$(SLICE).func.sdc SLICE_VIEWS_SDC=constraints/$(SLICE).views.sdc PENDING_FILE=signoff/pending
+  SLICE_SDC=constraints/$(SLICE).func.sdc SLICE_VIEWS_SDC=constraints/$(SLICE).views.sdc PENDING_FILE=tb/pending
 
 clocks_flat_lines = grep -E "^(PASS|FAIL|MISS|pins|clocks_flat|report_clocks_flat: [0-9])" $(1)
 
@@ -253,3 +253,52 @@ report-clocks-flat-fails:
 	else \
 	  echo "report-clocks-flat-fails: the report failed, but not on the pin window"; exit 1; \
 	fi
+
+# Power of each level by unit and by class (clock network of each clock,
+# registers, SRAMs, the slices and the rest), from the sign-off command's
+# TT workload run: its per-instance power and its layout
+.PHONY: report-power report-power-fails
+
+POWER_BUILD ?= $(BUILD_DIR)/power
+POWER_SLICE_RUN ?= $(SLICE)
+POWER_TOP_RUN ?= $(TOP)
+POWER_CMD = openroad -no_init -exit scripts/power_classes.tcl
+
+power_classes = POWER_ODB=$(BUILD_DIR)/signoff/$(1)/layout/final.odb POWER_CLASSES=$(POWER_BUILD)/$(2)_classes.tsv \
+  POWER_CLOCK_PORTS="$(3)" POWER_CLOCK_CELLS="$(4)" $(POWER_CMD) > $(POWER_BUILD)/$(2)_classes.log 2>&1 \
+  || { tail $(POWER_BUILD)/$(2)_classes.log; exit 1; }; grep "^power_classes" $(POWER_BUILD)/$(2)_classes.log
+
+power_table = python3 scripts/power_breakdown.py $(BUILD_DIR)/signoff/$(1)/power/instances.tsv \
+  $(POWER_BUILD)/$(2)_classes.tsv $(3) | tee $(POWER_BUILD)/$(2).txt; test $${PIPESTATUS[0]} -eq 0
+
+report-power: SHELL := /bin/bash
+report-power:
+	@mkdir -p $(POWER_BUILD)
+	@$(call power_classes,$(POWER_SLICE_RUN),$(SLICE),clk_div2=div2 clk_div4=div4 clk_ring=clk_ring,)
+	@$(call power_table,$(POWER_SLICE_RUN),$(SLICE),1)
+	@$(call power_classes,$(POWER_TOP_RUN),$(TOP),clk_tx=clk_tx clk_ring=clk_ring,u_clkdiv.u_div2_buf.u_cell=div2 u_clkdiv.u_div4_buf.u_cell=div4)
+	@$(call power_table,$(POWER_TOP_RUN),$(TOP),2)
+
+# The table must fail when an instance of the power report has no class
+# (the slice's class list without its registers)
+report-power-fails: SHELL := /bin/bash
+report-power-fails:
+	@test -f $(POWER_BUILD)/$(SLICE)_classes.tsv || { echo "report-power-fails: run make report-power first"; exit 1; }
+	@grep -v "	registers$$" $(POWER_BUILD)/$(SLICE)_classes.tsv > $(POWER_BUILD)/$(SLICE)_classes_short.tsv
+	@echo "report-power-fails: expecting the table to fail on a class list without the slice's registers"
+	@if python3 scripts/power_breakdown.py $(BUILD_DIR)/signoff/$(POWER_SLICE_RUN)/power/instances.tsv \
+	  $(POWER_BUILD)/$(SLICE)_classes_short.tsv 1 > $(POWER_BUILD)/$(SLICE)_short.txt; then \
+	  echo "report-power-fails: the table passed"; exit 1; \
+	fi; \
+	grep "FAIL" $(POWER_BUILD)/$(SLICE)_short.txt && echo "report-power-fails: the table failed, as it must"
+
+# Paths that the top's hold buffers serve: each chain of hold buffers by the
+# unit that drives it and the unit or port that it feeds
+.PHONY: report-hold-buffers
+
+report-hold-buffers:
+	@mkdir -p $(POWER_BUILD)
+	HOLD_ODB=$(call results,$(TOP))/6_final.odb HOLD_DEPTH=2 \
+	  $(OPENROAD_EXE) -exit scripts/hold_buffer_paths.tcl > $(POWER_BUILD)/hold_buffers.log 2>&1 \
+	  || { tail $(POWER_BUILD)/hold_buffers.log; exit 1; }
+	@grep -E "^hold_buffer_paths|^ +[0-9]+  " $(POWER_BUILD)/hold_buffers.log | tee $(POWER_BUILD)/hold_buffers.txt

@@ -241,3 +241,35 @@ check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 	else \
 	  echo "check-clock-file-fails: the check did not catch the clock outside the prefix"; exit 1; \
 	fi
+
+# The routed slice against release 1.0's slice views, at SS and FF, with the
+# same tolerance: a figure that fails has moved at the slice's interface.
+# Release 1.0's views are built once from its commit, in a worktree of their
+# own (about 15 minutes on 8 threads).
+.PHONY: compare-release-views release-views
+
+RELEASE_COMMIT ?= 1a96671
+RELEASE_BUILD ?= $(abspath $(BUILD_DIR))/release_1.0
+RELEASE_SLICE_VIEWS ?= $(RELEASE_BUILD)/build/$(SLICE)/abstract_eco
+
+release-views: $(RELEASE_SLICE_VIEWS)/$(SLICE)_slow.lib
+
+$(RELEASE_SLICE_VIEWS)/$(SLICE)_slow.lib:
+	rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)
+	git worktree prune
+	git worktree add --detach $(RELEASE_BUILD)/source $(RELEASE_COMMIT)
+	$(MAKE) -C $(RELEASE_BUILD)/source -f flow/flow.mk skew-eco-views BUILD_DIR=$(RELEASE_BUILD)/build NUM_CORES=$(NUM_CORES)
+
+compare-release-views: $(SLICE_FINAL).odb $(RELEASE_SLICE_VIEWS)/$(SLICE)_slow.lib scripts/compare_views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  log=$(VIEWS_LOGS)/compare_release_$$corner.log; \
+	  VIEW_LEVEL=$(SLICE) ODB_FILE=$(SLICE_FINAL).odb SPEF_FILE=$(SLICE_FINAL).spef VIEWS_SDC=$(SLICE_VIEWS_SDC) \
+	  CORNER_NAME=$$corner LIB_FILES="$$libs" MODEL_FILE=$(RELEASE_SLICE_VIEWS)/$(SLICE)_$$corner.lib \
+	  TOLERANCE_PS=$(COMPARE_TOLERANCE_PS) TOLERANCE_PCT=$(COMPARE_TOLERANCE_PCT) \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/compare_views.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(FAIL|compare_views: (tolerance|.* against ))|passed, " $$log | tail -n 60; \
+	done; \
+	test $$failed -eq 0

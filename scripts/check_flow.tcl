@@ -1,10 +1,10 @@
 # Flow checks of a level
 #
 # Usage: tclsh scripts/check_flow.tcl LEVEL REPORT... (PENDING_FILE overrides
-# signoff/pending). Each REPORT is a stage report of one corner, written by
+# tb/pending). Each REPORT is a stage report of one corner, written by
 # flow/scripts/stage_report.tcl as lines of "KIND ITEM VALUES".
 #
-# A miss that signoff/pending lists does not fail the check. The project's
+# A miss that tb/pending lists does not fail the check. The project's
 # own rows have keys of the form flow:LEVEL:CHECK or flow:LEVEL:CHECK:ITEM,
 # where LEVEL and ITEM may hold * and ?:
 #
@@ -21,7 +21,7 @@
 
 set level [lindex $argv 0]
 set reports [lrange $argv 1 end]
-set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
 set passed 0
 set failed 0
 

@@ -5,7 +5,7 @@ set corner $::env(FLAT_CORNER)
 set tx_insertion_limit [expr {[info exists ::env(TX_INSERTION_LIMIT)] ? $::env(TX_INSERTION_LIMIT) : 650}]
 set divided_insertion_limit [expr {[info exists ::env(DIVIDED_INSERTION_LIMIT)] ? $::env(DIVIDED_INSERTION_LIMIT) : 765}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 120}]
-set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
 set divider_key clocks_divider_skew
 puts "report_clocks_flat: functional mode at the $corner corner"
 puts "report_clocks_flat: top $::env(TOP_NETLIST), $::env(TOP_SPEF), $::env(TOP_SDC)"

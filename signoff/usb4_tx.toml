@@ -81,3 +81,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where the ring chain passes between the top's clock tree and a slice's"
+
+# Power of release 1.1 at TT on the workload run, with the [power] settings
+# of release 1.0, slices and SRAMs included, and the top's own share
+# (spec, "Power")
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "top_own_power_mw"
+value = "power_mw - macro_power_mw"

@@ -112,3 +112,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power of release 1.1 at TT on the workload run, with the [power] settings
+# of release 1.0 (spec, "Power")
+[[goal]]
+figure = "power_mw"
+max = 4.5

@@ -1,5 +1,15 @@
 # Repair after the clock tree
 
+# Drop the placement regions once their members are placed, so that
+# legalization after repair may move a member or its new buffers out
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Hang the SRAMs that were taken off before the tree on its leaves
 source [file join [file dirname [info script]] sram_clock_join.tcl]
 

@@ -1,4 +1,4 @@
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 
 source [file join [file dirname [info script]] scan_util.tcl]
 
@@ -14,19 +14,34 @@ foreach {flop root} [scan_flops $block] {
   }
 }
 
-# Join each SRAM's clock pin to the leaf of the nearest flop on the clock
-# that it had before
+# Input net of the buffer that drives a net, or NULL
+proc sram_clock_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+# Join each SRAM's clock gate to the tree next to the leaf of the nearest
+# flop on the clock that it had before
 set joined 0
-foreach inst [$block getInsts] {
-  set property [odb::dbStringProperty_find $inst sram_clock_net]
+foreach gate [$block getInsts] {
+  set property [odb::dbStringProperty_find $gate sram_clock_net]
   if {$property eq "NULL"} {
     continue
   }
-  set pin [$inst findITerm clk]
-  $pin connect [$block findNet [$property getValue]]
-  set root [scan_clock_root $pin]
-  set box [$pin getBBox]
-  $pin disconnect
+  set sram [$block findInst [[odb::dbStringProperty_find $gate sram_name] getValue]]
+  set sram_pin [$sram findITerm clk]
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin connect [$block findNet [$property getValue]]
+  set root [scan_clock_root $clock_pin]
+  $clock_pin disconnect
+  set box [$sram_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
   set best ""
@@ -40,30 +55,44 @@ foreach inst [$block getInsts] {
     }
   }
   if {$best eq ""} {
-    error "SRAM clock: no leaf of $root for [$inst getName]"
+    error "SRAM clock: no leaf of $root for [$sram getName]"
   }
-  # Give the SRAM a buffer of its own beside its pin, driven from the net
-  # above the leaf and alike to the leaf's buffer, so that it lands with that
-  # leaf's registers. Hung on the leaf itself, its pin and wire slowed the
-  # leaf's clock edges past the slew limit.
+
+  # The gate takes the place of the buffer above the leaf's buffer, and a
+  # buffer alike to the leaf's drives the SRAM pin from the gate, so that
+  # the SRAM's clock passes as many stages as the leaf's registers
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
+  set source [sram_clock_input $parent]
+  set level "above the leaf's parent"
+  if {$source eq "NULL"} {
+    set source $parent
+    set level "on the leaf's parent, one stage late"
+  }
+  $clock_pin connect $source
+
+  # Place the gate and the buffer beside the SRAM pin, on the side away
+  # from the macro
+  set side [expr {$x - [[$sram getBBox] xMin] / $unit < [[$sram getBBox] xMax] / $unit - $x ? -3.0 : 3.0}]
+  $gate setLocation [expr {round(($x + 2.0 * $side) * $unit)}] [expr {round($y * $unit)}]
+  $gate setPlacementStatus PLACED
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$joined]
-  set side [expr {$x - [[$inst getBBox] xMin] / $unit < [[$inst getBBox] xMax] / $unit - $x ? -3.0 : 3.0}]
   $buffer setLocation [expr {round(($x + $side) * $unit)}] [expr {round($y * $unit)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clock_$joined]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  $sram_pin disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  $sram_pin connect $net
   odb::dbProperty_destroy $property
-  puts [format "SRAM clock: %s beside %s, %.1f um from its flop" [$inst getName] [$best getName] $best_distance]
+  puts [format "SRAM clock: %s gated by %s %s, beside %s, %.1f um from its flop" \
+    [$sram getName] [$gate getName] $level [$best getName] $best_distance]
   incr joined
 }
 if {$joined > 0} {
   global_connect
-}
-if {$joined > 0} {
-  puts "SRAM clock: $joined SRAMs joined to the register tree"
+  puts "SRAM clock: $joined SRAM clock gates joined to the register tree"
 }
