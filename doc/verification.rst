@@ -8,7 +8,10 @@ word of the eight slices with the reference model
 (``model/usb4_tx_model_pkg.sv``). The model turns the words of each slot back
 into frame slots, checks every marker, type, parity and idle beat, and
 rebuilds the byte stream of each port from its lanes. A scoreboard compares
-that stream, byte by byte, with the words that were sent.
+that stream, byte by byte, with the words that were sent. From release 1.1
+on, the bench and the model are held fixed: a bench failure that a design
+change causes is mended in the RTL, and a case that needs a test of its own
+gets a directed test beside the bench ("Clock gates" below).
 
 Testbench
 ---------
@@ -43,7 +46,7 @@ command                             what it does
                                     fail its run
 ``make latency-sweep``              the latency run at every arrival phase
 ``make reset-sweep``                the three reset runs from 40 random power-up contents
-                                    each, with ``TB_RTL`` set to the RTL to test
+                                    each
 ``make xcheck``                     the short four-state reset run, no control output unknown
 ==================================  ============================================================
 
@@ -200,49 +203,61 @@ encodes a wrong byte ahead of the Reed-Solomon encoder. It also cuts a port
 by a reset at every seventh frame slot of twelve intervals, with the lanes at
 different skews, and each cut must decode without an error.
 
-Power-up SKEW fault and its ECO
--------------------------------
+Power-up SKEW fault
+-------------------
 
-``reset_both`` fails on the frozen RTL in ``rtl/`` in its first epoch, in
-the Verilator runs (``make sim``), and this failure stays in the run. When
-both pins fall together from the power-up contents at their minimum
-lengths, the slices can leave reset before the ring side of each slice has
-cleared a SKEW request left high from power-up. That request then reaches
-the datapath, whose acknowledge leaves reset low in the frozen RTL, and is
-taken as a transfer of the unknown value in ``held_skew_q``, which has no
-reset. The ring side does not send SKEW again once it leaves its own reset,
-so the skew line keeps that delay while SKEW reads zero. The bench reports
-it as a frame that starts inside a PHY word::
+When both reset pins fall together from the power-up contents at their
+minimum lengths, the slices can leave reset before the ring side of each
+slice has cleared a SKEW request left high from power-up. In the RTL of
+release 1.0's freeze the datapath's acknowledge left reset low, so it took
+that request as a transfer of the unknown value in ``held_skew_q``, and the
+bench reported a frame that starts inside a PHY word::
 
   ERROR 5988.31 ns: slice 0 frame starts at bit 14 of a PHY word, so its skew line does not run at SKEW 0
 
-Seeds 7 and 13 of the power-up contents fail, seed 12 passes. The
-four-state simulator does not show it, because there the stale request is
-unknown and not taken. The sign-off command's gate-level run of the frozen
-top meets it from its third random start (run 044).
+Release 1.0 mended it by an ECO on the routed slice (commit 1a96671,
+``runs/046_skew_acknowledge_eco.rst``). Since release 1.1 the fix is in
+``rtl/``: the acknowledge leaves reset high, so the datapath takes a request
+only after it has seen it low. ``make sim`` passes all 12 runs, and ``make
+reset-sweep`` passes all 120 runs from random power-up contents (run 050).
 
-The SKEW acknowledge ECO mends it. Its patch (``eco/skew_acknowledge.patch``)
-makes the acknowledge register of ``slice_config_sync`` leave reset high, so
-the datapath takes a request only after it has seen it low. On the routed
-slice the ECO turns the AND2 in front of that register into a NAND2 of the
-same width, in place, fed from the synchronizer's inverted output, and
-routes its four nets again (run 046). The released block is the frozen
-layout after this ECO. To run the bench on the patched RTL, give the
-testbench its copy::
+Clock gates
+-----------
 
-  make skew-eco-rtl
-  make sim BUILD_DIR=build/tb_eco TB_RTL=build/eco/source/rtl
+The gates of the stripe buffer's banks and of the skew line (:doc:`spec`,
+"Clock gating") change no value at the block's ports, so the locked bench
+cannot see a gate that opens too often. Two directed unit tests of their
+own check them beside it, each with a reference model of its unit and a
+count of every gate's edges against the specification's gating table.
 
-All 12 runs pass there, and the sign-off command's bench, gate-level runs,
-equivalence and RTL checks pass on both ECO configurations
-(``signoff/usb4_tx_slice_eco.toml``, ``signoff/usb4_tx_eco.toml``). The
-frozen RTL keeps the failing run, listed in ``signoff/pending`` as
-``reset_both_power_up``.
+==========================  =====================================================
+command                     what it does
+==========================  =====================================================
+``make skew-line``          the skew line from random power-up contents at a
+                            nonzero delay, resets in mid-traffic with and without
+                            a frame advance, SKEW lowered and raised again while
+                            the slot is off, delay 0 with no gate edge, test mode
+                            with every gate open, and frame gaps at ten delays
+``make stripe-buffer``      words through an empty buffer with no bank clocked,
+                            an access in the first cycle after each gate opens,
+                            the last word leaving as a new one arrives, writes
+                            that wait for a read, random traffic with
+                            backpressure and lane changes, six resets in
+                            mid-traffic, test mode; each bank clock pin rises
+                            in exactly the cycles whose chip enable is high
+``make directed``           both tests
+``make directed-fails``     both tests on five faulty copies in ``tests/cases``
+                            (a line without the reset or the inactive-beat term,
+                            a line with one enable for every gate, a bank gate a
+                            cycle late, a bank gate on reads only), each of which
+                            must fail on its check
+==========================  =====================================================
 
-``make reset-sweep`` runs the three reset cases from 40 random power-up
-contents each (``TB_RTL`` selects the RTL). On the patched RTL all 120 runs
-pass. On the frozen RTL ``reset_both`` fails at 9 of 40 seeds, each time on
-this fault (run 049).
+Both tests run in the simulator in a few seconds and are part of ``make
+ci``. The skew-line test found that a delay held through a reset loses the
+first beat after it, since the use flags clear in reset. The slice cannot
+reach this, because the delay clears in the same reset, and the
+specification states it.
 
 Gaps
 ----

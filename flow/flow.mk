@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 .PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
-.PHONY: cts-top grt-top gds-top eco-top eco-top-apply picture picture-fails report-clocks report-clocks-fails
+.PHONY: cts-top grt-top gds-top eco-top eco-top-round eco-top-apply eco-top-insert eco-top-insert-route picture picture-fails report-clocks report-clocks-fails
 
 # Copies of the checkout's inputs, whose dates move only when their content
 # does. Expensive stages name them as prerequisites, so that a fresh
@@ -257,7 +257,7 @@ gds-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP) $(TOP_R
 # The swapped design replaces 6_1_fill.odb (the routed one is kept as
 # 6_1_fill_routed.odb), and the stock flow's final report and GDS merge are
 # run again from it.
-ECO_HOLD_MARGIN ?= 1
+ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_MARGIN ?= 10
 ECO_DIR = $(BUILD_DIR)/$(TOP)/eco
 
@@ -270,7 +270,53 @@ define hold_eco_session
 	grep "^hold_eco" $(ECO_DIR)/$(3).log
 endef
 
+# A second round moves a second cell, or the same cell one threshold voltage
+# further, where one swap left an end short (run 050)
+ECO_ROUNDS ?= 2
+
 eco-top: gds-top
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "eco-top: round $$round of $(ECO_ROUNDS)"; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk eco-top-round BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) || exit 1; \
+	done
+	@for round in $$(seq 1 $(ECO_INSERT_ROUNDS)); do \
+	  echo "eco-top: chain round $$round of $(ECO_INSERT_ROUNDS)"; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk eco-top-insert BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) || exit 1; \
+	done
+
+# Last rounds: ends still under the margin get buffer chains on a branch of
+# their path, which the router then connects (flow/scripts/hold_eco_insert.tcl).
+# The chain of the first round is sized from an estimate of the buffer's
+# delay, and a second round tops up the ends that it left short (run 050).
+ECO_INSERT_ROUNDS ?= 2
+ECO_BUFFER_CELL ?= BUFx2_ASAP7_75t_R
+ECO_BUFFER_FAST_PS ?= 10
+ECO_BUFFER_SLOW_PS ?= 25
+ECO_INSERTIONS = $(ECO_DIR)/insertions.txt
+
+eco-top-insert:
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	ECO_INSERT_STEP=find ECO_INSERTIONS=$(ECO_INSERTIONS) $(call hold_eco_session,fast,$(TOP_FAST_LIBS),insert)
+	@if [ ! -s $(ECO_DIR)/candidates.txt ]; then echo "eco-top: no end under $(ECO_HOLD_MARGIN) ps of hold at FF after the swaps"; exit 0; fi; \
+	mv $(ECO_DIR)/insert.log $(ECO_DIR)/insert_find.log; \
+	ECO_INSERT_STEP=choose ECO_INSERTIONS=$(ECO_INSERTIONS) ECO_BUFFER_FAST_PS=$(ECO_BUFFER_FAST_PS) ECO_BUFFER_SLOW_PS=$(ECO_BUFFER_SLOW_PS) \
+	  $(MAKE) --no-print-directory -f flow/flow.mk eco-top-insert-route BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+
+eco-top-insert-route:
+	$(call hold_eco_session,slow,$(TOP_SLOW_LIBS),insert)
+	@if [ ! -s $(ECO_INSERTIONS) ]; then echo "eco-top: no chain keeps $(ECO_SETUP_MARGIN) ps of setup; the layout stays"; exit 0; fi; \
+	cp $(call results,$(TOP))/6_1_fill.odb $(call results,$(TOP))/6_0_eco_start.odb; \
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) ECO_INSERTIONS=$(abspath $(ECO_INSERTIONS)) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_eco_route.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run > $(ECO_DIR)/route.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
+	grep "^hold_eco" $(ECO_DIR)/route.log; grep -q "^hold_eco: .* wrote" $(ECO_DIR)/route.log || { echo "eco-top: the route did not finish"; exit 1; }
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) SLICE_GDS=$(call results,$(SLICE))/6_final.gds do-6_report do-gds
+	$(call report_stage,$(TOP),6_final,slow,$(TOP_SLOW_LIBS),extract)
+	$(call report_stage,$(TOP),6_final,fast,$(TOP_FAST_LIBS),extract)
+	-@$(call report_clocks,6_final,slow,$(TOP_SLOW_LIBS),$(SLICE_SLOW_LIB),extract)
+	-@$(call report_clocks,6_final,fast,$(TOP_FAST_LIBS),$(SLICE_FAST_LIB),extract)
+
+eco-top-round:
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	$(call hold_eco_session,fast,$(TOP_FAST_LIBS),find)
 	@if [ ! -s $(ECO_DIR)/candidates.txt ]; then echo "eco-top: no end under $(ECO_HOLD_MARGIN) ps of hold at FF; the layout stays"; exit 0; fi; \

@@ -27,13 +27,24 @@ def main():
             if kind is None:
                 missing.append(name)
                 continue
-            power = float(row["total_w"]) * 1e3
+            internal = float(row["internal_w"]) * 1e3
+            switching = float(row["switching_w"]) * 1e3
+            leakage = float(row["leakage_w"]) * 1e3
             parts = name.split(".")
             unit = ".".join(parts[:depth]) if len(parts) > depth else "(level)"
             if kind.startswith("clock_"):
                 unit = "(clock network)"
-            by_class[kind] += power
-            by_unit[unit][kind] += power
+                shares = {kind: internal + switching}
+            elif kind in ("registers", "fakeram_256x128"):
+                # The internal power of a register or an SRAM is mostly its
+                # clock pin's; the nets that it drives count as data
+                shares = {f"{kind}_internal": internal, "data": switching}
+            else:
+                shares = {kind: internal + switching}
+            shares["leakage"] = leakage
+            for share, power in shares.items():
+                by_class[share] += power
+                by_unit[unit][share] += power
     if rows == 0 or missing:
         print(f"power_breakdown: FAIL, {rows} rows, {len(missing)} instances without a class, such as {missing[:3]}")
         return 1
@@ -45,10 +56,10 @@ def main():
         print(f"{kind:<28}{by_class[kind]:>9.3f}")
     print()
     kinds = sorted(by_class, key=lambda k: -by_class[k])
-    print(f"{'unit':<34}" + "".join(f"{k[:14]:>15}" for k in kinds) + f"{'total':>10}")
+    print(f"{'unit':<34}" + "".join(f"{k[:18]:>19}" for k in kinds) + f"{'total':>10}")
     for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
         figures = by_unit[unit]
-        print(f"{unit:<34}" + "".join(f"{figures.get(k, 0.0):>15.3f}" for k in kinds) + f"{sum(figures.values()):>10.3f}")
+        print(f"{unit:<34}" + "".join(f"{figures.get(k, 0.0):>19.3f}" for k in kinds) + f"{sum(figures.values()):>10.3f}")
     return 0
 
 

@@ -12,7 +12,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 offset puts one strap of each rail wholly inside the row strip under
+# the slices, where the PHY ports' output buffers stand. At an offset of
+# 0.513 um only VSS fitted there, VDD came within the slices' halo, and the
+# strip's VDD drop reached 2.0% to 4.4% (run 050).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.213
 # M7 is at its widest width (the layer's width table ends at 0.544 um), so
 # the straps stand at a 5.4 um pitch. M8 and M9 straps are 1.8 um wide,
 # below the 2 um maximum width and the 1.805 um width that asks for two cuts,
