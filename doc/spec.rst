@@ -631,6 +631,37 @@ type, parity and marker beats, that is every beat but the idle beats. Three
 lanes give 3 x 110 bits x 365.7 MHz = 120.7 Gb/s at most. The goal is at
 least 120 Gb/s in three-lane mode under sustained traffic.
 
+Power
+-----
+
+Power is measured by the sign-off command at TT on the bench's ``workload``
+run, in which both ports carry sustained three-lane traffic and then lone
+words and bursts. Its ``[power]`` settings are those of release 1.0. The
+limits of release 1.1 are 4.5 mW for a slice and 80 mW for the block, slices
+and SRAMs included.
+
+*Stripe-buffer SRAMs.* The SRAM's Liberty view gives 1.345 pJ for each edge
+of its clock pin, with or without an access, so a free-running bank takes
+2 x 1.345 pJ x 1.463 GHz = 3.94 mW of its 4.09 mW. In the workload's
+sustained phase three lanes drain about 0.56 words a ``clk_tx`` cycle, the
+buffer stays full, and each bank is read or written in about 28% of cycles.
+While the buffer is empty, words bypass the banks altogether. A gated bank
+(see "Clock gating") so takes its clock pin's power in about a quarter of
+the cycles or fewer.
+
+*Skew line.* At *d* = 0 the line is bypassed, yet its 29 entries and output
+register (1,980 flops) were clocked at every frame advance, 55 of 64
+``div2`` edges, which took 2.19 of a slice's 5.90 mW. With the gates, no line
+register is clocked in an on slot at *d* = 0. An off slot still clocks the
+whole line at every advance.
+
+``make report-power`` gives each level by unit and by class: the clock
+network of each clock (buffers, gates and their nets), the internal power of
+the registers and of the SRAMs, which is mostly that of their clock pins,
+the data (every other cell and every net that a register or SRAM drives)
+and leakage. The slices appear at the top level as one figure each, from
+their own report. The figures of each release are in :doc:`release`.
+
 Test
 ----
 

@@ -3,12 +3,35 @@
 set level $::env(CHECK_LEVEL)
 set passed 0
 set failed 0
+set listed 0
+
+# Rows of the pending list for this level, keyed floorplan:LEVEL:CHECK. A
+# listed miss does not fail the check, and a listed check that passes does,
+# so that its row is removed.
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp "^floorplan:$level:(\\S+)\\s" $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $stream
+}
 
 proc check {name ok detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed listed pending
+  set is_listed [expr {[lsearch -exact $pending $name] >= 0}]
+  if {$ok && $is_listed} {
+    incr failed
+    puts "FAIL $name: $detail, but the pending list still holds floorplan:$::level:$name"
+  } elseif {$ok} {
     incr passed
     puts "PASS $name: $detail"
+  } elseif {$is_listed} {
+    incr listed
+    puts "LISTED $name: $detail (pending list, floorplan:$::level:$name)"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -392,7 +415,7 @@ foreach inst $cells {
 }
 check chain_cover [expr {$loose == 0}] "$loose scan flops on no chain"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $listed listed, $failed failed"
 if {$failed > 0} {
   exit 1
 }
