@@ -190,7 +190,7 @@ unit (``make directed-fails``).
        give 586 ps, a band of 108 ps and 19 ps less hold at FF.
      - passes
      - None. The flow sizes the gate in repair.
-     - ``make report-clocks`` and ``make report-clocks-flat``, run 050
+     - ``make report-clocks`` and ``make report-clocks-flat``, run 051
    * - G3
      - The bank gate's enable path at 1.463 GHz: about 110 ps of setup slack
        at SS and 43 ps of hold at FF.
@@ -234,7 +234,7 @@ unit (``make directed-fails``).
        96.1 ps of 120 ps at SS; a second gate level would give 136 ps.
      - passes
      - None. Each new gate takes ``div2`` directly, in the old gate's place.
-     - ``make report-clocks-flat``, run 050
+     - ``make report-clocks-flat``, run 051
    * - G9
      - Scan shift with ``test_mode`` = 1.
      - passes

@@ -12,7 +12,7 @@ buffer. ``make eco-top`` mends such ends on the routed database, after
 
 #. A session at FF reads the final database with the parasitics that the
    flow's stage report extracted, and lists each end under
-   ``ECO_HOLD_MARGIN`` (1 ps) of hold with the cells of its path, from the
+   ``ECO_HOLD_MARGIN`` (6 ps) of hold with the cells of its path, from the
    end back to the start (``flow/scripts/hold_eco_find.tcl``).
 #. A session at SS takes each end's candidates in that order and gives the
    first one the same cell at the next slower threshold voltage (SLVT to
@@ -25,8 +25,24 @@ buffer. ``make eco-top`` mends such ends on the routed database, after
    run again from it. The stage reports and the clock report follow at both
    corners.
 
+#. The swaps run in two rounds, so that an end that one swap left short
+   gets a second cell, or the same cell one flavour further
+   (``ECO_ROUNDS``).
+#. Two rounds of buffer chains follow for the ends still under the margin
+   (``ECO_INSERT_ROUNDS``, ``flow/scripts/hold_eco_insert.tcl``). A session
+   at FF lists each end's input pins on its path whose net also drives other
+   loads, from the end back. A session at SS takes the first pin whose worst
+   setup path keeps ``ECO_SETUP_MARGIN`` with the chain's delay added, at
+   25 ps a ``BUFx2_ASAP7_75t_R``, and sizes the chain at 10 ps a buffer at
+   FF. ``flow/scripts/hold_eco_route.tcl`` then builds the chains in the
+   stock flow's session, legalizes only the new cells, fills the rows again
+   and routes the changes incrementally. A chain before a branch pin delays
+   the short path alone, so the longer paths through the net's other loads
+   keep their setup.
+
 A swap keeps the cell's footprint and pins, so placement, routing and the
-extracted parasitics stay as they are. Each corner is read in a session of
+extracted parasitics stay as they are. A chain adds cells and wires, which
+the router joins without a violation. Each corner is read in a session of
 its own, because with both corners loaded a generated clock takes the slow
 corner's latency at FF too, and the hold figures of such a session are
 wrong. Where no end is under the margin, the layout stays as ``make gds-top``
@@ -49,10 +65,21 @@ on the same end (``u_port0.u_ingress.sender_credits[3]``, -0.81 ps before),
 after which the flow's reports read +1.3 ps of hold at FF and +10.7 ps of
 setup at SS.
 
-SKEW acknowledge ECO
---------------------
+Release 1.1 (run 050) needed the chains on the transport input path from
+``tp0_valid``, whose cells were all at RVT after the swaps::
 
-The released block carries one functional change made after RTL freeze: the
+  hold_eco_insert: u_port0.u_ingress.sender_credits[0]$_DFF_P_/D hold -21.05 ps at FF: 3 buffers before _32798_/A, setup through it about 56.3 ps at SS after
+
+Two rounds placed 15 buffers, after which the flow read +9.2 ps of hold at
+FF and sign-off +10.6 ps.
+
+SKEW acknowledge ECO of release 1.0
+-----------------------------------
+
+This ECO belongs to release 1.0, commit 1a96671, which holds the files named
+here. Release 1.1 has the change in its RTL.
+
+Release 1.0 carries one functional change made after RTL freeze: the
 slice's SKEW acknowledge leaves reset high, so that a SKEW request left over
 from power-up is never taken (:doc:`verification`). The frozen RTL in
 ``rtl/`` and the flow's scripts stay as they are, so ``make`` still rebuilds

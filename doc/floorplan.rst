@@ -72,7 +72,7 @@ blue, M4 green, M5 orange, M6 magenta) over dim power straps.
 
 .. figure:: images/usb4_tx_slice_routed.png
 
-   The routed slice of release 1.0, after the SKEW acknowledge ECO of run 046, with the trees of its three clock pins in red.
+   The routed slice of release 1.1 (run 050), with the trees of its three clock pins in red.
 
 Slice pins
 ----------
@@ -90,8 +90,38 @@ west        ``ring_in_valid``, ``ring_in_data``, ``clk_ring``, ``ring_rst``,
 east        ``ring_out_valid``, ``ring_out_data``, ``scan_ring_out``
 ==========  ==============================================================
 
-Buses are kept together in bit order along their edge. The signal pins are on
-M4 and M5, and the supply pins are the slice's M6 straps.
+Every pin stands at a place that ``flow/scripts/slice_pins.tcl`` derives from
+the data flow, and it finds the ports by query. The signal pins are on M4 and
+M5, snapped to the tracks, and the supply pins are the slice's M6 straps.
+
+==============================  ===================================================
+pins                            place
+==============================  ===================================================
+``clk_div2``, ``clk_div4``      north edge, 0.384 um either side of the centre,
+                                where the top's trunk taps them
+``rst_div``, ``lane_state``,    north edge west of the clocks, at a 0.768 um
+``in_valid``, ``in_kind``,      pitch, ending 1.536 um from the centre, across
+``in_data[31:0]``               the band of the top's slot registers above
+``in_data[63:32]``,             north edge east of the clocks, at the same
+``in_credit``, ``in_marker``    pitch from 1.536 um past the centre
+``phy_word[54:0]``,             south edge over the middle of the slice at a
+``phy_active``, ``phy_clk``,    0.48 um pitch, centred, above the top's PHY pins
+``phy_word[109:55]``
+``scan_in``, ``scan_out``       south edge, 4 um beyond each end of the PHY row,
+                                where the main chain starts and ends
+``ring_in_*``,                  west edge, 0.384 um pitch from 6.1 um below the
+``scan_ring_in``                middle
+``ring_out_*``,                 east edge at the same heights, so that the
+``scan_ring_out``               top's links between slices run straight across
+``ring_rst``, ``clk_ring``      west edge below the ring bus
+``scan_en``, ``test_mode``      west edge, 12 um below the ring bus
+==============================  ===================================================
+
+The registers behind the PHY pins, and the input, credit and marker
+registers, are kept in bands of eight rows along the south and the north
+edge, found from the ports through buffers and inverters, until the clock
+tree is built. Their paths to the pins so stay short whatever the rest of
+the slice holds.
 
 Top placement
 -------------
@@ -138,8 +168,10 @@ Power grid
 ----------
 
 The slice has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
-0.288 um on a 5.4 um pitch, and its M6 straps are its supply pins. The top
-adds M7 straps of 0.544 um on a 5.4 um pitch that land on the slices' M6
+0.288 um on a 5.4 um pitch, and its M6 straps are its supply pins. The
+top's M6 straps sit at an offset of 0.213 um, so that a strap of each rail
+lies whole in the row strip under the slices, where the PHY ports' output
+buffers stand (run 050). The top adds M7 straps of 0.544 um on a 5.4 um pitch that land on the slices' M6
 pins, M5 and M6 straps between the macros that cross the SRAMs' M4 supply
 pins, and an M8 and M9 mesh of 1.8 um straps on a 12.5 um pitch for each rail
 over the whole die. M7 straps cannot be wider (the layer's width table ends

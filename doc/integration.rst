@@ -12,11 +12,12 @@ block routes its signals on M1 to M7 and takes its supply on M9.
 
 The block's function is given in :doc:`spec`, its ports and registers in
 :doc:`interface`, and its constraints in :doc:`constraints`. The layout
-figures on this page come from the routed layout of run 036 and the views
-that ``make views`` wrote from it, unless a table names another source. The
-released layout of run 046 is that layout with one gate of the slice
-changed by the SKEW acknowledge ECO, and its timing views differ from run
-036's by at most 0.01 ps.
+figures on this page come from the routed layout of release 1.0 (run 036)
+and the views that ``make views`` wrote from it, unless a table names
+another source. Release 1.1 (commit e68ed8d) keeps the block's outline, pin
+plan and supply pins. Its slices have new pin places and its timing views
+differ, so take its views from ``make views`` at that commit, and its
+figures from :doc:`release`.
 
 Pins
 ----
@@ -270,10 +271,10 @@ While ``rst_tx_n`` holds the divider, ``phy{s}_clk`` stays low and the
 follows power-up these pins are unknown until the release, with
 ``phy{s}_clk`` low. Release ``rst_tx_n`` once before software writes a
 slice's SKEW register. A SKEW request left over from power-up is never
-taken, since the released slice's acknowledge leaves reset high (the SKEW
-acknowledge ECO, :doc:`verification`). The frozen layout before that ECO
-can take such a request when both resets fall together at power-up, and
-must not be integrated.
+taken, since the slice's acknowledge leaves reset high (:doc:`verification`).
+The frozen layout of release 1.0 before its SKEW acknowledge ECO can take
+such a request when both resets fall together at power-up, and must not be
+integrated.
 
 A port leaves reset with all four slots off. The ring then sends the LANE_CFG
 value again and the port trains its lanes for two marker intervals before
@@ -404,12 +405,11 @@ glitch power out.
 Hand-off views
 --------------
 
-``make views`` builds the views of the released block in
-``build/views/usb4_tx/``. Each file is taken from the final stage of the top,
-or of the slice after the SKEW acknowledge ECO, and the top's GDS is the one
-merged with that slice. A file is made again when a file that it is made
-from changes. Where a level has not been routed yet, make routes it first,
-and ``make skew-eco`` makes the ECO.
+``make views`` builds the views of the block in ``build/views/usb4_tx/``.
+Each file is taken from the final stage of the top or of the slice, and the
+top's GDS is the one merged with that slice. A file is made again when a
+file that it is made from changes. Where a level has not been routed yet,
+make routes it first.
 
 =============================================  ==============================================
 file                                           content
@@ -426,8 +426,7 @@ file                                           content
 ``usb4_tx.v``                                  final netlist, slices and SRAMs as instances
 ``usb4_tx.spef``                               extracted parasitics of the top level
 ``usb4_tx.clocks.sdc``                         the block's clocks, for your own constraints
-``usb4_tx_slice.odb``, ``usb4_tx_slice.def``   final database of the slice after the ECO,
-                                               and its DEF
+``usb4_tx_slice.odb``, ``usb4_tx_slice.def``   final database of the slice and its DEF
 ``usb4_tx_slice.gds``, ``usb4_tx_slice.lef``   layout and abstract of the slice
 ``usb4_tx_slice_{slow,fast,typical}.lib``      timing models of the slice
 ``usb4_tx_slice.v``, ``usb4_tx_slice.spef``    netlist and parasitics of the slice

@@ -1,13 +1,90 @@
+Releases
+========
+
+Each release is named by its commit, and the repository carries no tags. To
+build a release, clone the repository, check out its commit and run ``make
+signoff`` with an empty ``build/``.
+
+=========  ========  ==================================================
+release    commit    run of ``make signoff`` from a clean clone
+=========  ========  ==================================================
+1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``)
+1.0        1a96671   run 047 (``runs/047_release.rst``)
+=========  ========  ==================================================
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the stripe buffer's SRAM banks and of the
+slices' skew lines (:doc:`spec`, "Clock gating" and "Power"), holds the SKEW
+acknowledge fix of release 1.0's ECO in its RTL, and fixes every slice pin
+at a place derived from the data flow. The bench and the reference model are
+those of release 1.0, and so are the ``[power]`` settings, so the power
+figures compare like with like.
+
+Its run, ``make signoff`` from a clean clone of commit e68ed8d with an
+empty ``build/`` (run 051, ``runs/051_release_1_1.rst``), gave SIGNOFF PASS
+with the release bars at both levels, and all 12 steps passed. CI passed 4
+of 4 steps on the same commit (run 052).
+
+=============================================  ===============  ===============
+figure                                         release 1.0      release 1.1
+=============================================  ===============  ===============
+slice power at TT (limit 4.5 mW)               5.90 mW          3.30 mW
+top power at TT, slices and SRAMs (80 mW)      105.6 mW         57.7 mW
+top's own share                                25.7 mW          24.5 mW
+top setup / hold, worst                        +16.1 / +4.7 ps  +13.1 / +10.6 ps
+slice setup / hold, worst                      +133.9 / +5.6    +149.6 / +4.1
+flat timing, worst setup / hold                +11.8 / +1.3 ps  +8.6 / +0.9 ps
+insertion, full-rate / divided, SS             546.3 / 594.0    562.6 / 601.5
+skew in clk_tx / at crossings, SS              67.5 / 96.1 ps   86.5 / 98.3 ps
+IR drop at 4 mW per SRAM, both levels          1.87% / 1.42%    1.04% / 1.04%
+slice utilization (70%)                        70.1%            73.0%, listed
+top hold buffers                               4,820            2,070
+=============================================  ===============  ===============
+
+What changed: the clock gates of the banks and the skew line, reviewed
+(:doc:`design_review`, G1 to G11) and checked by directed tests; the SKEW
+acknowledge in the RTL; the slice pins at places derived from the data flow,
+with their registers in edge bands; the slice's PHY outputs padded inside it
+for the top's scan-shift hold budget; the top's M6 straps placed so that
+both rails reach the strip under the slices; and the top's hold ECO with
+buffer chains on the routed database (:doc:`eco`). The power by unit and
+class, with its derivation, is in the specification's power section, and the
+attempts that were not kept are in ``runs/050_power_release_1_1.rst``.
+
+Rows in ``tb/pending``:
+
+``clocks_divider_skew``
+  The divider's two registers stand 411.0 to 497.5 ps ahead of the rest of
+  ``clk_tx`` at SS on the new trees (run 051), against 411 to 479 ps in
+  release 1.0. The row stays.
+
+``floorplan:usb4_tx_slice:utilization``
+  The routed slice fills 73.0% of its core at the locked outline, against the
+  plan's 70% within 2 points, because of its PHY output padding. With a
+  third of the padding it filled 71.7%, and the top failed the sign-off
+  command's port skew at SS.
+
+Weaknesses: the slice's worst hold (+4.1 ps) and the top's worst setup
+(+13.1 ps) are thinner than release 1.0's, and the flat timing's worst ends
+(+8.6 ps setup on the transport input that the hold ECO padded, +0.9 ps hold
+at ``scan_out[7]`` in shift at FF) are thinner too. An off slot still clocks
+its whole skew line. The PHY words' shift-mode hold is mended by padding,
+not by the clock plan. The slice's interface moved against release 1.0's
+views by plan (``make compare-release-views``). The weaknesses of release
+1.0 that concern the model, the mutants and the LANE_CFG receiver stand.
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 is commit 1a96671, tagged ``v1.0``. Its run, ``make signoff``
-from a clean clone of that commit with an empty ``build/`` (run 047,
-``runs/047_release.rst``), gave SIGNOFF PASS with the release bars at both
-levels, and every project check and report passed.
+Release 1.0 is commit 1a96671. Its run, ``make signoff`` from a clean clone
+of that commit with an empty ``build/`` (run 047, ``runs/047_release.rst``),
+gave SIGNOFF PASS with the release bars at both levels, and every project
+check and report passed.
 
-What is released
-----------------
+What was released
+~~~~~~~~~~~~~~~~~
 
 The block is the layout of RTL freeze (commit b2207b8) after one ECO. The
 frozen RTL in ``rtl/`` and the flow's scripts rebuild the frozen layout of
@@ -55,10 +132,10 @@ The hand-off views are those of ``make views`` (:doc:`integration`). The
 frozen layout before the ECO must not be integrated, since it keeps the
 power-up SKEW fault.
 
-Rows that stay in the pending list
-----------------------------------
+Rows of release 1.0's pending list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three rows stand in ``signoff/pending``. None of them is a check of the
+Three rows stood in ``signoff/pending``. None of them is a check of the
 released configurations.
 
 ``clocks_divider_skew``
@@ -78,8 +155,8 @@ released configurations.
   ECO mends it in the released block, whose patched RTL passes all 12 bench
   runs and whose top passes all 24 gate-level runs (:doc:`verification`).
 
-Weaknesses
-----------
+Weaknesses of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The sign-off timer counts an output's hold from its reference register's
   early arrival (``runs/039_output_hold_reference.rst``), so the flat

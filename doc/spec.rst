@@ -444,18 +444,28 @@ test enable is ``test_mode``). In ``shift`` every gate is open, so scan
 shift and capture see a free-running clock and every chain still passes
 through every register. No other clock is gated.
 
-======================  =======  =====================================  =========================
-gate                    clock    enable                                 registers behind it
-======================  =======  =====================================  =========================
-``u_port{p}.u_buffer.   clk_tx   ``read_bank`` or ``write_bank`` of     SRAM bank *b*
-g_bank[b].u_clock_gate``         bank *b*, both registers of the
-                                 stripe buffer
-``u_skew_line.g_group   div2     reset, or ``advance`` with an          entries 4\ *g* to
-[g].u_gate``                     inactive beat at the line's input,     4\ *g* + 3
-                                 or ``advance`` with *g* in use
-``u_skew_line.          div2     the same, with the output stage in     output register
-u_output_gate``                  use (*d* > 0)
-======================  =======  =====================================  =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 38 24
+
+   * - gate
+     - clock
+     - enable
+     - registers behind it
+   * - ``u_port{p}.u_buffer.g_bank[b].u_clock_gate``
+     - clk_tx
+     - ``read_bank`` or ``write_bank`` of bank *b*, both registers of the
+       stripe buffer
+     - SRAM bank *b*
+   * - ``u_skew_line.g_group[g].u_gate``
+     - div2
+     - reset, or ``advance`` with an inactive beat at the line's input, or
+       ``advance`` with group *g* in use
+     - entries 4\ *g* to 4\ *g* + 3
+   * - ``u_skew_line.u_output_gate``
+     - div2
+     - the same, with the output stage in use (*d* > 0)
+     - output register
 
 *Stripe buffer banks.* A bank's gate opens in exactly the cycles in which
 its chip enable is high, so the bank is clocked for each read and write and
@@ -661,6 +671,27 @@ the registers and of the SRAMs, which is mostly that of their clock pins,
 the data (every other cell and every net that a register or SRAM drives)
 and leakage. The slices appear at the top level as one figure each, from
 their own report. The figures of each release are in :doc:`release`.
+
+These are the figures of release 1.0 (run 047) and release 1.1 (run 051),
+in mW at TT.
+
+=====================================  =========  =========  =========  =========
+class                                  slice 1.0  slice 1.1  top 1.0    top 1.1
+=====================================  =========  =========  =========  =========
+clock network, ``clk_tx``              -          -          6.70       6.73
+clock network, ``div2``                0.93       0.43       0.19       0.20
+clock network, ``div4``                0.03       0.03       0.09       0.09
+clock network, ``clk_ring``            0.00       0.00       0.05       0.05
+register internal (clock pins)         2.97       1.15       10.22      10.21
+SRAM internal (clock pins, accesses)   -          -          31.54      5.62
+data                                   1.96       1.69       8.57       7.30
+leakage                                0.00       0.00       1.06       1.05
+eight slices                           -          -          47.17      26.43
+total                                  5.90       3.30       105.6      57.7
+=====================================  =========  =========  =========  =========
+
+The skew line's registers went from 1.93 to 0.11 mW of internal power in a
+slice, and each stripe-buffer bank from 3.94 to 0.70 mW.
 
 Test
 ----

@@ -70,3 +70,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 047,usb4_tx,signoff,0.016,0.000,0.005,0,0,5286,19161,make signoff --release at 1a96671 from a clean clone: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS; 12 of 12 steps; release 1.0
 048,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on 1a96671: 4 of 4 steps passed in 20 min, the ECO steps and the ECO configurations function checks among them
 049,usb4_tx,ci,,,,,,,,local CI on 89f1d6c: 4 of 4 in 19 min; make reset-sweep: patched RTL 120 of 120 (reset_both, reset_tx, reset_ring at 40 seeds), frozen RTL reset_both 31 of 40 (the power-up SKEW fault)
+050,usb4_tx_slice,signoff,0.150,0.000,0.004,,0,2375,11157,release 1.1 slice: clock gates of the skew line, pins by plan with edge bands, PHY outputs padded for the top's shift hold; signoff --record SIGNOFF PASS; power 3.30 mW; utilization 73.0% (listed)
+050,usb4_tx,signoff,0.013,0.000,0.011,0,0,4894,18971,release 1.1 top: SRAM bank clock gates, M6 straps in the strip under the slices, hold ECO with buffer chains; signoff --record SIGNOFF PASS; power 57.7 mW (own 24.5); IR 0.79%; 2070 hold buffers
+051,usb4_tx,signoff,0.013,0.000,0.011,0,0,4894,18971,make signoff --release at e68ed8d from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.1; power 57.7 mW top / 3.30 mW slice
+052,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on e68ed8d: 4 of 4 steps passed in 19 min, the directed tests among them

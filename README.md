@@ -8,129 +8,112 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Routed top level of release 1.0](doc/images/usb4_tx_routed.png)
+![Routed top level of release 1.1](doc/images/usb4_tx_routed.png)
 
-*The routed top of release 1.0 (run 046), drawn by `make picture` from its final GDS: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
+*The routed top of release 1.1 (run 050), drawn by `make picture` from its final GDS: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
-**Release 1.0 is signed off** (tag `v1.0`, commit 1a96671). Its run, run 047,
-is `make signoff` from a clean clone of that commit with an empty `build/`:
-SIGNOFF PASS with the release bars at both levels, and all 12 steps passed.
-The released block is the layout of RTL freeze after the SKEW acknowledge
-ECO, which changes one gate of the routed slice (run 046). Figures below come
-from run 047 unless the table names another; `runs/runs.csv` lists every run
-and `runs/signoff.csv` the sign-off command's recorded figures.
-[doc/release.rst](doc/release.rst) gives the release. CI (`.ci/run` with an
-empty HOME) passed 4 of 4 steps on commit 1a96671 (run 048) and on commit
-89f1d6c (run 049). The commits after 1a96671 change documents, run records,
-the picture target with its pictures, and add two checks outside CI
-(`make skew-eco-fails`, `make reset-sweep`).
+**Release 1.1 is commit e68ed8d.** It gates the clocks of the stripe
+buffer's SRAM banks and of the slices' skew lines, which brings the block's
+power at TT from 105.6 mW to 57.7 mW and a slice's from 5.90 mW to 3.30 mW,
+and it fixes every slice pin at a place derived from the data flow. Its RTL
+holds the SKEW acknowledge fix that release 1.0 made as an ECO. Its run,
+run 051, is `make signoff` from a clean clone of e68ed8d with an empty
+`build/`: SIGNOFF PASS with the release bars at both levels, and all 12
+steps passed ([doc/release.rst](doc/release.rst), `runs/051_release_1_1.rst`).
+CI (`.ci/run` with an empty HOME) passed 4 of 4 steps on e68ed8d (run 052).
+The work behind it is in `runs/050_power_release_1_1.rst`. Release 1.0 is
+commit 1a96671 and stays buildable from it with `make signoff`. The
+repository carries no tags. Figures below come from run 051, whose sign-off figures equal those recorded in run 050, unless the table
+names another; `runs/runs.csv` lists every run and `runs/signoff.csv` the
+sign-off command's recorded figures. The commits after e68ed8d change
+documents and run records only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks (`usb4_tx_slice_eco`) | run 047 |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (`usb4_tx_eco`) | run 047 |
-| slice setup / hold, worst of both modes | >= 0 | +134 ps (func SS) / +5.6 ps (shift FF) | run 047 |
-| top setup / hold, worst of both modes | >= 0 | +16.1 ps (func SS) / +4.7 ps (FF) | run 047 |
-| flat timing, both modes, SS and FF | >= 0 | all met; worst +11.8 ps setup (func SS), +1.3 ps hold (shift FF) | `make flat-timing`, run 047 |
-| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 047 |
-| slice utilization | 70% | 70.1% | run 047 |
-| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 047 |
-| top IR drop, SRAMs at their model's 4.09 mW | <= 2% | 1.67% VDD (11.66 mV) | run 047 |
-| slice IR drop | <= 1% | 0.20% (1.37 mV) | run 047 |
-| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 1.87% VDD / 1.42% VSS (top 1.67% / 1.23%, slice 0.20% / 0.19%) | run 047 |
-| power at TT | none | top 105.6 mW (slices and SRAMs included), slice 5.90 mW | run 047 |
-| top DRC | 0 | 0 (179,150 stock-block markers not judged) | run 047 |
-| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 546.3 / 306.6 ps | `make report-clocks-flat`, run 047 |
-| insertion to divided-clock flops, SS / FF | <= 765 ps | 594.0 / 327.5 ps | same |
-| skew within clk_tx, SS / FF | <= 120 ps | 67.5 / 63.5 ps, the divider's two registers aside (listed) | same |
-| skew within div2, div4, clk_ring, SS | <= 120 ps | 20.3, 10.6, 20.8 ps | same |
-| skew at crossing register pairs, SS / FF | <= 120 ps | at most 96.1 / 52.4 ps over 7,440 pairs | same |
-| latency, routed (`make report-latency`) | <= 23 ns | 21.12 ns SS, 20.80 ns FF | run 047 |
-| latency in RTL simulation, every arrival phase | <= 23 ns | 21.19 ns (31 cycles) | `make latency-sweep` |
-| lane alignment (`lane_align_words`) | <= 1 word | 1 | run 047 |
-| throughput, three lanes (`port_gbps`) | >= 120 Gb/s | 120.70 | run 047 |
-| coverage, lines and branches, both levels | 90% | 100% / 100% | run 047 |
-| mutants, top: all / control | 26 of 30 / 14 of 20 | 29 / 18 | run 047 |
-| mutants, slice: all / control | 26 of 30 / 14 of 20 | 29 / 20 | run 047 |
-| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 047 |
-| SLVT share | <= 35% | slice 0.0%, top 4.0% | `scripts/check_vt.tcl`, run 047 |
-| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures, largest +1.37 ps | `make compare-views`, run 047 |
-| slice size at SKEW_DEPTH 31 | about 30,000 cells | 11,150 cells, synthesized from the patched RTL | run 047 |
-| top own size | about 30,000 cells | 19,161 cells | run 047 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks | run 051 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, gatesim 24 of 24 | run 051 |
+| slice power at TT, `workload` run | <= 4.5 mW | 3.30 mW (release 1.0: 5.90) | run 051 |
+| top power at TT, slices and SRAMs included | <= 80 mW | 57.7 mW (release 1.0: 105.6) | run 051 |
+| top's own share (`power_mw - macro_power_mw`) | recorded | 24.5 mW (release 1.0: 25.7) | run 051 |
+| slice setup / hold, worst of both modes | >= 0 | +149.6 ps / +4.1 ps (release 1.0: +133.9 / +5.6) | run 051 |
+| top setup / hold, worst of both modes | >= 0 | +13.1 ps (func SS) / +10.6 ps (FF) (release 1.0: +16.1 / +4.7) | run 051 |
+| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 051 |
+| slice utilization | 70% | 73.0%, listed | `make check-floorplan`, run 051 |
+| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 051 |
+| top IR drop, SRAMs at their model's figure | <= 2% | 0.79% VDD, 0.78% VSS | run 051 |
+| slice IR drop | <= 1% | 0.20% | run 051 |
+| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 1.04% VDD / 1.04% VSS (top 0.84% / 0.85%, slice 0.20% / 0.19%) | run 051 |
+| flat timing, both modes, SS and FF | >= 0 | all met; worst +8.6 ps setup (func SS), +0.9 ps hold (shift FF) | `make flat-timing`, run 051 |
+| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 562.6 / 319.4 ps | `make report-clocks-flat`, run 051 |
+| insertion to divided-clock flops, SS / FF | <= 765 ps | 601.5 / 333.2 ps | same |
+| skew within clk_tx, SS / FF | <= 120 ps | 86.5 / 79.1 ps, the divider's two registers aside (listed) | same |
+| skew within div2, div4, clk_ring, SS | <= 120 ps | 20.8, 10.0, 36.8 ps | same |
+| skew at crossing register pairs, SS | <= 120 ps | at most 98.3 ps | same |
+| latency, routed (`make report-latency`) | <= 23 ns | 21.06 ns SS, 20.76 ns FF | run 051 |
+| lane alignment (`lane_align_words`) | <= 1 word | 1 | run 051 |
+| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 051 |
+| SLVT share | <= 35% | slice 0.1%, top 1.7% | `scripts/check_vt.tcl`, run 051 |
+| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures within | `make compare-views`, run 051 |
+| top hold buffers | none | 2,070 (release 1.0: 4,820) | `make report-hold-buffers`, run 050 |
+| latency, throughput, alignment in the bench | <= 23 ns, >= 120 Gb/s, <= 1 word | 20.5 ns, 120.7 Gb/s, 1 word | run 051 |
+| coverage and mutants, both levels | 90%; 26 of 30 / 14 of 20 | passed | run 051 |
+
+The power by unit and by class is in the specification's power section
+([doc/spec.rst](doc/spec.rst)).
 
 ## Status
 
-Release 1.0 is the layout of RTL freeze (commit b2207b8,
-`runs/024_rtl_freeze.rst`), which every run from 028 on rebuilds to the
-same figures, after the SKEW acknowledge ECO (`eco/`, `flow/eco.mk`,
-`runs/046_skew_acknowledge_eco.rst`). The reset checks of run 042 found that
-a slice could take a SKEW request left from power-up when both resets fall
-together. The ECO's patch makes the slice's acknowledge leave reset high,
-and on the routed slice it turns one AND2 into a NAND2 of the same width, in
-place, with four nets routed again. The frozen RTL stays in `rtl/`, and the
-top's own layout is unchanged.
+Closed in release 1.1: the clock gates with their review
+([doc/design_review.rst](doc/design_review.rst), G1 to G11) and directed
+tests (`make directed`, `make directed-fails`), the SKEW acknowledge fix in
+the RTL (`reset_both` passes from every random start, and the rows
+`reset_both_power_up` and `usb4_tx:gatesim` are closed), the slice pin plan
+with its edge bands, the power targets at both levels, the power table by
+unit and class (`make report-power`), and the top's hold ECO with buffer
+chains on the routed database.
 
-Closed: the specification, interface, review, verification and integration
-pages (doc/), the Murphi model of the lane-change protocol, the RTL and the
-reference model with its self-checking bench and its reset checks,
-coverage and mutants in CI, the constraints of both modes at both levels
-with a written reason for every exception, the flow of both levels to GDS
-with the plan's own clock trunks, the ECO with its own sign-off
-configurations, and the hand-off views with their comparison against the
-routed levels. Both levels pass the sign-off command in full with its
-release bars. Scan shift through all 13 chains, the four-state reset run,
-flat timing, the clock reports (from the flat routed block), latency, IR
-drop at 4 mW per SRAM and the views are the project's own checks and
-reports, and they pass.
-
-Rows that stay in `signoff/pending`:
+Rows that stay in `tb/pending`, the one pending list:
 
 - `clocks_divider_skew`, the project's flat clock report: the divider's own
-  two registers stand 411 to 479 ps ahead of the rest of `clk_tx` at SS.
-  Joining the band needs at most 240 ps, less the band's spread, from their
-  clock pin to every divided-clock register, and the fastest trial tree
-  gave 338 to 446 ps. Three trees were tried
-  (`runs/038_divider_skew_trials.rst`, derivation in
-  [doc/clocking.rst](doc/clocking.rst)).
-- `reset_both_power_up` and `usb4_tx:gatesim`: the frozen RTL (`make sim`)
-  and the frozen top's gate-level runs keep the power-up SKEW fault
-  (run 044). The released block has the ECO, whose patched RTL passes all
-  12 bench runs and whose top passes all 24 gate-level runs (run 046).
+  two registers take `clk_tx` at the pin and stand about 410 to 480 ps ahead
+  of the rest of `clk_tx` at SS. Three trees were tried
+  (`runs/038_divider_skew_trials.rst`, [doc/clocking.rst](doc/clocking.rst)).
+- `floorplan:usb4_tx_slice:utilization`: the routed slice fills 73.0% of
+  its core at the locked outline, 1 point over the plan's window, because
+  its PHY outputs are padded inside it for the top's scan-shift hold budget.
+  With a third of the padding it filled 71.7%, and the top then failed the
+  sign-off command's port skew (run 050).
 
 Weaknesses found and not mended:
 
-- The sign-off command's timer counts the hold of an output whose budget
-  counts from a register from that register's early clock arrival, with no
-  reconvergence credit (`make report-output-hold`,
-  `runs/039_output_hold_reference.rst`): at `phy5_word[86]` it reads
-  +80.2 ps where the late arrival gives about 43 ps. The flat timing, which
-  applies the derates on both sides, stands in at these ports.
-- The flat timing's worst hold ends are thin: +1.3 ps (shift, FF, to
-  `scan_out[7]`) and +1.8 ps (func, FF, from `tp0_valid`). The pairs
-  between `div2` and `div4` inside the slices reach 96.1 ps at SS, 24 ps
-  inside the skew limit.
+- Release 1.1 has less margin than release 1.0 in places: the slice's
+  worst hold is +4.1 ps (release 1.0: +5.6), the top's worst setup +13.1 ps
+  (+16.1) on the transport input path that the hold ECO padded, and the flat
+  timing's worst ends +8.6 ps setup and +0.9 ps hold at `scan_out[7]` in
+  shift at FF (+11.8 and +1.3).
+- An off slot still clocks the whole skew line at every frame advance, about
+  1 mW in each off slice (design review G10).
+- The PHY words' shift-mode hold is mended by padding, not by the clock
+  plan. A delay on the divided clocks' bypass inputs would mend it at the
+  source, and was not tried (run 050).
+- The slice's interface moved against release 1.0's views (`make
+  compare-release-views`: 20 of 103 figures within 5 ps or 2% at SS, 48 at
+  FF), by plan. Its effect was judged at the top's layout and sign-off.
 - Four mutants survive the sign-off command's draws, all judged equivalent
-  at the ports (`runs/030_mutant_survivors.rst`); the arguments cover the
-  RTL's form of each, not the wider netlist node that the draw may stick.
+  at the ports (`runs/030_mutant_survivors.rst`).
 - The reference model does not check the held bits of a payload beat that
   a reset cuts mid-beat, the bytes that a more-skewed lane never sent, or a
   cut group whose bytes fit two readings ([doc/verification.rst](doc/verification.rst)).
 - The port's LANE_CFG receiver (`tx_cfg_receive`) has the same form as the
-  slice's SKEW receiver. Its clock runs through the reset, and no run
-  showed a fault there, 120 random starts of `make reset-sweep` included
-  (run 049), but it rests on the same timing of the two resets.
-- The IR percentages are of the nominal 0.70 V; against the slow corner's
-  0.63 V both levels together give 2.07%, still within 3%. Power and IR
-  drop rest on the SRAM's typical-only model and are estimates.
-- The model-based clock report and the flat one read the `clk_tx` copy of
-  the divider's output multiplexer 3.4 ps apart in two timers; the cause
-  was not settled (`runs/041_flat_clock_report.rst`).
+  slice's old SKEW receiver; no run showed a fault there, 120 random starts
+  of `make reset-sweep` included.
+- Power and IR drop rest on the SRAM's typical-only model and are estimates.
 
-Both levels are far below their estimated sizes (all levels 108,320 cells
+Both levels are far below their estimated sizes (all levels 108,186 cells
 against about 270,000 at SKEW_DEPTH 31), and neither was padded.
 
 ## Using the repository
@@ -140,17 +123,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels (lock, design and bench on the ECO configurations),
-the flow of both levels at full size from a clean `build/` to GDS with the
-SKEW acknowledge ECO and its equivalence proof, early sign-off of each
-level's placed database, the floorplan check, the scan shift runs and the
-SLVT check. The flow's expensive stages take content copies of their inputs
+checks at both levels, the flow of both levels at full size from a clean
+`build/` to GDS with its equivalence proofs, early sign-off of each level's
+placed database, the floorplan check, the scan shift runs, the directed
+tests of the clock gates and the SLVT check. The flow's expensive stages take content copies of their inputs
 (`build/inputs`), so a fresh checkout beside an old build redoes only what
 its changes reach. Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | every bench run in Verilator on the frozen RTL (`reset_both` fails, listed); `TB_RTL=build/eco/source/rtl` runs the ECO's patched RTL |
+| `make sim` | every bench run in Verilator |
+| `make directed`, `directed-fails` | the directed tests of the skew line and the stripe buffer, and both seen failing on faulty copies |
 | `make reset-checks-fails`, `model-selftest` | the model's reset checks seen failing on faults, and the model's own test |
 | `make latency-sweep`, `latency-sweep-fails` | the latency run at every arrival phase, and the check seen failing |
 | `make reset-sweep` | `reset_both`, `reset_tx` and `reset_ring` from 40 random power-up contents each (outside CI, about 5 minutes) |
@@ -158,11 +141,11 @@ its changes reach. Other targets:
 | `make synth-top`, `place-top` | the top level |
 | `make check-floorplan`, `check-floorplan-fails` | floorplan and scan targets, and the check seen failing |
 | `make xcheck`, `xcheck-fails` | four-state reset run, and the check seen failing |
-| `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO, and its clock report at both corners |
-| `make skew-eco`, `skew-eco-fails`, `equiv-skew-eco`, `report-skew-eco-path` | the SKEW acknowledge ECO on the routed slice and the top's GDS merge, the ECO script seen stopping on a slice that it has changed already, its equivalence with the patched RTL, and the acknowledge's setup and hold before and after |
-| `make signoff` | every level rebuilt from a clean build with the ECO, the sign-off command with its release bars on both ECO configurations, and the project's checks and reports on the released layout |
-| `make release-STEP` | one step on the released layout, as `make signoff` runs it (`make release-views`) |
-| `make signoff-frozen` | the sign-off command on the frozen layout before the ECO |
+| `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO (threshold swaps, then buffer chains routed incrementally), and its clock report at both corners |
+| `make report-power`, `report-power-fails` | power of both levels by unit and by class from the sign-off command's TT run, and the table seen failing |
+| `make report-hold-buffers` | the paths that the top's hold buffers serve |
+| `make compare-release-views` | the routed slice against release 1.0's slice views (built once from commit 1a96671) |
+| `make signoff` | every level rebuilt from a clean build, the sign-off command with its release bars on both levels, and the project's checks and reports |
 | `make picture`, `picture-fails` | the layout pictures of the top and the slice from their GDS and DEF, and the picture seen failing |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
 | `make report-latency` | latency and alignment from the bench and the routed clocks |
