@@ -38,6 +38,17 @@ views: 20 of 103 figures within 5 ps or 2% at SS and 48 at FF. The pins had
 moved by plan, and the PHY outputs later took padding, so the interface was
 judged at the top instead, below.
 
+Top: the slice's new interface at the top's placement
+-----------------------------------------------------
+
+The top was placed and globally routed with each new slice before routing.
+With the final slice, global placement ended at an overflow of 0.094, the
+repair after the tree added 1,678 hold buffers (4,135 in run 042 with the
+pins left to the placer), and global routing ended at 3 tracks over on 3
+gcell edges with none short, after which the router reported 0 violations.
+The flow's reports then read +9.3 ps of setup at SS and +9.2 ps of hold at
+FF for ``clk_tx``.
+
 Top: where the hold buffers go
 ------------------------------
 

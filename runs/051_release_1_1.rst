@@ -59,3 +59,25 @@ outputs, is in the specification's power section. The clock network of the
 top takes 6.73 mW on ``clk_tx``, 0.20 mW on ``div2``, 0.09 mW on ``div4``
 and 0.05 mW on ``clk_ring``; the slice's ``div2`` network takes 0.43 mW
 (release 1.0: 0.93 mW).
+
+Power by unit at TT, in mW, from ``make report-power``: the largest units of
+each level, release 1.0 (run 047) against release 1.1 (this run). The
+data of a level's own logic has no unit, because synthesis flattens it.
+
+=====================================  ==========  ==========
+unit                                   1.0         1.1
+=====================================  ==========  ==========
+slice ``u_skew_line``                  2.19        0.11
+slice ``div2`` clock network           0.93        0.43
+slice ``u_gearbox`` registers          0.42        0.42
+slice ``u_rs_encoder`` registers       0.35        0.36
+slice data and the rest                2.00        1.99
+top ``u_port0.u_buffer``, SRAMs in     17.71       4.73
+top ``u_port1.u_buffer``, SRAMs in     17.71       4.73
+top ``u_port{0,1}.u_ingress``          4.13        4.12
+top ``u_port{0,1}.u_striper``          2.20        2.17
+top ``clk_tx`` clock network           6.70        6.73
+top data and the rest                  9.97        8.79
+eight slices                           47.17       26.43
+=====================================  ==========  ==========
+
