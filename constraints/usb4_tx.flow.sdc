@@ -34,13 +34,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
   set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]
 
-  # Give the outputs the shift mode's hold budget against the test clock, as
-  # constraints/usb4_tx.shift.sdc sets it, so that repair pads them. With the
-  # divider bypassed, the slices' registers are clocked about 85 ps (FF)
-  # ahead of the top's clk_tx registers that the budget counts from, and the
-  # PHY outputs missed hold by up to 27 ps at FF in shift (run 028). Their
-  # setup belongs to the shift mode, where it has 3 ns.
-  set test_outputs [get_ports {tp0_credit tp1_credit phy*_word[*] phy*_active}]
+  # Give the transport and scan outputs the shift mode's hold budget against
+  # the test clock, as constraints/usb4_tx.shift.sdc sets it, so that repair
+  # pads them. Their setup belongs to the shift mode, where it has 3 ns. The
+  # PHY words are left out: in shift they are timed against phy{s}_clk at the
+  # pin over the same arcs as in the functional mode, whose bound this file
+  # already holds.
+  set test_outputs [get_ports {tp0_credit tp1_credit}]
   lappend test_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
   set_output_delay {*}[at_mean_arrival clk_test] -min 0 -add_delay $test_outputs
 }

@@ -38,12 +38,23 @@ set_load 5 [all_outputs]
 set tx_outside [at_mean_arrival clk_tx]
 set tx_inputs [get_ports {tp0_valid tp0_data[*] tp1_valid tp1_data[*] rst_tx_n scan_en}]
 lappend tx_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set tx_outputs [get_ports {tp0_credit tp1_credit phy*_word[*] phy*_active}]
+set tx_outputs [get_ports {tp0_credit tp1_credit}]
 lappend tx_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$tx_outside -max 3000 $tx_inputs
 set_input_delay {*}$tx_outside -min 0 $tx_inputs
 set_output_delay {*}$tx_outside -max 3000 $tx_outputs
 set_output_delay {*}$tx_outside -min 0 $tx_outputs
+
+# Budget the PHY words against each forwarded clock at its pin, as in the
+# functional mode. The PHY takes them on phy{s}_clk in shift too, and the
+# words and that clock leave through the same bypass multiplexer, trunk and
+# slice clock pin, so the mean arrival at the top's registers is no reference
+# for them.
+for {set slice 0} {$slice < 8} {incr slice} {
+  set phy_out [get_ports "phy${slice}_word[*] phy${slice}_active"]
+  set_output_delay -clock phy${slice}_clk -max 1000 $phy_out
+  set_output_delay -clock phy${slice}_clk -min 0 $phy_out
+}
 
 # Budget the ring clock's ports
 set ring_outside [at_mean_arrival clk_ring]

@@ -21,13 +21,3 @@ set_input_delay {*}$div4_outside -min 0 -add_delay [get_ports scan_en]
 # The ring flops take scan_en too, but clk_ring has no period in common with
 # div2 at functional speed, so their setup is left to the shift mode
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring]
-
-# Delay the PHY outputs inside the slice for the top's scan-shift hold
-# budget. In shift the top times them against the mean clk_test arrival at
-# its own registers, which the slices' bypassed clock leads, and at FF the
-# words left the slice about 5 ps short of it. The top then padded every bit
-# with hold buffers in its one-row strip under the slices, whose rails drop
-# the most (run 050). Here they stand in the slice's south band, on its own
-# grid. At SS the words keep about 60 ps over this bound, so only FF pads.
-set_output_delay -clock phy_clk -min -105 [get_ports {phy_word[*] phy_active}]
-

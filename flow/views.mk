@@ -242,15 +242,25 @@ check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 	  echo "check-clock-file-fails: the check did not catch the clock outside the prefix"; exit 1; \
 	fi
 
-# The routed slice against release 1.0's slice views, at SS and FF, with the
-# same tolerance: a figure that fails has moved at the slice's interface.
-# Release 1.0's views are built once from its commit, in a worktree of their
-# own (about 15 minutes on 8 threads).
+# The routed slice against an earlier release's slice views, at SS and FF,
+# with the same tolerance: a figure that fails has moved at the slice's
+# interface. The views are built once from the release's commit, in a
+# worktree of their own (about 15 minutes on 8 threads). RELEASE picks 1.1
+# (commit e68ed8d) or 1.0 (commit 1a96671, whose views came from its ECO).
 .PHONY: compare-release-views release-views
 
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 RELEASE_COMMIT ?= 1a96671
-RELEASE_BUILD ?= $(abspath $(BUILD_DIR))/release_1.0
-RELEASE_SLICE_VIEWS ?= $(RELEASE_BUILD)/build/$(SLICE)/abstract_eco
+RELEASE_VIEWS_TARGET := skew-eco-views
+RELEASE_VIEWS_FOLDER := abstract_eco
+else
+RELEASE_COMMIT ?= e68ed8d
+RELEASE_VIEWS_TARGET := views-slice
+RELEASE_VIEWS_FOLDER := abstract
+endif
+RELEASE_BUILD ?= $(abspath $(BUILD_DIR))/release_$(RELEASE)
+RELEASE_SLICE_VIEWS ?= $(RELEASE_BUILD)/build/$(SLICE)/$(RELEASE_VIEWS_FOLDER)
 
 release-views: $(RELEASE_SLICE_VIEWS)/$(SLICE)_slow.lib
 
@@ -258,7 +268,7 @@ $(RELEASE_SLICE_VIEWS)/$(SLICE)_slow.lib:
 	rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)
 	git worktree prune
 	git worktree add --detach $(RELEASE_BUILD)/source $(RELEASE_COMMIT)
-	$(MAKE) -C $(RELEASE_BUILD)/source -f flow/flow.mk skew-eco-views BUILD_DIR=$(RELEASE_BUILD)/build NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C $(RELEASE_BUILD)/source -f flow/flow.mk $(RELEASE_VIEWS_TARGET) BUILD_DIR=$(RELEASE_BUILD)/build NUM_CORES=$(NUM_CORES)
 
 compare-release-views: $(SLICE_FINAL).odb $(RELEASE_SLICE_VIEWS)/$(SLICE)_slow.lib scripts/compare_views.tcl
 	@mkdir -p $(VIEWS_LOGS)

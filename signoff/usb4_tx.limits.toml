@@ -49,6 +49,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
+[[timing.clock]]
+name = ["phy*_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # Transport interface, north edge
 [[timing.port]]
 name = ["tp*"]
@@ -58,10 +64,11 @@ output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# PHY interface, south edge, against the forwarded clock
+# PHY interface, south edge, against the forwarded clock in both modes,
+# since the PHY takes the words on phy*_clk in scan shift too
 [[timing.port]]
 name = ["phy*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 1.0]
 against = "pin"
 load_ff = 5.0
