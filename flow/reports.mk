@@ -210,20 +210,26 @@ report-output-hold:
 
 # Clock insertion and skew of the flat routed block (scripts/report_clocks_flat.tcl):
 # both netlists with each level's parasitics from the sign-off command, in the
-# functional mode, one corner a session. The divider's skew with the rest of
-# clk_tx passes only while tb/pending lists it (clocks_divider_skew).
+# functional and the scan shift mode, one corner a session. The divider's skew
+# with the rest of clk_tx passes only while tb/pending lists it
+# (clocks_divider_skew), and so do the shift mode's misses under
+# clocks_shift_skew and clocks_shift_phy.
 .PHONY: report-clocks-flat report-clocks-flat-fails
 
+CLOCKS_FLAT_MODES ?= func shift
 CLOCKS_FLAT_CORNERS ?= slow fast
 # The router's timer, as for the flat timing. OpenROAD with the hierarchy
 # kept leaves the nets across each slice boundary without parasitics.
 CLOCKS_FLAT_EXE ?= $(OPENROAD_EXE)
 CLOCKS_FLAT_CMD = $(CLOCKS_FLAT_EXE) -threads $(FLAT_THREADS) -exit scripts/report_clocks_flat.tcl
 
-clocks_flat_environment = FLAT_CORNER=$(1) LIB_FILES="$(call flat_libs,$(1))" \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(1)) TOP_SDC=constraints/$(TOP).func.sdc \
-  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(call flat_spef,$(FLAT_SLICE_PARASITICS),$(1)) \
-  SLICE_SDC=constraints/$(SLICE).func.sdc SLICE_VIEWS_SDC=constraints/$(SLICE).views.sdc PENDING_FILE=tb/pending
+# Mode and corner of a session. The functional logs keep their old names.
+clocks_flat_environment = FLAT_MODE=$(1) FLAT_CORNER=$(2) LIB_FILES="$(call flat_libs,$(2))" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(2)) TOP_SDC=constraints/$(TOP).$(1).sdc \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(call flat_spef,$(FLAT_SLICE_PARASITICS),$(2)) \
+  SLICE_SDC=constraints/$(SLICE).$(1).sdc SLICE_VIEWS_SDC=constraints/$(SLICE).views.sdc PENDING_FILE=tb/pending \
+  LIMITS_FILE=signoff/$(TOP).limits.toml
+clocks_flat_log = $(FLAT_BUILD)/clocks_flat_$(if $(filter func,$(1)),,$(1)_)$(2).log
 
 clocks_flat_lines = grep -E "^(PASS|FAIL|MISS|pins|clocks_flat|report_clocks_flat: [0-9])" $(1)
 
@@ -231,28 +237,36 @@ report-clocks-flat:
 	$(flat_check_inputs)
 	@mkdir -p $(FLAT_BUILD)
 	@failed=0; \
-	$(foreach corner,$(CLOCKS_FLAT_CORNERS),\
-	  echo "report-clocks-flat: the $(corner) corner, log $(FLAT_BUILD)/clocks_flat_$(corner).log"; \
-	  $(call clocks_flat_environment,$(corner)) $(CLOCKS_FLAT_CMD) > $(FLAT_BUILD)/clocks_flat_$(corner).log 2>&1 || failed=1; \
-	  $(call clocks_flat_lines,$(FLAT_BUILD)/clocks_flat_$(corner).log); ) \
+	$(foreach mode,$(CLOCKS_FLAT_MODES),$(foreach corner,$(CLOCKS_FLAT_CORNERS),\
+	  echo "report-clocks-flat: $(mode) mode at the $(corner) corner, log $(call clocks_flat_log,$(mode),$(corner))"; \
+	  $(call clocks_flat_environment,$(mode),$(corner)) $(CLOCKS_FLAT_CMD) > $(call clocks_flat_log,$(mode),$(corner)) 2>&1 || failed=1; \
+	  $(call clocks_flat_lines,$(call clocks_flat_log,$(mode),$(corner))); )) \
 	test $$failed -eq 0
 
+# One session that must fail on a given check: mode, corner, log tag,
+# settings, check, and the fault in words (without commas)
+clocks_flat_must_fail = echo "report-clocks-flat-fails: expecting the $(1) report at $(2) to fail on $(6)"; \
+  if $(call clocks_flat_environment,$(1),$(2)) $(4) $(CLOCKS_FLAT_CMD) > $(FLAT_BUILD)/clocks_flat_$(3).log 2>&1; then \
+    echo "report-clocks-flat-fails: the report passed on $(6)"; exit 1; \
+  fi; \
+  grep -E "^(FAIL|report_clocks_flat: [0-9])" $(FLAT_BUILD)/clocks_flat_$(3).log; \
+  if grep -q -E "^FAIL $(5):" $(FLAT_BUILD)/clocks_flat_$(3).log; then \
+    echo "report-clocks-flat-fails: the report failed on $(5), as it must"; \
+  else \
+    echo "report-clocks-flat-fails: the report failed, but not on $(5)"; exit 1; \
+  fi
+
 # The report must fail on slice constraints that leave div2 and div4 no
-# window at the pins (tests/cases/slice_window_closed.sdc)
+# window at the pins (tests/cases/slice_window_closed.sdc), on shift
+# constraints that hold test_mode at 0 (tests/cases/usb4_tx_shift_no_bypass.sdc),
+# and on shift constraints that budget the PHY words against the mean clk_tx
+# arrival at the top's registers (tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc)
 report-clocks-flat-fails:
 	$(flat_check_inputs)
 	@mkdir -p $(FLAT_BUILD)
-	@echo "report-clocks-flat-fails: expecting the report to fail on slice constraints with no pin window"
-	@if $(call clocks_flat_environment,slow) SLICE_SDC=tests/cases/slice_window_closed.sdc \
-	  $(CLOCKS_FLAT_CMD) > $(FLAT_BUILD)/clocks_flat_window_closed.log 2>&1; then \
-	  echo "report-clocks-flat-fails: the report passed with no pin window"; exit 1; \
-	fi; \
-	grep -E "^(FAIL|report_clocks_flat: [0-9])" $(FLAT_BUILD)/clocks_flat_window_closed.log; \
-	if grep -q "^FAIL pin_window" $(FLAT_BUILD)/clocks_flat_window_closed.log; then \
-	  echo "report-clocks-flat-fails: the report failed on the pin window, as it must"; \
-	else \
-	  echo "report-clocks-flat-fails: the report failed, but not on the pin window"; exit 1; \
-	fi
+	@$(call clocks_flat_must_fail,func,slow,window_closed,SLICE_SDC=tests/cases/slice_window_closed.sdc,pin_window,slice constraints with no pin window)
+	@$(call clocks_flat_must_fail,shift,fast,shift_no_bypass,TOP_SDC=tests/cases/usb4_tx_shift_no_bypass.sdc,bypass,test_mode held at 0)
+	@$(call clocks_flat_must_fail,shift,fast,shift_phy_on_clk_tx,TOP_SDC=tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc,phy[0-7]_clk,PHY words budgeted against clk_tx)
 
 # Power of each level by unit and by class (clock network of each clock,
 # registers, SRAMs, the slices and the rest), from the sign-off command's
@@ -292,13 +306,58 @@ report-power-fails:
 	fi; \
 	grep "FAIL" $(POWER_BUILD)/$(SLICE)_short.txt && echo "report-power-fails: the table failed, as it must"
 
-# Paths that the top's hold buffers serve: each chain of hold buffers by the
-# unit that drives it and the unit or port that it feeds
-.PHONY: report-hold-buffers
+# Hold and padding buffers of both levels by class: mode, corner, clocks and
+# the unit or port that each serves, from the worst hold path through each
+# buffer in the level's flow constraints, one corner a session
+.PHONY: report-hold-buffers report-hold-buffers-fails
+
+HOLD_BUILD ?= $(BUILD_DIR)/hold
+HOLD_SOURCE ?= $(BUILD_DIR)
+HOLD_SLICE_DIR ?= $(HOLD_SOURCE)/$(SLICE)/results/asap7/$(SLICE)/base
+HOLD_TOP_DIR ?= $(HOLD_SOURCE)/$(TOP)/results/asap7/$(TOP)/base
+HOLD_SLICE_VIEWS ?= $(HOLD_SOURCE)/$(SLICE)/abstract
+HOLD_SDC_DIR ?= constraints
+HOLD_SLICE_COPIES ?= 8
+HOLD_THREADS ?= 4
+# The PHY outputs' functional -min output delay of each level, as its
+# functional constraints set it. A PHY buffer on a shift path, or on a path
+# that answers any other bound, counts as padding.
+HOLD_SLICE_PHY_DELAY ?= $(shell sed -n 's/^ *set_output_delay -clock phy_clk -min \([-0-9.]*\) .*/\1/p' $(HOLD_SDC_DIR)/$(SLICE).func.sdc)
+HOLD_TOP_PHY_DELAY ?= $(shell sed -n 's/^ *set_output_delay -clock phy$${slice}_clk -min \([-0-9.]*\) .*/\1/p' $(HOLD_SDC_DIR)/$(TOP).func.sdc)
+HOLD_CMD = $(OPENROAD_EXE) -threads $(HOLD_THREADS) -exit scripts/hold_buffer_classes.tcl
+
+hold_slice = HOLD_LEVEL=$(SLICE) HOLD_DEPTH=1 HOLD_PHY_PORTS="phy_word[*] phy_active" \
+  HOLD_ODB=$(HOLD_SLICE_DIR)/6_final.odb HOLD_SPEF=$(HOLD_SLICE_DIR)/6_final.spef
+hold_top = HOLD_LEVEL=$(TOP) HOLD_DEPTH=2 HOLD_PHY_PORTS="phy*_word[*] phy*_active" \
+  HOLD_ODB=$(HOLD_TOP_DIR)/6_final.odb HOLD_SPEF=$(HOLD_TOP_DIR)/6_final.spef
+
+# One session: level settings, corner, Liberty, SDC, output name
+hold_run = echo "report-hold-buffers: $(5) at the $(2) corner, log $(HOLD_BUILD)/$(5).log"; \
+  $(1) HOLD_CORNER=$(2) HOLD_LIBS="$(3)" HOLD_SDC=$(4) HOLD_OUT=$(HOLD_BUILD)/$(5).tsv \
+  $(HOLD_CMD) > $(HOLD_BUILD)/$(5).log 2>&1; status=$$?; \
+  grep -E "^(FAIL|hold_buffer_classes: [0-9]+ buffers)" $(HOLD_BUILD)/$(5).log; test $$status -eq 0
 
 report-hold-buffers:
-	@mkdir -p $(POWER_BUILD)
-	HOLD_ODB=$(call results,$(TOP))/6_final.odb HOLD_DEPTH=2 \
-	  $(OPENROAD_EXE) -exit scripts/hold_buffer_paths.tcl > $(POWER_BUILD)/hold_buffers.log 2>&1 \
-	  || { tail $(POWER_BUILD)/hold_buffers.log; exit 1; }
-	@grep -E "^hold_buffer_paths|^ +[0-9]+  " $(POWER_BUILD)/hold_buffers.log | tee $(POWER_BUILD)/hold_buffers.txt
+	@mkdir -p $(HOLD_BUILD)
+	@rm -f $(HOLD_BUILD)/*.tsv $(HOLD_BUILD)/summary.txt
+	@$(call hold_run,$(hold_slice),slow,$(SLOW_LIBS),$(HOLD_SDC_DIR)/$(SLICE).flow.sdc,$(SLICE)_slow)
+	@$(call hold_run,$(hold_slice),fast,$(FAST_LIBS),$(HOLD_SDC_DIR)/$(SLICE).flow.sdc,$(SLICE)_fast)
+	@$(call hold_run,$(hold_top),slow,$(SLOW_LIBS) $(SRAM_LIB) $(HOLD_SLICE_VIEWS)/$(SLICE)_slow.lib,$(HOLD_SDC_DIR)/$(TOP).flow.sdc,$(TOP)_slow)
+	@$(call hold_run,$(hold_top),fast,$(FAST_LIBS) $(SRAM_LIB) $(HOLD_SLICE_VIEWS)/$(SLICE)_fast.lib,$(HOLD_SDC_DIR)/$(TOP).flow.sdc,$(TOP)_fast)
+	@python3 scripts/hold_buffer_summary.py $(HOLD_BUILD) $(SLICE) $(TOP) $(HOLD_SLICE_COPIES) \
+	  "$(HOLD_SLICE_PHY_DELAY)" "$(HOLD_TOP_PHY_DELAY)" \
+	  | tee $(HOLD_BUILD)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The report must fail on slice constraints that create no clock
+# (tests/cases/slice_no_clocks.sdc), where no hold buffer lies on a timed path
+report-hold-buffers-fails:
+	@mkdir -p $(HOLD_BUILD)
+	@echo "report-hold-buffers-fails: expecting the slice's report to fail on constraints without clocks"
+	@if $(call hold_run,$(hold_slice),fast,$(FAST_LIBS),tests/cases/slice_no_clocks.sdc,$(SLICE)_no_clocks); then \
+	  echo "report-hold-buffers-fails: the report passed without clocks"; exit 1; \
+	fi; \
+	if grep -q "^FAIL no_path" $(HOLD_BUILD)/$(SLICE)_no_clocks.log; then \
+	  echo "report-hold-buffers-fails: the report failed on buffers without a hold path, as it must"; \
+	else \
+	  echo "report-hold-buffers-fails: the report failed, but not on the buffers"; exit 1; \
+	fi

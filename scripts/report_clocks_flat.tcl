@@ -1,16 +1,28 @@
 # Clock insertion and skew of the flat routed block
 
 set started [clock milliseconds]
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set corner $::env(FLAT_CORNER)
 set tx_insertion_limit [expr {[info exists ::env(TX_INSERTION_LIMIT)] ? $::env(TX_INSERTION_LIMIT) : 650}]
 set divided_insertion_limit [expr {[info exists ::env(DIVIDED_INSERTION_LIMIT)] ? $::env(DIVIDED_INSERTION_LIMIT) : 765}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 120}]
 set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
+set limits_file [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) : "signoff/usb4_tx.limits.toml"}]
 set divider_key clocks_divider_skew
-puts "report_clocks_flat: functional mode at the $corner corner"
+set shift_skew_key clocks_shift_skew
+set shift_phy_key clocks_shift_phy
+if {$mode ni {func shift}} {
+  puts "FAIL mode: $mode is neither func nor shift"
+  exit 1
+}
+puts "report_clocks_flat: [expr {$mode eq "func" ? "functional" : "scan shift"}] mode at the $corner corner"
 puts "report_clocks_flat: top $::env(TOP_NETLIST), $::env(TOP_SPEF), $::env(TOP_SDC)"
 puts "report_clocks_flat: slice $::env(SLICE_NETLIST), $::env(SLICE_SPEF), $::env(SLICE_SDC), $::env(SLICE_VIEWS_SDC)"
-puts "report_clocks_flat: limits insertion $tx_insertion_limit and $divided_insertion_limit ps, skew $skew_limit ps"
+if {$mode eq "func"} {
+  puts "report_clocks_flat: limits insertion $tx_insertion_limit and $divided_insertion_limit ps, skew $skew_limit ps"
+} else {
+  puts "report_clocks_flat: limits skew $skew_limit ps, the PHY words' budget from $limits_file"
+}
 
 set passed 0
 set failed 0
@@ -35,6 +47,40 @@ proc finish {} {
 proc span {values} {
   set sorted [lsort -real $values]
   return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# Key of the pending list: listed, absent, or why the list cannot be read
+proc pending {key} {
+  global pending_file
+  if {![file readable $pending_file]} {
+    return "$pending_file cannot be read"
+  }
+  set stream [open $pending_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      return listed
+    }
+  }
+  return absent
+}
+
+# Check whose miss passes while the pending list carries its key
+proc judge {name ok detail key} {
+  global pending_file
+  if {$ok} {
+    check $name 1 $detail
+    return
+  }
+  set state [pending $key]
+  if {$state eq "listed"} {
+    puts "MISS $name: $detail, LISTED in $pending_file under $key"
+  } elseif {$state eq "absent"} {
+    check $name 0 "$detail, not listed in $pending_file under $key"
+  } else {
+    check $name 0 "$detail, and $state"
+  }
 }
 
 # Read one corner and both netlists
@@ -162,8 +208,16 @@ if {[catch {with_output_to_variable sdc_log {read_sdc $::env(TOP_SDC)}} message]
 set_propagated_clock [all_clocks]
 unset_timing_derate
 set unmatched [regexp -all -line {not found|does nothing|nothing is named|matches nothing|no path can|not a valid} $sdc_log]
+set expected {clk_tx div2 div4 clk_ring}
+if {$mode eq "shift"} {
+  set expected {clk_tx clk_ring}
+  foreach slice $slices {
+    regexp {(\d+)$} $slice -> index
+    lappend expected phy${index}_clk
+  }
+}
 set absent {}
-foreach name {clk_tx div2 div4 clk_ring} {
+foreach name $expected {
   if {[llength [get_clocks -quiet $name]] == 0} {
     lappend absent $name
   }
@@ -172,6 +226,26 @@ check top_sdc [expr {$unmatched == 0 && [llength $absent] == 0}] \
   "$::env(TOP_SDC) read, $unmatched lines that match nothing, clocks missing: [expr {[llength $absent] ? $absent : "none"}]"
 if {[llength $absent] > 0} {
   finish
+}
+
+# In shift, test_mode must hold both bypass multiplexers on clk_tx, or the
+# slices have no clock at all
+if {$mode eq "shift"} {
+  set bypassed {}
+  set missing {}
+  foreach name {u_div2_mux u_div4_mux} {
+    set output [get_pins -quiet -of_objects [get_cells -quiet u_clkdiv.$name.u_cell] -filter "direction == output"]
+    if {[llength $output] == 1 && "clk_tx" in [lmap clock [get_property $output clocks] {get_name $clock}]} {
+      lappend bypassed [format "%s %.1f ps" [get_full_name $output] [get_property $output arrival_max_rise]]
+    } else {
+      lappend missing u_clkdiv.$name
+    }
+  }
+  check bypass [expr {[llength $missing] == 0}] [expr {[llength $missing] == 0 ? \
+    "clk_tx passes both bypass multiplexers: [join $bypassed {, }]" : "no clk_tx at the output of [join $missing { and }]"}]
+  if {[llength $missing] > 0} {
+    finish
+  }
 }
 
 # Read the slice's constraints for the pin window. A separate interpreter
@@ -323,7 +397,7 @@ proc slice_of {name} {
 # Clock of every register pin and its arrival from the clk_tx or clk_ring
 # pin. A pin whose falling arrival leads its rising one is inverted, which
 # the report does not take apart.
-set domains {clk_tx div2 div4 clk_ring}
+set domains [expr {$mode eq "func" ? {clk_tx div2 div4 clk_ring} : {clk_tx clk_ring}}]
 set unclocked {}
 set inverted {}
 set shared {}
@@ -393,7 +467,7 @@ foreach item [dict get $sinks clk_tx] {
   }
 }
 check divider [expr {[llength $divider] == 2}] "[llength $divider] divider registers [join $divider]"
-foreach clock {div2 div4 clk_ring} {
+foreach clock [lrange $domains 1 end] {
   foreach item [dict get $sinks $clock] {
     lassign $item name slice macro
     dict lappend groups "$clock [expr {$slice eq "" ? "top" : $slice}]" $name
@@ -426,6 +500,313 @@ proc domain {clock {where all}} {
   return $names
 }
 
+# Spread of clk_tx with the divider's two registers, whose miss passes while
+# the pending list carries it
+proc check_divider {others} {
+  global divider skew_limit divider_key
+  lassign [span [arrivals $others]] low high
+  lassign [span [concat [arrivals $others] [arrivals $divider]]] all_low all_high
+  lassign [span [arrivals $divider]] divider_low divider_high
+  set detail [format "%.1f ps, %.1f to %.1f ps with the divider's two registers at %.1f to %.1f ps, %.1f to %.1f ps ahead of the rest" \
+    [expr {$all_high - $all_low}] $all_low $all_high $divider_low $divider_high \
+    [expr {$low - $divider_high}] [expr {$high - $divider_low}]]
+  judge skew_clk_tx_divider [expr {$all_high - $all_low <= $skew_limit}] $detail $divider_key
+}
+
+# div4 less div2 at each slice's pins, taken at the loads of each pin's net
+# inside the slice, since a hierarchical pin has no arrival of its own
+proc check_pin_window {} {
+  global slices window centre
+  set offsets {}
+  set pin_problem ""
+  foreach slice $slices {
+    foreach name {clk_div2 clk_div4} {
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/$name] -filter "direction == input"] {
+        if {![get_property $pin is_hierarchical]} {
+          lappend loads [get_property $pin arrival_max_rise]
+        }
+      }
+      if {[llength $loads] == 0 || ![string is double -strict [lindex $loads 0]]} {
+        set pin_problem "no load with an arrival behind $slice/$name"
+        break
+      }
+      set pin_at($name) [lindex [span $loads] 1]
+    }
+    if {$pin_problem ne ""} {
+      break
+    }
+    set offset [expr {$pin_at(clk_div4) - $pin_at(clk_div2)}]
+    lappend offsets $offset
+    puts [format "pins %-10s div2 %7.1f ps  div4 %7.1f ps  div4 less div2 %+6.1f ps" $slice $pin_at(clk_div2) \
+      $pin_at(clk_div4) $offset]
+  }
+  if {$pin_problem ne "" || $window eq ""} {
+    check pin_window 0 [expr {$pin_problem ne "" ? $pin_problem : "no window from the slice's constraints"}]
+  } else {
+    lassign [span $offsets] low high
+    check pin_window [expr {$low >= $centre - $window && $high <= $centre + $window}] \
+      [format "div4 reaches the pins %+.1f to %+.1f ps after div2 in %d slices, window %+.1f plus or minus %.1f ps" \
+        $low $high [llength $offsets] $centre $window]
+  }
+}
+
+# Scan shift mode, one test clock over the top and the slices
+if {$mode eq "shift"} {
+  set top_names [dict get $groups "clk_tx top"]
+  set sram_names [expr {[dict exists $groups "clk_tx sram"] ? [dict get $groups "clk_tx sram"] : {}}]
+  set slice_names [domain clk_tx slices]
+  if {[llength $slice_names] == 0} {
+    check skew_clk_tx 0 "no register inside the slices takes clk_tx"
+    finish
+  }
+  group_line "clk_tx slices" $slice_names
+
+  # Sort the slices' registers by the slice pin behind them, since in shift
+  # both pins carry clk_tx
+  set behind [dict create clk_div2 {} clk_div4 {}]
+  foreach slice $slices {
+    foreach pin_name {clk_div2 clk_div4} {
+      foreach pin [get_fanout -from [get_pins $slice/$pin_name] -trace_arcs all] {
+        set name [get_full_name $pin]
+        if {[info exists clock_of($name)] && $clock_of($name) eq "clk_tx"} {
+          dict lappend behind $pin_name $name
+        }
+      }
+    }
+  }
+  foreach pin_name {clk_div2 clk_div4} {
+    if {[llength [dict get $behind $pin_name]] > 0} {
+      group_line "clk_tx slices $pin_name" [dict get $behind $pin_name]
+    }
+  }
+
+  # Spread of clk_tx over the top, its SRAMs and every slice together. The
+  # SRAMs stay in, because their gates are open in test mode and capture
+  # times paths into and out of them.
+  set full_rate [domain clk_tx]
+  set ranked [lsort -real -index 1 [lmap name $full_rate {list $name $at($name)}]]
+  lassign [lindex $ranked 0] low_name tx_low
+  lassign [lindex $ranked end] high_name tx_high
+  lassign [span [arrivals $top_names]] top_low top_high
+  lassign [span [arrivals $slice_names]] slices_low slices_high
+  set sram_range [expr {[llength $sram_names] ? [format "%.1f to %.1f ps" {*}[span [arrivals $sram_names]]] : "none"}]
+  set top_mean [expr {[tcl::mathop::+ {*}[arrivals $top_names]] / [llength $top_names]}]
+  set leads {}
+  foreach pin_name {clk_div2 clk_div4} {
+    set names [dict get $behind $pin_name]
+    if {[llength $names] > 0} {
+      lappend leads [format "%.1f ps behind %s (%.1f to %.1f ps, %d)" \
+        [expr {$top_mean - [tcl::mathop::+ {*}[arrivals $names]] / [llength $names]}] $pin_name \
+        {*}[span [arrivals $names]] [llength $names]]
+    }
+  }
+  set sorted [expr {[llength [dict get $behind clk_div2]] + [llength [dict get $behind clk_div4]]}]
+  if {$sorted != [llength $slice_names]} {
+    lappend leads "[expr {[llength $slice_names] - $sorted}] registers behind neither pin or both"
+  }
+  judge skew_clk_tx [expr {$tx_high - $tx_low <= $skew_limit}] \
+    [format "%.1f ps over %d register and SRAM clock pins, the divider's two registers aside, from %.1f ps at %s\
+      to %.1f ps at %s, top registers %.1f to %.1f ps (%d), SRAMs %s (%d), slices %.1f to %.1f ps (%d),\
+      the slices ahead of the top's mean of %.1f ps by %s, limit %s" \
+      [expr {$tx_high - $tx_low}] [llength $full_rate] $tx_low $low_name $tx_high $high_name $top_low $top_high \
+      [llength $top_names] $sram_range [llength $sram_names] $slices_low $slices_high [llength $slice_names] \
+      $top_mean [join $leads " and "] $skew_limit] \
+    $shift_skew_key
+  set names [domain clk_ring]
+  lassign [span [arrivals $names]] low high
+  set skew(clk_ring) [expr {$high - $low}]
+  judge skew_clk_ring [expr {$high - $low <= $skew_limit}] \
+    [format "%.1f ps, %.1f to %.1f ps over %d registers" [expr {$high - $low}] $low $high [llength $names]] \
+    $shift_skew_key
+  check_divider $full_rate
+
+  # Read the PHY words' shift budget from the top's limits
+  set budget_problem ""
+  if {[catch {
+    set tables {}
+    set kind root
+    set table {}
+    set stream [open $limits_file]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {[regexp {^\[\[?([\w.]+)\]\]?$} $line -> heading]} {
+        lappend tables [list $kind $table]
+        set kind $heading
+        set table {}
+      } elseif {[regexp {^(\w+)\s*=\s*\[(.*)\]$} $line -> key items]} {
+        dict set table $key [lmap item [split $items ,] {string trim [string trim $item] \"}]
+      } elseif {[regexp {^(\w+)\s*=\s*(\S+)$} $line -> key value]} {
+        dict set table $key [string trim $value \"]
+      } else {
+        error "$limits_file: cannot read the line $line"
+      }
+    }
+    lappend tables [list $kind $table]
+    set clock_limits {}
+    set port_limits {}
+    foreach item $tables {
+      lassign $item kind table
+      if {![dict exists $table name] || ![dict exists $table modes] || "shift" ni [dict get $table modes]} {
+        continue
+      }
+      if {$kind eq "timing.clock" && "phy*_clk" in [dict get $table name]} {
+        lappend clock_limits $table
+      } elseif {$kind eq "timing.port" && "phy*" in [dict get $table name]} {
+        lappend port_limits $table
+      }
+    }
+    if {[llength $clock_limits] != 1 || [llength $port_limits] != 1} {
+      error "$limits_file holds [llength $clock_limits] shift entries for phy*_clk and [llength $port_limits] for phy*"
+    }
+    set clock_limits [lindex $clock_limits 0]
+    set port_limits [lindex $port_limits 0]
+    if {[dict get $port_limits against] ne "pin"} {
+      error "$limits_file budgets phy* against [dict get $port_limits against], not the clock's pin"
+    }
+    set period [expr {1000.0 * [dict get $clock_limits period_ns]}]
+    lassign [lmap value [dict get $clock_limits uncertainty_ns] {expr {1000.0 * $value}}] hold_uncertainty setup_uncertainty
+    lassign [lmap value [dict get $port_limits output_ns] {expr {1000.0 * $value}}] output_min output_max
+    foreach value [list $period $hold_uncertainty $setup_uncertainty $output_min $output_max] {
+      if {![string is double -strict $value]} {
+        error "$limits_file gives the phy* budget incompletely"
+      }
+    }
+  } message]} {
+    set budget_problem $message
+  }
+  check phy_budget [expr {$budget_problem eq ""}] [expr {$budget_problem eq "" ? \
+    [format "output delay %.0f to %.0f ps against phy{s}_clk at its pin, uncertainty %.0f and %.0f ps, period %.0f ps, from %s" \
+      $output_min $output_max $hold_uncertainty $setup_uncertainty $period $limits_file] : $budget_problem}]
+  if {$budget_problem ne ""} {
+    finish
+  }
+
+  # Judge each forwarded clock against its words. The margins come from the
+  # arrivals and the limits, without credit for the clock path that the
+  # words and the clock share. The timer's slack through the top's SDC gives
+  # that credit, which is at most the clock's early to late difference at the
+  # pin, so a slack outside that band shows an SDC that budgets the words
+  # otherwise than the limits.
+  set hold_worst ""
+  set setup_worst ""
+  foreach slice $slices {
+    regexp {(\d+)$} $slice -> index
+    set name phy${index}_clk
+    set clock_port [get_ports -quiet $name]
+    set words [get_ports -quiet "phy${index}_word[*] phy${index}_active"]
+    set problem ""
+    if {$clock_port eq "" || $name ni [lmap clock [get_property $clock_port clocks] {get_name $clock}]} {
+      set problem "no clock $name at the port $name"
+    } elseif {[llength $words] == 0} {
+      set problem "no port phy${index}_word or phy${index}_active"
+    }
+    if {$problem eq ""} {
+      set clock_late [get_property $clock_port arrival_max_rise]
+      set clock_early [get_property $clock_port arrival_min_rise]
+      set early {}
+      set late {}
+      foreach word $words {
+        lappend early [get_property $word arrival_min_rise] [get_property $word arrival_min_fall]
+        lappend late [get_property $word arrival_max_rise] [get_property $word arrival_max_fall]
+      }
+      foreach value [concat $clock_late $clock_early $early $late] {
+        if {![string is double -strict $value]} {
+          set problem "an arrival of $name or of its words is missing"
+          break
+        }
+      }
+    }
+    if {$problem ne ""} {
+      check $name 0 $problem
+      continue
+    }
+    set word_low [lindex [span $early] 0]
+    set word_high [lindex [span $late] 1]
+    set margin [dict create \
+      hold [expr {$word_low - $clock_late - $hold_uncertainty + $output_min}] \
+      setup [expr {$period + $clock_early - $setup_uncertainty - $output_max - $word_high}]]
+
+    # Take the timer's worst path to each word
+    set timed 0
+    set strangers {}
+    set timer {}
+    foreach {delay side} {min hold max setup} {
+      set slack ""
+      foreach path [find_timing_paths -to $words -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+        set end_clock [get_property $path endpoint_clock]
+        set end_clock [expr {$end_clock eq "" ? "no clock" : [get_name $end_clock]}]
+        set start [get_full_name [get_property $path startpoint]]
+        if {$end_clock ne $name || [slice_of $start] ne $slice} {
+          lappend strangers "[get_full_name [get_property $path endpoint]] on $end_clock from $start"
+          continue
+        }
+        if {$side eq "hold"} {
+          incr timed
+        }
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
+      dict set timer $side $slack
+    }
+    set credit [expr {$clock_late - $clock_early}]
+    set agrees 1
+    foreach side {hold setup} {
+      set slack [dict get $timer $side]
+      set own [dict get $margin $side]
+      if {$slack eq "" || $slack < $own - 0.5 || $slack > $own + $credit + 0.5} {
+        set agrees 0
+      }
+    }
+    set hold [dict get $margin hold]
+    set setup [dict get $margin setup]
+    set slacks {}
+    foreach side {hold setup} {
+      if {[dict get $timer $side] eq ""} {
+        lappend slacks none
+      } else {
+        lappend slacks [format %+.1f [dict get $timer $side]]
+      }
+    }
+    set timer_text [expr {$slacks eq "none none" ? "no timer slack against $name" : "timer slack [join $slacks { and }] ps"}]
+    set detail [format "clock at the pin %.1f ps (early %.1f ps), words %.1f to %.1f ps over %d pins, hold %+.1f ps,\
+      setup %+.1f ps, %s, %d of %d words timed against %s from %s" \
+      $clock_late $clock_early $word_low $word_high [llength $words] $hold $setup $timer_text \
+      $timed [llength $words] $name $slice]
+    if {[llength $strangers] > 0} {
+      check $name 0 "$detail, and [llength $strangers] paths timed otherwise, as [join [lrange $strangers 0 1] {, }]"
+      continue
+    }
+    if {!$agrees || $timed != [llength $words]} {
+      check $name 0 "$detail, so the top's SDC does not hold the budget of the limits"
+      continue
+    }
+    judge $name [expr {$hold >= 0 && $setup >= 0}] $detail $shift_phy_key
+    if {$hold_worst eq "" || $hold < $hold_worst} {
+      set hold_worst $hold
+    }
+    if {$setup_worst eq "" || $setup < $setup_worst} {
+      set setup_worst $setup
+    }
+  }
+
+  check_pin_window
+
+  # Figures for the records
+  lassign [span [arrivals $divider]] divider_low divider_high
+  puts [format "clocks_flat_shift %s skew_tx %.1f top %.1f %.1f slices %.1f %.1f divider %.1f %.1f skew_ring %.1f phy_hold %s phy_setup %s" \
+    $corner [expr {$tx_high - $tx_low}] $top_low $top_high $slices_low $slices_high $divider_low $divider_high \
+    $skew(clk_ring) [expr {$hold_worst eq "" ? "-" : [format %.1f $hold_worst]}] \
+    [expr {$setup_worst eq "" ? "-" : [format %.1f $setup_worst]}]]
+  finish
+}
 # Insertion from the clk_tx pin
 set full_rate [domain clk_tx]
 lassign [span [arrivals $full_rate]] tx_low tx_high
@@ -457,33 +838,7 @@ foreach clock {div2 div4 clk_ring} {
 
 # The divider's registers with the rest of clk_tx. Their miss passes only
 # while the pending list carries it.
-set listed 0
-set pending_problem ""
-if {![file readable $pending_file]} {
-  set pending_problem "$pending_file cannot be read"
-} else {
-  set stream [open $pending_file]
-  foreach line [split [read $stream] "\n"] {
-    if {[lindex [split [string trim $line]] 0] eq $divider_key} {
-      set listed 1
-    }
-  }
-  close $stream
-}
-lassign [span [concat [arrivals $full_rate] [arrivals $divider]]] all_low all_high
-lassign [span [arrivals $divider]] divider_low divider_high
-set detail [format "%.1f ps, %.1f to %.1f ps with the divider's two registers at %.1f to %.1f ps, %.1f to %.1f ps ahead of the rest" \
-  [expr {$all_high - $all_low}] $all_low $all_high $divider_low $divider_high \
-  [expr {$tx_low - $divider_high}] [expr {$tx_high - $divider_low}]]
-if {$all_high - $all_low <= $skew_limit} {
-  check skew_clk_tx_divider 1 $detail
-} elseif {$pending_problem ne ""} {
-  check skew_clk_tx_divider 0 "$detail, and $pending_problem"
-} elseif {$listed} {
-  puts "MISS skew_clk_tx_divider: $detail, LISTED in $pending_file under $divider_key"
-} else {
-  check skew_clk_tx_divider 0 "$detail, not listed in $pending_file under $divider_key"
-}
+check_divider $full_rate
 
 # Register pairs between two clocks, from the timing paths between them. An
 # endpoint that fills its path count gets its starts from its fanin over the
@@ -602,40 +957,7 @@ foreach kind [lsort [dict keys $pairs]] {
       $worst [join $worst_pair " -> "]]
 }
 
-# div4 less div2 at each slice's pins, taken at the loads of each pin's net
-# inside the slice, since a hierarchical pin has no arrival of its own
-set offsets {}
-set pin_problem ""
-foreach slice $slices {
-  foreach name {clk_div2 clk_div4} {
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/$name] -filter "direction == input"] {
-      if {![get_property $pin is_hierarchical]} {
-        lappend loads [get_property $pin arrival_max_rise]
-      }
-    }
-    if {[llength $loads] == 0 || ![string is double -strict [lindex $loads 0]]} {
-      set pin_problem "no load with an arrival behind $slice/$name"
-      break
-    }
-    set pin_at($name) [lindex [span $loads] 1]
-  }
-  if {$pin_problem ne ""} {
-    break
-  }
-  set offset [expr {$pin_at(clk_div4) - $pin_at(clk_div2)}]
-  lappend offsets $offset
-  puts [format "pins %-10s div2 %7.1f ps  div4 %7.1f ps  div4 less div2 %+6.1f ps" $slice $pin_at(clk_div2) \
-    $pin_at(clk_div4) $offset]
-}
-if {$pin_problem ne "" || $window eq ""} {
-  check pin_window 0 [expr {$pin_problem ne "" ? $pin_problem : "no window from the slice's constraints"}]
-} else {
-  lassign [span $offsets] low high
-  check pin_window [expr {$low >= $centre - $window && $high <= $centre + $window}] \
-    [format "div4 reaches the pins %+.1f to %+.1f ps after div2 in %d slices, window %+.1f plus or minus %.1f ps" \
-      $low $high [llength $offsets] $centre $window]
-}
+check_pin_window
 
 # Figures for the records
 puts [format "clocks_flat %s insertion_tx %.1f insertion_divided %.1f skew_tx %.1f skew_div2 %.1f skew_div4 %.1f skew_ring %.1f" \
