@@ -2,6 +2,7 @@
 
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
+EQUIV_CONSTANTS ?= scan_en: 0
 
 # The checker refuses a path through a symbolic link, and build/ is one, so
 # every job runs in the real folder with its inputs one folder below
@@ -36,7 +37,7 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {$(EQUIV_CONSTANTS)}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
