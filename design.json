@@ -3,6 +3,7 @@
   "files": [
     "rtl/usb4_tx_pkg.sv",
     "rtl/clk_buf.sv",
+    "rtl/clk_delay.sv",
     "rtl/clk_gate.sv",
     "rtl/clk_mux.sv",
     "rtl/ring_node.sv",

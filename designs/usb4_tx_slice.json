@@ -49,6 +49,7 @@
   "bench": {
     "top": "usb4_tx_tb",
     "files": [
+      "rtl/clk_delay.sv",
       "rtl/clk_mux.sv",
       "rtl/sram_256x128.sv",
       "rtl/tx_cfg_receive.sv",

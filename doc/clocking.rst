@@ -167,10 +167,12 @@ target                               result
 ``make gds-top``                     final report and the GDS with the slices merged
 ``make report-clocks``               clock report of the latest stage at both corners
 ``make report-clocks-fails``         the same with a 100 ps limit, which must fail
-``make report-clocks-flat``          flat clock report of the routed block at both
-                                     corners
+``make report-clocks-flat``          flat clock report of the routed block in both
+                                     modes at both corners
 ``make report-clocks-flat-fails``    the flat report on slice constraints with no pin
-                                     window, which must fail
+                                     window, and in shift on top constraints that
+                                     hold ``test_mode`` at 0 or time the PHY words
+                                     on ``clk_tx``, each of which must fail
 ===================================  ================================================
 
 A change to a clock hook drops the tree and every later stage, and a change
@@ -200,14 +202,14 @@ You can set the limits with ``TX_INSERTION_LIMIT``,
 The flat clock report times the routed block as one design. It reads the
 top's and the slice's final netlists with the slice under every ``u_slice*``
 instance, each level with its own parasitics from the sign-off command
-(``SS.spef`` or ``FF.spef``), and the top's functional constraints. It runs
-in the router's timer, one corner a session, and judges the late clock
-arrivals without the derates. OpenROAD's own timer is not used, because with
-the hierarchy kept it left 690 nets that cross a slice boundary without
-parasitics, and so put no wire delay between a slice tap and the slice's
-first clock buffer. The report fails on a file that it cannot read, a loaded
-driver without parasitics, a register without a clock, and on any of these
-checks:
+(``SS.spef`` or ``FF.spef``), and the top's constraints of the mode. It
+runs in the router's timer, one mode and corner a session, and judges the
+late clock arrivals without the derates. OpenROAD's own timer is not used,
+because with the hierarchy kept it left 690 nets that cross a slice boundary
+without parasitics, and so put no wire delay between a slice tap and the
+slice's first clock buffer. The report fails on a file that it cannot read,
+a loaded driver without parasitics, a register without a clock, and in the
+functional mode on any of these checks:
 
 =================================  ==================================================
 check                              limit
@@ -216,7 +218,7 @@ check                              limit
 ``divided_insertion``              latest ``div2`` or ``div4`` register, 765 ps
 ``skew_*``                         spread of each clock's registers, 120 ps
 ``skew_clk_tx_divider``            ``clk_tx`` with the divider's two registers,
-                                   120 ps, unless ``signoff/pending`` lists
+                                   120 ps, unless ``tb/pending`` lists
                                    ``clocks_divider_skew``
 ``pairs *``                        every register pair on a timing path between two
                                    of ``clk_tx``, ``div2`` and ``div4``, capture
@@ -324,5 +326,155 @@ same ``div2`` and ``div4`` figures within 0.1 ps, but every ``clk_tx`` register
 inputs share one net, and it moves the beats and credits by the same
 amount.
 
-Neither report checks the shift mode, where the bypass multiplexers put
-``clk_tx`` on both divided nets, nor the forwarded ``phy{s}_clk`` outputs.
+Flat clock report in scan shift
+-------------------------------
+
+In scan shift, ``test_mode`` holds the bypass multiplexers
+``u_clkdiv.u_div2_mux`` and ``u_div4_mux`` on ``clk_tx``, so both divided
+nets carry the 10 ns test clock and every register of the top and of the
+slices is clocked by ``clk_tx``. The flat clock report then reads the top's
+and the slice's shift constraints as it reads the functional ones: the
+top's for the clocks and budgets, the slice's for the pin window alone,
+which is 40 ps each way in shift as well (340 over 300 ps for setup, 48 over
+8 ps for hold). The bypass leaves out the divider register and its output
+stage, so the slices are clocked about 118 ps earlier at the slow corner and
+57 ps earlier at the fast corner than in the functional mode, while the
+top's registers keep their arrivals. The clock report of the top does not
+check the shift mode.
+
+Besides the checks of reading, the report fails in shift on any of these:
+
+=================================  ==================================================
+check                              limit
+=================================  ==================================================
+``bypass``                         ``clk_tx`` at the output of both bypass
+                                   multiplexers
+``skew_clk_tx``                    spread of ``clk_tx`` over every register and
+                                   SRAM clock pin of the top and of the eight
+                                   slices together, the divider's two registers
+                                   aside, 120 ps
+``skew_clk_ring``                  spread of ``clk_ring``, 120 ps
+``skew_clk_tx_divider``            as in the functional mode
+``phy_budget``                     the shift budget of the PHY words read from the
+                                   top's limits (``signoff/usb4_tx.limits.toml``)
+``phy{s}_clk``                     hold and setup margin of ``phy{s}_word`` and
+                                   ``phy{s}_active`` against ``phy{s}_clk`` at
+                                   the pins, at least 0, for every slice
+``pin_window``                     as in the functional mode
+=================================  ==================================================
+
+The SRAM clock pins are counted in ``skew_clk_tx``, because their clock
+gates are open in test mode and capture times the paths into and out of the
+SRAMs. They lie inside the top's range at both corners, so the spread is the
+same without them. A miss of ``skew_clk_tx`` or ``skew_clk_ring`` passes as
+``MISS ... LISTED`` while ``tb/pending`` lists ``clocks_shift_skew``, and a
+miss of a ``phy{s}_clk`` margin while it lists ``clocks_shift_phy``.
+
+The report takes the margins from the arrivals and the budget of the
+limits, with the output delay *O*\ :sub:`min` to *O*\ :sub:`max` against the
+clock at its pin, the hold and setup uncertainty *U*\ :sub:`hold` and
+*U*\ :sub:`setup` and the period *T*:
+
+    hold = *W*\ :sub:`early` - *C*\ :sub:`late` - *U*\ :sub:`hold` + *O*\ :sub:`min`
+
+    setup = *T* + *C*\ :sub:`early` - *U*\ :sub:`setup` - *O*\ :sub:`max` - *W*\ :sub:`late`
+
+Here *W*\ :sub:`early` is the earliest arrival of any word pin,
+*W*\ :sub:`late` the latest, and *C* the arrival of ``phy{s}_clk`` at its
+pin. These margins give no credit for the clock path that the words and the
+clock share up to the slice's tree. The timer's slack through the top's
+shift constraints does, so it must lie between the margin and the margin
+plus the clock's early-to-late difference at the pin. A slack outside that
+band, or a word timed against another clock, means that the constraints
+budget the words otherwise than the limits, and the check fails.
+
+These are the figures of release 1.1's layout (commit e68ed8d) with the
+present shift constraints, which time the PHY words against
+``phy{s}_clk`` at the pin. Release 1.1 itself timed them against the mean
+``clk_tx`` arrival at the top's registers.
+
+=================================================  ===================  ===================
+figure, release 1.1                                slow corner          fast corner
+=================================================  ===================  ===================
+``clk_tx``, registers and SRAMs                    379.5 to 562.6 ps    218.6 to 319.4 ps
+spread of ``clk_tx`` (``skew_clk_tx``)             183.1 ps, fails      100.8 ps
+top's registers                                    476.2 to 562.6 ps    240.3 to 319.4 ps
+SRAMs                                              512.6 to 554.8 ps    280.0 to 308.1 ps
+slices, registers behind ``clk_div2``              462.7 to 483.5 ps    260.6 to 276.6 ps
+slices, registers behind ``clk_div4``              379.5 to 389.5 ps    218.6 to 227.0 ps
+slices ahead of the top's mean, ``clk_div2``       55.2 ps              24.8 ps
+slices ahead of the top's mean, ``clk_div4``       143.6 ps             70.4 ps
+``clk_ring``                                       448.3 to 485.1 ps    258.1 to 280.8 ps
+divider registers                                  65.2 ps, 314.3 to    33.0 ps, 185.6 to
+                                                   497.5 ps ahead of    286.4 ps ahead of
+                                                   the rest, listed     the rest, listed
+``phy{s}_clk`` at its pin                          424.2 to 429.4 ps    245.1 to 249.4 ps
+PHY words at their pins                            703.9 to 868.9 ps    375.6 to 447.7 ps
+hold margin, worst slice (timer's slack)           +271.4 ps (+288.3)   +122.1 ps (+131.1)
+setup margin, worst slice (timer's slack)          +8241.8 ps           +8491.7 ps
+                                                   (+8255.2)            (+8499.2)
+``div4`` less ``div2`` at the slice pins           -9.5 to -5.1 ps      -6.5 to -2.0 ps
+=================================================  ===================  ===================
+
+At both corners the earliest pin is ``u_slice3/rst_skew_q`` and the latest
+``u_port0.u_ingress.input_data[69]``. At the slow corner the spread misses
+the 120 ps limit by 63 ps. The slices' ``div4`` registers (gearbox, PHY
+word and reset registers) stand 143.6 ps ahead of the top's mean, because
+the bypass takes out the divider stage while the top's ``clk_tx`` taps stay
+padded to the functional ``div2`` inside the slices. The slices alone span
+104.0 ps, since their own ``div2`` tree is about 80 ps deeper than their
+``div4`` tree. Hold and setup in shift are timed across the hierarchy by
+``make flat-timing``. Release 1.2 closes the miss with a delay in the bypass
+leg, as the next section derives.
+
+Bypass delay
+------------
+
+A delay *d* in the bypass leg, ahead of both multiplexers, moves every
+slice register by *d* in shift, and leaves the top's registers and the SRAMs
+where they are. The divided trunks reach the slices only. With the release 1.1 figures above, the spread of the test clock is
+
+    max(562.6, 483.5 + *d*) - min(476.2, 379.5 + *d*)
+
+at the slow corner, and the same with 319.4, 276.6, 240.3 and 218.6 ps at
+the fast corner. It stays within 120 ps for 63 <= *d* <= 113 ps at SS and for
+0 <= *d* <= 84 ps at FF. It can never fall below the slices' own span of
+104.0 ps at SS. A copy of the divider stage (about 118 ps at SS and 57 ps at
+FF) misses at SS, with a spread of 125 ps.
+
+``clk_delay`` is two ``BUFx2`` and a ``BUFx4`` of the regular threshold
+voltage. With the two multiplexer inputs and a few microns of wire as load,
+the Liberty gives 88 to 94 ps at SS and 44 to 46 ps at FF for the rising
+edge, which clocks the registers, near the middle of both windows. With the
+release 1.1 figures the spread becomes 104.0 ps at SS and 80.3 ps at FF. The cells are kept
+whole by the flow (``flow/scripts/clock_root_keep.tcl``) and stand in the
+divider's region.
+
+The delay moves every shift path between the top and the slices by *d*, so
+that each stays short of its functional relation by the stage less *d*
+(24 to 30 ps at SS and 11 to 13 ps at FF):
+
+==========================================  ==================================================
+path in shift                               effect of the delay
+==========================================  ==================================================
+``in_credit``, ``in_marker``, ``scan_out``  launched later in the slice, so their hold at the
+from the slices                             top gains *d*
+beats into the slices                       captured later, yet earlier than in the
+                                            functional mode, where ``div2`` lands 0 to 115 ps
+                                            after the slot registers; the slice pads the
+                                            beats for 85 ps in test mode
+``rst_div`` into the slices                 captured later, yet earlier than in the
+                                            functional mode, where ``div4`` lands within a
+                                            few picoseconds of ``div_released``; the slice
+                                            pads ``rst_div`` for 125 ps in test mode
+``scan_in[7:0]`` and ``scan_en`` into the   captured up to about 45 ps after the top's mean
+slices                                      at SS and 28 ps at FF; the chain inputs cross
+                                            about 20 hold buffers each on the way, and
+                                            ``scan_en`` its buffer tree
+==========================================  ==================================================
+
+In functional mode ``test_mode`` = 0 deselects the bypass leg of both
+multiplexers, so no register is clocked through the delay, and the flow's
+constraints stop ``clk_tx`` at the multiplexers' bypass inputs as before. The
+three cells still hang on the ``clk_tx`` root net and switch with it, which
+costs about 8 uW at TT.

@@ -256,3 +256,124 @@ unit (``make directed-fails``).
      - low
      - The directed tests count each gate's edges against the enable rule.
      - ``make skew-line`` and ``make stripe-buffer``
+
+Area-recovery review
+--------------------
+
+The area-recovery plan of release 1.2 (spec, "Clocks" and "Modes"; the top's
+PHY port budget in both modes) was reviewed by one reviewer who had no part
+in it and was given the requirements, the plan and the changed top-level
+limits. The reviewer worked the change through by reading, with the
+constraints of release 1.1 and runs 041, 050 and 051 for figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - None of the top's 2,070 hold buffers of release 1.1 serves the PHY
+       outputs (its largest class is 63, on the ring), so removing the
+       slices' PHY padding frees no buffer at the top, and a target of
+       fewer buffers at the top would rest on repair noise.
+     - medium
+     - The target is by class and for the whole block: the PHY padding class
+       at zero in every slice and at the top, and the hold and padding
+       buffers of the top plus eight slices fewer than in release 1.1.
+     - ``make report-hold-buffers`` at both levels, before and after, run 053
+   * - A2
+     - A delay in the bypass leg moves the shift hold onto the slices'
+       inputs: with the divider stage copied there, every ``div2`` register
+       lands after every ``clk_tx`` register at FF, and ``scan_in[s]``
+       arrives earlier than the slice's own budget allows.
+     - low
+     - The delay, if used, is judged by the attributed buffer count, the
+       slices' shift inputs included.
+     - ``make report-hold-buffers`` and sign-off of both levels in shift at
+       FF, run 053
+   * - A3
+     - An exact copy of the divider stage in the bypass leg puts the test
+       clock's registers 476.1 to 601.5 ps apart at SS, 125.4 ps against
+       120 ps, and no report checked the shift mode.
+     - low
+     - The delay is sized to the window that keeps the band within 120 ps at
+       SS and FF, and the flat clock report checks the shift mode and each
+       ``phy{s}_clk`` against its words.
+     - ``make report-clocks-flat`` in shift at SS and FF, run 053
+   * - A4
+     - The PHY's shift check captures on ``phy{s}_clk``, whose clock entry in
+       the limits was functional only, so its shift uncertainty held only
+       by the order of the shift constraints.
+     - low
+     - The top's limits give ``phy*_clk`` a shift-mode entry (10 ns, 8 and
+       300 ps).
+     - the sign-off command's clock checks in shift, run 053
+
+The flat clock report then measured the test clock's spread in shift at
+183.1 ps at SS on release 1.1's layout and 179.8 ps on the first layout of
+release 1.2, against the specification's 120 ps. Release 1.2 therefore puts
+the delay into the bypass leg (``clk_delay``; clock tree document, section
+"Bypass delay"). A second reviewer, with the requirements and the changed
+plan, RTL and shift constraints, recomputed the window, timed the cells at
+SS and FF with the kit's Liberty files, and worked the shift paths between
+the top and the slices, the functional mode and the flow scripts that handle
+the cells. The faults were in the plan's text and were fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan said that the shift paths between the top and the slices
+       move by the delay less the divider stage. They move by the delay
+       itself (88 to 94 ps at SS, 44 to 46 ps at FF): a slice's latest
+       ``div2`` register at FF goes from 276.6 to about 321 ps.
+     - low
+     - The text gives the move as the delay, and the stage less the delay
+       as what is left to the functional relation.
+     - sign-off of the top in shift at FF and ``make flat-timing``, run 053
+   * - D2
+     - "About 40 ps after the top's mean at FF" was the slow corner's
+       figure; at FF the latest slice register lands about 28 ps after it.
+     - low
+     - Both corners are given.
+     - ``make report-clocks-flat`` in shift, run 053
+   * - D3
+     - The plan named top registers on the divided trunks, but ``clk_div2``
+       and ``clk_div4`` reach the slices only.
+     - low
+     - Removed from the text.
+     - none needed
+   * - D4
+     - "The delay lies on no functional clock path" is wrong: the cells hang
+       on the ``clk_tx`` root net and switch at 1.463 GHz in every mode,
+       about 8 uW at TT.
+     - low
+     - The text says that no register is clocked through the delay in the
+       functional mode, and gives the power.
+     - ``make report-power``, run 053
+   * - D5
+     - ``rst_div`` was given the beats' window of 0 to 115 ps; ``div4`` lands
+       within a few picoseconds of ``div_released`` instead.
+     - low
+     - ``rst_div`` has a row of its own.
+     - ``make report-clocks`` (``rst_div`` line), run 053
+   * - D6
+     - Worked and passed: the windows (63 to 113 ps at SS, 0 to 84 ps at
+       FF), the cells' rising edge inside both, the slice-to-top paths, the
+       PHY margins and pin window, functional insertion, the divider's reset
+       phase, the crossing pairs, and the flow's bypass pins, output stage
+       count and the trunk and tree scripts.
+     - passes
+     - None.
+     - ``make report-clocks-flat``, ``make equiv-top-release`` (test_mode
+       and scan_en low against release 1.1's RTL), sign-off, run 053

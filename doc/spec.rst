@@ -382,7 +382,7 @@ clock           source                          func (ns)   shift (ns)  drives
 ``div2``        divider, divide by 2            1.367       clk_tx      slice datapath
 ``div4``        divider, divide by 4            2.734       clk_tx      PHY words
 ``clk_ring``    port, west edge                 10          10          ring and registers
-``phy{s}_clk``  forwarded ``div4``, port pin    2.734       stopped     PHY interface
+``phy{s}_clk``  forwarded ``div4``, port pin    2.734       clk_tx      PHY interface
 ==============  ==============================  ==========  ==========  =====================
 
 One divider in the top (``u_clkdiv``) makes ``div2`` and ``div4`` for all
@@ -393,6 +393,17 @@ the output of the buffer after each divider register. The ``clk_tx`` trunk
 starts from a copy of this output stage, a buffer, a multiplexer with both
 inputs on ``clk_tx`` and a buffer, so that only the divider register's
 clock-to-output is left unmatched between the trunks.
+
+In the bypass leg, ``clk_tx`` passes a delay (``clk_delay``, two ``BUFx2``
+and a ``BUFx4``, about 90 ps at SS and 46 ps at FF) before it reaches the two
+multiplexers. The bypass leaves out the divider register and its buffer,
+which take about 118 ps at SS and 57 ps at FF, so that without the delay the
+slices' registers stood up to 183 ps apart from the top's in scan shift. The
+delay is sized in the clock tree document ("Clock tree of the top", section
+"Bypass delay") to keep every register of the test clock within the 120 ps
+skew limit at both corners. ``test_mode`` = 0
+deselects the leg, so no register is clocked through the delay in the
+functional mode.
 
 The divider leaves reset in a fixed phase: the first ``clk_tx`` edge after
 the divider starts raises both ``div2`` and ``div4``. The top keeps a

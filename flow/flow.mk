@@ -11,7 +11,7 @@ SHELL := /bin/bash
 
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
-.PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top
+.PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top equiv-top-release equiv-top-release-run
 .PHONY: cts-top grt-top gds-top eco-top eco-top-round eco-top-apply eco-top-insert eco-top-insert-route picture picture-fails report-clocks report-clocks-fails
 
 # Copies of the checkout's inputs, whose dates move only when their content
@@ -484,6 +484,24 @@ TOP_NETLIST := $(call results,$(TOP))/6_final.v
 # The slice's own proof covers it with scan held off.
 equiv-top: $(TOP_NETLIST)
 	$(call equivalence,$(TOP),$(TOP_NETLIST),scan_out,$(SLICE),,$(TOP_FILES),clk_tx clk_ring,$(SRAM_LIB),scan_ring_in)
+
+# The top's last netlist against release 1.1's RTL (commit e68ed8d) with
+# test_mode and scan_en held low, which shows that the functional mode is
+# unchanged by the bypass delay
+EQUIV_RELEASE_COMMIT ?= e68ed8d
+EQUIV_RELEASE_RTL := $(BUILD_DIR)/release_rtl/$(EQUIV_RELEASE_COMMIT)
+
+$(EQUIV_RELEASE_RTL)/design.json:
+	rm -rf $(EQUIV_RELEASE_RTL) && mkdir -p $(EQUIV_RELEASE_RTL)
+	git archive $(EQUIV_RELEASE_COMMIT) rtl design.json | tar -x -C $(EQUIV_RELEASE_RTL)
+
+equiv-top-release: $(EQUIV_RELEASE_RTL)/design.json $(TOP_NETLIST)
+	$(MAKE) --no-print-directory -f flow/flow.mk equiv-top-release-run BUILD_DIR=$(BUILD_DIR)
+
+equiv-top-release-run: equiv_dir = $(shell realpath -m $(BUILD_DIR))/$(1)/equiv_release
+equiv-top-release-run: EQUIV_CONSTANTS = scan_en: 0, test_mode: 0
+equiv-top-release-run:
+	$(call equivalence,$(TOP),$(TOP_NETLIST),scan_out,$(SLICE),,$(addprefix $(EQUIV_RELEASE_RTL)/,$(call json_list,$(EQUIV_RELEASE_RTL)/design.json,files)),clk_tx clk_ring,$(SRAM_LIB),scan_ring_in)
 
 include flow/ci.mk
 include flow/views.mk

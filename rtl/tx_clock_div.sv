@@ -18,6 +18,7 @@ module tx_clock_div (
   logic div4_raw;
   logic div2_muxed;
   logic div4_muxed;
+  logic tx_delayed;
   logic tx_raw;
   logic tx_muxed;
   logic phase_advance;
@@ -47,16 +48,26 @@ module tx_clock_div (
     .clk_out (div4_raw)
   );
 
+  // Delay the test clock in the bypass leg. The bypass leaves out the
+  // divider register and its buffer, so the slices would be clocked about
+  // 118 ps (SS) ahead of the top in scan shift. The delay is shorter than
+  // that stage, to keep every register of the test clock within 120 ps at
+  // both corners.
+  clk_delay u_bypass_delay (
+    .clk_in  (clk_tx),
+    .clk_out (tx_delayed)
+  );
+
   clk_mux u_div2_mux (
     .clk0    (div2_raw),
-    .clk1    (clk_tx),
+    .clk1    (tx_delayed),
     .select  (test_mode),
     .clk_out (div2_muxed)
   );
 
   clk_mux u_div4_mux (
     .clk0    (div4_raw),
-    .clk1    (clk_tx),
+    .clk1    (tx_delayed),
     .select  (test_mode),
     .clk_out (div4_muxed)
   );

@@ -19,6 +19,7 @@ TB_DESIGN_FILES := \
   $(TB_RTL)/usb4_tx_pkg.sv \
   $(TB_RTL)/sync_2ff.sv \
   $(TB_RTL)/clk_buf.sv \
+  $(TB_RTL)/clk_delay.sv \
   $(TB_RTL)/clk_mux.sv \
   $(TB_RTL)/clk_gate.sv \
   $(TB_RTL)/sram_256x128.sv \

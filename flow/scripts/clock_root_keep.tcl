@@ -10,3 +10,11 @@ if {[llength $root_cells] != 12} {
 }
 set_dont_touch $root_cells
 puts "Clock root: [llength $root_cells] output stage cells of the divider kept"
+
+# Keep the test clock's delay in the bypass leg whole as well
+set delay_cells [get_cells u_clkdiv.u_bypass_delay.u_stage*]
+if {[llength $delay_cells] != 3} {
+  error "clock root: expected 3 bypass delay cells in u_clkdiv, found [llength $delay_cells]"
+}
+set_dont_touch $delay_cells
+puts "Clock root: [llength $delay_cells] bypass delay cells kept"
