@@ -257,7 +257,9 @@ gds-top: $(call results,$(TOP))/1_2_yosys.v views-slice $(TOP_CTS_STAMP) $(TOP_R
 # The swapped design replaces 6_1_fill.odb (the routed one is kept as
 # 6_1_fill_routed.odb), and the stock flow's final report and GDS merge are
 # run again from it.
-ECO_HOLD_MARGIN ?= 6
+# The sign-off timer read the top's worst hold 1.5 to 4.6 ps above the flow's
+# own extraction (runs 050 and 053). 11 ps here keeps release 1.1's +10.6 ps.
+ECO_HOLD_MARGIN ?= 11
 ECO_SETUP_MARGIN ?= 10
 ECO_DIR = $(BUILD_DIR)/$(TOP)/eco
 
