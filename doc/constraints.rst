@@ -38,7 +38,7 @@ clock           defined on                                func (ps)    shift (ps
 ``clk_tx``      port ``clk_tx``                           683.5        10000        20.5 or 300
 ``div2``        output of ``u_clkdiv.u_div2_buf.u_cell``  1367         not created  41
 ``div4``        output of ``u_clkdiv.u_div4_buf.u_cell``  2734         not created  82
-``phy{s}_clk``  port ``phy{s}_clk``, from ``div4``        2734         not created  82
+``phy{s}_clk``  port ``phy{s}_clk``, from ``div4``        2734         10000        82 or 300
 ``clk_ring``    port ``clk_ring``                         10000        10000        300
 ==============  ========================================  ===========  ===========  ================
 
@@ -56,7 +56,9 @@ which is the phase that ``-divide_by`` assumes.
 Each forwarded clock ``phy{s}_clk`` is generated on its output port, divide
 by 1 from ``div4``, and the PHY words are timed against it at the pin. At the
 slice level the port ``phy_clk`` carries the clock ``phy_clk`` in the same
-way.
+way. In ``shift`` each ``phy{s}_clk`` is generated from ``clk_tx`` on its
+port, because the PHY takes the words on that clock in every mode, and the
+words keep the functional budget against it.
 
 ``clk_tx``, ``div2`` and ``div4`` are related and are timed against each
 other with no clock groups. ``clk_ring`` is asynchronous to all of them. The
@@ -106,12 +108,13 @@ the functional clocks and has no setup check against itself, so repair
 fixes only its hold. ``scan_en`` has a hold budget against ``clk_tx`` and
 against ``clk_ring``, as in ``shift``, and no setup budget, because it only
 switches at the shift clock. The outputs that ``shift`` budgets against
-``clk_tx`` (``tp0_credit``, ``tp1_credit``, the PHY words and
-``phy{s}_active``, ``scan_out[0]`` to ``scan_out[9]``) get the same minimum
-output delay of 0 against ``clk_test``, counted from ``at_mean_arrival
-clk_test``, so repair pads their hold as well: with the divider bypassed the
-slices' registers run about 85 ps (FF) ahead of the top's ``clk_tx``
-registers that the budget counts from (``runs/028_flat_port_budgets.rst``).
+``clk_tx`` (``tp0_credit``, ``tp1_credit``, ``scan_out[0]`` to
+``scan_out[9]``) get the same minimum output delay of 0 against
+``clk_test``, counted from ``at_mean_arrival clk_test``, so repair pads
+their hold as well. The PHY words are left out, since in ``shift`` they are
+timed against ``phy{s}_clk`` over the same arcs as in ``func``. Release 1.1
+counted them from the test clock's mean too, and the slices padded their PHY
+outputs for it (``runs/053_area_release_1_2.rst``).
 Synthesis reads the functional file.
 
 The crossings into the slices get their functional hold relief only at
@@ -157,7 +160,8 @@ clock's period in ``func``. Chains 0 to 7 run inside the slices on their
 also covers a chain that starts or ends on a ``div4`` flop, since every
 ``div4`` edge falls on a ``div2`` edge. In ``shift`` every port has 3 ns
 against the test clock or ``clk_ring``, except the ring ports, which keep
-5 ns. ``phy{s}_clk`` is then timed as data against ``clk_tx``. Inputs are
+5 ns, and the PHY words, which keep 0 to 1000 ps against ``phy{s}_clk`` at
+the pin. Inputs are
 driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
 
 Slice port budgets
@@ -258,8 +262,9 @@ and ``rst_div``. In capture the divider is bypassed and ``slot_step`` and
 these inputs on the very edge that samples them. Their minima are then the
 same-edge figures of the clock plan, 30 - 115 = -85 ps for the beats and
 30 - 155 = -125 ps for ``rst_div``. The bypass leaves out the divider
-register's clock-to-output, so the divided clocks land earlier against
-``clk_tx`` in ``shift`` than in ``func``, which only adds hold margin.
+register's clock-to-output, and the bypass delay gives back only part of
+it, so the divided clocks land 24 to 30 ps earlier against ``clk_tx`` at SS
+in ``shift`` than in ``func``, which only adds hold margin.
 
 The slice's sign-off configuration lists these budgets under
 ``[[timing.port]]``, so sign-off holds the SDC to them.

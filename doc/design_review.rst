@@ -260,10 +260,10 @@ unit (``make directed-fails``).
 Area-recovery review
 --------------------
 
-The area-recovery plan of release 1.2 (spec, "Clocks" and "Modes"; the top's
-PHY port budget in both modes) was reviewed by one reviewer who had no part
-in it and was given the requirements, the plan and the changed top-level
-limits. The reviewer worked the change through by reading, with the
+The area-recovery plan of release 1.2, which times the top's PHY ports
+against ``phy{s}_clk`` in both modes, was reviewed by one reviewer who had no
+part in it and was given the requirements, the plan and the changed
+top-level limits. The reviewer worked the change through by reading, with the
 constraints of release 1.1 and runs 041, 050 and 051 for figures.
 
 .. list-table::

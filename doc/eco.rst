@@ -12,7 +12,7 @@ buffer. ``make eco-top`` mends such ends on the routed database, after
 
 #. A session at FF reads the final database with the parasitics that the
    flow's stage report extracted, and lists each end under
-   ``ECO_HOLD_MARGIN`` (6 ps) of hold with the cells of its path, from the
+   ``ECO_HOLD_MARGIN`` (11 ps) of hold with the cells of its path, from the
    end back to the start (``flow/scripts/hold_eco_find.tcl``).
 #. A session at SS takes each end's candidates in that order and gives the
    first one the same cell at the next slower threshold voltage (SLVT to
@@ -72,6 +72,13 @@ Release 1.1 (run 050) needed the chains on the transport input path from
 
 Two rounds placed 15 buffers, after which the flow read +9.2 ps of hold at
 FF and sign-off +10.6 ps.
+
+Release 1.2 (run 053) first kept the margin at 6 ps. The ECO swapped three
+cells and placed one buffer, and sign-off read +7.5 ps on ``tp1_valid`` into
+``u_port1.u_ingress.sender_credits[2]``, below release 1.1. With the margin
+at 11 ps the two swap rounds moved four cells each on the ``tp1_valid``
+paths, two chain rounds placed five buffers, and sign-off read +11.7 ps at
+FF with +28.4 ps of setup at SS.
 
 SKEW acknowledge ECO of release 1.0
 -----------------------------------

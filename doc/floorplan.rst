@@ -64,7 +64,9 @@ die                                    609.12 x    aspect ratio 4.00
 
 Run 007 gave the routed slice in this outline: 2,299 um2 of cells and taps
 in the 3,275 um2 core, a utilization of 70.2%. The floorplan check accepts
-70% within two points on the routed slice.
+70% within two points on the routed slice. Release 1.2 routes it at 71.6%
+(2,330 um2 of cells); release 1.1 reached 73.0% with the padding of its PHY
+outputs (run 053).
 
 ``make picture`` draws the routed slice from its final GDS, with the clock
 wires taken from its routed DEF. The signal wires are coloured by layer (M3
@@ -72,7 +74,7 @@ blue, M4 green, M5 orange, M6 magenta) over dim power straps.
 
 .. figure:: images/usb4_tx_slice_routed.png
 
-   The routed slice of release 1.1 (run 050), with the trees of its three clock pins in red.
+   The routed slice of release 1.2 (run 053), with the trees of its three clock pins in red.
 
 Slice pins
 ----------

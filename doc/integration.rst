@@ -217,8 +217,9 @@ run 036 both start at ``tp0_valid``. Your sender's paths must fit within
 the 300 ps.
 
 In scan shift the ports have 3 ns against the test clock or ``clk_ring``,
-except the ring ports, which keep 5 ns. ``scan_en`` has 3 ns against both
-clocks.
+except the ring ports, which keep 5 ns, and the PHY words, which keep 0 to
+1.0 ns against ``phy{s}_clk`` at the pin as in the functional mode.
+``scan_en`` has 3 ns against both clocks.
 
 Resets
 ------
@@ -303,7 +304,8 @@ functional        0               0                    ``clk_tx`` 683.5 ps, ``di
                                                        ``clk_ring`` 10 ns
 scan shift and    1               1 to shift,          test clock of 10 ns on ``clk_tx``,
 capture                           0 to capture         which the bypass muxes put on both
-                                                       divided nets, ``clk_ring`` 10 ns
+                                                       divided nets behind a delay of
+                                                       about 90 ps (SS), ``clk_ring`` 10 ns
 ================  ==============  ===================  =========================================
 
 The block is timed in shift with ``scan_en`` free, and both shift and

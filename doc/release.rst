@@ -8,9 +8,64 @@ signoff`` with an empty ``build/``.
 =========  ========  ==================================================
 release    commit    run of ``make signoff`` from a clean clone
 =========  ========  ==================================================
+1.2        dfe7a47   run 054 (``runs/054_release_1_2.rst``)
 1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``)
 1.0        1a96671   run 047 (``runs/047_release.rst``)
 =========  ========  ==================================================
+
+Release 1.2
+-----------
+
+Release 1.2 recovers the slice area that release 1.1 spent on padding its
+PHY outputs. The top's locked limits now time the PHY words against
+``phy{s}_clk`` at the pin in both modes, because the words and that clock
+leave through the same bypass multiplexer, trunk and slice clock pin. The
+shift padding is gone from the slices, and each slice fills 71.6% of its
+core. The flat clock report now checks the scan shift mode, and a delay in
+the bypass leg of the divided clocks (``clk_delay``, reviewed as D1 to D6 in
+:doc:`design_review`) keeps the test clock within the 120 ps skew limit
+there. The bench, the reference model and the ``[power]`` settings are those
+of release 1.1.
+
+Its run, ``make signoff`` from a clean clone of commit dfe7a47 with an
+empty ``build/`` (run 054, ``runs/054_release_1_2.rst``), gave SIGNOFF PASS
+with the release bars at both levels, and all 12 steps passed. Its rebuilt
+layouts equal those of run 053 byte for byte.
+
+=============================================  ===============  ===============
+figure                                         release 1.1      release 1.2
+=============================================  ===============  ===============
+slice utilization (at most 72%)                73.0%            71.6%
+hold and padding buffers, top + 8 slices       23,422           19,267
+PHY padding buffers, each slice / top          759 / 0          0 / 0
+slice power at TT (limit 4.5 mW)               3.30 mW          3.21 mW
+top power at TT, slices and SRAMs (80 mW)      57.7 mW          56.7 mW
+top's own share                                24.5 mW          24.3 mW
+top setup / hold, worst                        +13.1 / +10.6    +28.4 / +11.7
+slice setup / hold, worst                      +149.6 / +4.1    +148.6 / +5.2
+flat timing, worst setup / hold                +8.6 / +0.9 ps   +24.5 / +8.7 ps
+insertion, full-rate / divided, SS             562.6 / 601.5    551.1 / 604.4
+skew in clk_tx / at crossings, SS              86.5 / 98.3 ps   76.2 / 102.3 ps
+test clock spread in shift, SS / FF            183.1 / 100.8    109.5 / 79.0
+IR drop, top / slice                           0.79% / 0.20%    0.78% / 0.20%
+=============================================  ===============  ===============
+
+What changed: the PHY budget in shift at the top and the slice's flow
+constraints, the bypass delay, the hold ECO's margin (11 ps in the flow's
+extraction, :doc:`eco`), the attribution of every hold buffer by class
+(``make report-hold-buffers``) and the shift mode of the flat clock report.
+The work, the classes of every release and the attempts are in
+``runs/053_area_release_1_2.rst``.
+
+The row ``clocks_divider_skew`` stays in ``tb/pending``: the divider's two
+registers stand 410.3 to 486.6 ps ahead of the rest of ``clk_tx`` at SS.
+
+Weaknesses: each slice keeps 79 hold buffers on its PHY outputs for the
+functional bound, the slice's shift chain hops take more hold buffers than
+in release 1.1 (1,399 against 1,279), the worst crossing pair rose to
+102.3 ps, and the top's hold at SS fell to +23.6 ps while its worst hold, at
+FF, rose. The weaknesses of release 1.1 that concern the skew line's off
+slots, the model, the mutants and the LANE_CFG receiver stand.
 
 Release 1.1
 -----------

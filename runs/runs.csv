@@ -74,3 +74,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 050,usb4_tx,signoff,0.013,0.000,0.011,0,0,4894,18971,release 1.1 top: SRAM bank clock gates, M6 straps in the strip under the slices, hold ECO with buffer chains; signoff --record SIGNOFF PASS; power 57.7 mW (own 24.5); IR 0.79%; 2070 hold buffers
 051,usb4_tx,signoff,0.013,0.000,0.011,0,0,4894,18971,make signoff --release at e68ed8d from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.1; power 57.7 mW top / 3.30 mW slice
 052,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on e68ed8d: 4 of 4 steps passed in 19 min, the directed tests among them
+053a,usb4_tx_slice,signoff,0.149,0.000,0.005,,0,2330,11157,release 1.2 slice: PHY shift padding bound removed; signoff --record SIGNOFF PASS; utilization 71.6%; 2114 hold buffers (1.1: 2669); power 3.21 mW
+053b,usb4_tx,signoff,0.028,0.000,0.012,0,0,4904,18971,release 1.2 top without the bypass delay: SIGNOFF FAIL on record only (figures moved); flat clock report in shift 179.8 ps at SS against 120; 2406 hold buffers
+053c,usb4_tx,signoff,0.028,0.000,0.007,0,0,4924,19036,release 1.2 top with the bypass delay and the hold ECO at 6 ps: SIGNOFF PASS; hold +7.5 ps below release 1.1's +10.6; shift spread 109.5 ps SS
+053d,usb4_tx,signoff,0.028,0.000,0.012,0,0,4924,19036,release 1.2 top with the bypass delay and the hold ECO at 11 ps: signoff --record SIGNOFF PASS; power 56.7 mW (own 24.3); IR 0.78%; 2355 hold buffers; block 19267
+054,usb4_tx,signoff,0.028,0.000,0.012,0,0,4924,19036,make signoff --release at dfe7a47 from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.2; DEFs equal to run 053; utilization 71.6%; power 56.7 mW top / 3.21 mW slice
