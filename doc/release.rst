@@ -30,7 +30,8 @@ of release 1.1.
 Its run, ``make signoff`` from a clean clone of commit dfe7a47 with an
 empty ``build/`` (run 054, ``runs/054_release_1_2.rst``), gave SIGNOFF PASS
 with the release bars at both levels, and all 12 steps passed. Its rebuilt
-layouts equal those of run 053 byte for byte.
+layouts equal those of run 053 byte for byte. CI passed 4 of 4 steps on the
+same commit (run 055).
 
 =============================================  ===============  ===============
 figure                                         release 1.1      release 1.2

@@ -25,7 +25,8 @@ the test clock of the scan shift mode within the 120 ps skew limit, which
 the flat clock report now checks. Its run, run 054, is `make signoff` from a
 clean clone of dfe7a47 with an empty `build/`
 ([doc/release.rst](doc/release.rst), `runs/054_release_1_2.rst`). The work
-behind it is in `runs/053_area_release_1_2.rst`. Releases 1.1 (commit
+behind it is in `runs/053_area_release_1_2.rst`. CI (`.ci/run` with an
+empty HOME) passed 4 of 4 steps on dfe7a47 (run 055). Releases 1.1 (commit
 e68ed8d) and 1.0 (commit 1a96671) stay buildable from their commits with
 `make signoff`. The repository carries no tags. Figures below come from run
 053, whose recorded sign-off figures run 054 compared, unless the table
