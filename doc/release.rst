@@ -9,7 +9,8 @@ signoff`` with an empty ``build/``.
 release    commit    run of ``make signoff`` from a clean clone
 =========  ========  ==================================================
 1.2        dfe7a47   run 054 (``runs/054_release_1_2.rst``)
-1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``)
+1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``), repeated as
+                     run 056
 1.0        1a96671   run 047 (``runs/047_release.rst``)
 =========  ========  ==================================================
 
@@ -70,6 +71,11 @@ slots, the model, the mutants and the LANE_CFG receiver stand.
 
 Release 1.1
 -----------
+
+Run 056 repeated ``make signoff`` from a clean clone of e68ed8d after
+release 1.2 was cut: SIGNOFF PASS with the release bars at both levels, all
+12 steps passed, and the rebuilt DEFs equal those of run 051 byte for byte.
+Release 1.0's run 047 was not repeated.
 
 Release 1.1 gates the clocks of the stripe buffer's SRAM banks and of the
 slices' skew lines (:doc:`spec`, "Clock gating" and "Power"), holds the SKEW

@@ -80,3 +80,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 053d,usb4_tx,signoff,0.028,0.000,0.012,0,0,4924,19036,release 1.2 top with the bypass delay and the hold ECO at 11 ps: signoff --record SIGNOFF PASS; power 56.7 mW (own 24.3); IR 0.78%; 2355 hold buffers; block 19267
 054,usb4_tx,signoff,0.028,0.000,0.012,0,0,4924,19036,make signoff --release at dfe7a47 from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.2; DEFs equal to run 053; utilization 71.6%; power 56.7 mW top / 3.21 mW slice
 055,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on dfe7a47: 4 of 4 steps passed in 17 min
+056,usb4_tx,signoff,0.013,0.000,0.011,0,0,4894,18971,make signoff --release at e68ed8d (release 1.1) from a clean clone again: both levels SIGNOFF PASS; 12 of 12 steps; DEFs equal to run 051

@@ -28,7 +28,9 @@ clean clone of dfe7a47 with an empty `build/`
 behind it is in `runs/053_area_release_1_2.rst`. CI (`.ci/run` with an
 empty HOME) passed 4 of 4 steps on dfe7a47 (run 055). Releases 1.1 (commit
 e68ed8d) and 1.0 (commit 1a96671) stay buildable from their commits with
-`make signoff`. The repository carries no tags. Figures below come from run
+`make signoff`: release 1.1's run was repeated from a clean clone after
+1.2 was cut (run 056, SIGNOFF PASS, layouts equal to run 051), and release
+1.0's run 047 was not repeated. The repository carries no tags. Figures below come from run
 053, whose recorded sign-off figures run 054 compared, unless the table
 names another; `runs/runs.csv` lists every run and `runs/signoff.csv` the
 sign-off command's recorded figures. The commits after dfe7a47 change
