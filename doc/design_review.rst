@@ -377,3 +377,60 @@ the cells. The faults were in the plan's text and were fixed there.
      - None.
      - ``make report-clocks-flat``, ``make equiv-top-release`` (test_mode
        and scan_en low against release 1.1's RTL), sign-off, run 053
+
+Scan-order review
+-----------------
+
+The scan-order plan of release 1.3, which stitches the chains again by clock
+leaf once the tree is final, was reviewed by one reviewer who had no part in
+it and was given the requirements and the plan. The reviewer worked the
+change through by reading, with run 053, the constraints and clocking
+documents, the scan stitch scripts, the flow configurations and the kit's
+Liberty for figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Release 1.2 removed 555 buffers for 44.8 um2, about 0.0025 points of
+       the slice each, so the hop target alone (1,399 down to 200) leaves the
+       slice at about 68.65%, and a smaller capture class takes it below the
+       68% floor of the plan's 70% window.
+     - medium
+     - Below 68% the slice is made shorter by whole rows, with width, pitch,
+       edges and pin plan kept, and the top's die height follows where its
+       floorplan allows; the locked die-area goals stay ceilings; nothing is
+       padded.
+     - ``make check-floorplan`` on the routed slice and sign-off of both
+       levels, run 057
+   * - S2
+     - A DLLx1 lockup latch on ``div4`` at the ``div2``/``div4`` junction
+       launches on the ``div4`` falling edge at 1,367 ps, which ``div2``
+       also samples, so in the functional mode it saves nothing; the reverse
+       order leaves ``scan_out`` launched on ``div4`` against its ``div2``
+       budget; and a synchronizer's flop at a segment end would hand over to
+       another clock's flop.
+     - low
+     - No latch at that junction; the order of the two segments is chosen
+       from the hold of the junction and of ``scan_out`` in both modes; a
+       synchronizer's flop ends no segment and no chain.
+     - sign-off of the slice in both modes at FF, ``make
+       report-hold-buffers`` and the crossing check, run 057
+   * - S3
+     - The stitch scripts trace a clock pin to its input port, so a rule of
+       a latch "wherever a chain changes clock root" would take chain 10's
+       latches out and put none after the divider's two registers, which
+       take ``clk_tx`` at the pin about 186 to 286 ps ahead of the rest at
+       FF.
+     - low
+     - A latch stands wherever the insertion delays on either side of a hop
+       differ by more than hold allows: chain 10 keeps its latches, and one
+       follows the divider's registers in chain 8.
+     - sign-off of the top in both modes at FF and ``make
+       report-hold-buffers``, run 057

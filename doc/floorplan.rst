@@ -166,6 +166,69 @@ transport pins and the ports' own scan chains on the north edge over the
 logic between each port's SRAM pairs, and the ring, reset and test pins on
 the west and east edges.
 
+Scan chains
+-----------
+
+Flops become SDFH scan flops after the floorplan
+(``flow/scripts/scan_swap.tcl``). The chains are stitched twice.
+
+1. After the first global placement, by placement
+   (``scan_stitch_slice.tcl``, ``scan_stitch_top.tcl``). This sets each
+   chain's ports and population: in the slice, the main chain over every
+   ``div2`` and ``div4`` flop and the ring chain over the ``clk_ring`` flops;
+   at the top, chains 0 to 7 through the slices, chains 8 and 9 over each
+   port's flops, and chain 10 through every ``clk_ring`` flop and slice with
+   its lockup latches.
+2. Since release 1.3, again once the clock tree is final, before hold repair
+   (``scan_restitch_slice.tcl``, ``scan_restitch_top.tcl``, sourced by
+   ``post_cts.tcl``). Each chain is read back from its input port to its
+   output port and ordered anew by clock leaf: the net that drives each
+   flop's clock pin. The leaves are visited along a serpentine of their
+   centres (six columns in the slice, eight at the top), starting at the
+   chain's input pin. The flops of one leaf follow each other, each time
+   the nearest one to the last. Buffers that only served the old order are
+   removed. A synchronizer's flop ends no segment and no chain, so it hands
+   over only to a flop of its own clock.
+
+Two flops on one leaf net need no hold buffer between them. The RVT flop's
+clock-to-output at FF (about 41 to 45 ps) covers the scan input's hold time
+(at most about 11 ps at FF), the 8 ps hold uncertainty and the repair's
+10 ps margin. A hop between leaves, trunks or the two sides of a clock gate
+meets 5% OCV on the clock paths below their common point, and such hops
+took most of the hold buffers before release 1.3. The scan input's hold arc
+has no condition on ``scan_en``, so it is timed in the functional mode too,
+and its buffers toggled with the flops' outputs there.
+
+In the slice's main chain the ``div4`` flops come first, from ``scan_in``,
+and the ``div2`` flops second, joined once without a lockup latch. In the
+functional mode a latch on ``div4`` would launch on a ``div4`` falling edge
+that ``div2`` also samples, so it gains nothing there. The last segment is
+ordered from ``scan_out`` and walked backwards, so that the chain ends
+beside its output pin. The top budgets ``scan_out`` against its own ``div2``
+mean, which is earlier than the slice's clock, and a last flop across the
+slice from the pin missed that budget by 63.5 ps at SS on the first layout
+of release 1.3. The order of the two segments was chosen from the hold of
+the junction and of ``scan_out`` in both modes: ``make trial-slice-cts``
+from one placed slice put 636 hold buffers in with ``div4`` first and 645
+with ``div2`` first, 13 against 15 of them on the junction, the scan hops
+and ``scan_out`` (``runs/057_scan_order_release_1_3.rst``).
+
+Chain 10 keeps its order and its lockup latches, one wherever it passes
+between the top's tree and a slice's. In chains 8 and 9 a DLLx1 lockup latch
+follows a flop wherever the next flop's clock arrives more than
+``SCAN_LOCKUP_GAP`` (150 ps at the flow's slow corner) later. Inside the
+tree no hop comes near that. The divider's two registers take ``clk_tx``
+at the pin, about 490 ps ahead of the rest at SS, so one latch
+(``scan_lockup_leaf_0``) follows them. It is open while ``clk_tx`` is low,
+so the next flop takes the bit half a ``clk_tx`` period later, in the
+functional mode as in shift.
+
+``make scan-sim`` shifts every chain of the final netlists, ``make
+check-floorplan`` follows each chain from its input port to its output port,
+and the equivalence proofs hold ``scan_en`` at 0, so none of them depends on
+the order. The chain table of the integration notes gives each chain's
+length and latches.
+
 Power grid
 ----------
 

@@ -316,28 +316,32 @@ the test clock and the PHY words carry the captured state. The PHY must
 ignore them during scan test.
 
 The block holds 11 scan chains. The flop counts were traced from the final
-netlists of run 036 by ``scripts/scan_chains.py``, the trace that
-``make scan-sim`` runs:
+netlists of release 1.3 (run 057) by ``scripts/scan_chains.py``, the trace
+that ``make scan-sim`` runs:
 
 =======  ================================  ============  ===========  ============  ==========
 chain    flops                             pins          length       shift clock   polarity
 =======  ================================  ============  ===========  ============  ==========
-0 to 7   ``div2`` and ``div4`` flops of    south, under  3,446 each   ``clk_tx``    true
+0 to 7   ``div4`` then ``div2`` flops of   south, under  3,455 each   ``clk_tx``    inverted
          slice *s*                         slice *s*
-8        ``clk_tx`` flops of port 0        north         2,897        ``clk_tx``    inverted
-9        ``clk_tx`` flops of port 1        north         2,852        ``clk_tx``    true
+8        ``clk_tx`` flops of port 0 and    north         2,896 and 1  ``clk_tx``    true
+         the divider                                     latch
+9        ``clk_tx`` flops of port 1        north         2,853        ``clk_tx``    inverted
 10       all ``clk_ring`` flops, top       in west,      802 and 10   ``clk_ring``  true
          and slices                        out east      latches
 =======  ================================  ============  ===========  ============  ==========
 
 The scan flops are SDFH cells, whose only output is inverted. Each link of a
 chain inverts, and the polarity of a chain follows from its count of
-inversions. A true chain gives out the bits that went in, and an inverted
-one their complements. DLLx1 lockup latches stand where chain 10 passes
-between the top's clock tree and a slice's. No chain ends on the first stage
-of a synchronizer. A full load of the longest chain takes 3,446 shift
-cycles, 34.5 us at 100 MHz. The scan outputs carry the last flop of each
-chain and toggle in functional mode too.
+inversions; the repairs' inverter pairs add an even count. A true chain
+gives out the bits that went in, and an inverted one their complements.
+Each chain of the slice and chains 8 and 9 follow the clock tree's leaves
+(floorplan document, "Scan chains"). DLLx1 lockup latches stand where chain
+10 passes between the top's clock tree and a slice's, and in chain 8 after
+the divider's two registers, which take ``clk_tx`` at the pin. No chain
+ends on a synchronizer's flop. A full load of the longest chain takes 3,455
+shift cycles, 34.6 us at 100 MHz. The scan outputs carry the last flop of
+each chain and toggle in functional mode too.
 
 Power
 -----

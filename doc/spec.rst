@@ -712,10 +712,14 @@ There are 11 scan chains. Chain *s* (0 to 7) holds slice *s*'s ``div2`` and
 ``div4`` flops, chains 8 and 9 the top flops of port 0 and port 1, and chain
 10 every ``clk_ring`` flop, from the west edge through the top and all slices
 to the east edge. Flops become SDFH scan flops after the floorplan and are
-stitched by placement after global placement. The chains invert, because SDFH
-has only an inverted output. A DLLx1 lockup latch stands where a chain passes
-between the top's tree and a slice's. No chain ends on the first stage of a
-synchronizer. In the RTL the scan ports are declared and the scan outputs are
+stitched by placement after global placement. Since release 1.3 each chain
+of the slice and chains 8 and 9 are stitched again once the clock tree is
+final: by clock leaf, so that consecutive flops share the net that drives
+their clock pins (floorplan document, "Scan chains"). The chains invert,
+because SDFH has only an inverted output. A DLLx1 lockup latch stands where
+a chain passes between the top's tree and a slice's, and after the
+divider's two registers, which take ``clk_tx`` at the pin. No chain or
+segment ends on a synchronizer's flop. In the RTL the scan ports are declared and the scan outputs are
 tied low until stitching.
 
 Size

@@ -67,3 +67,27 @@ trial-slice-tree-here:
 	$(MAKE) --no-print-directory -f flow/flow.mk place-slice BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 	$(call slice_tree_trial,stock,)
 	$(call slice_tree_trial,strongest,CTS_BUF_LIST="$(TRIAL_SLICE_BUFFERS)")
+
+# The slice's tree stage alone, from a placed slice already in BUILD_DIR:
+# the scan order after the tree and the hold buffers that repair then needs
+.PHONY: trial-slice-cts
+trial-slice-cts:
+	rm -f $(call results,$(SLICE))/4_* $(call results,$(SLICE))/5_* $(call results,$(SLICE))/6_*
+	$(call orfs,$(SLICE)) cts
+	grep -E "^Scan order|Inserted [0-9]+ hold buffers|RSZ-0046" $(call logs,$(SLICE))/4_1_cts.log
+
+# The rest of the slice's flow in BUILD_DIR after trial-slice-cts, to GDS
+.PHONY: trial-slice-route
+trial-slice-route:
+	$(call orfs,$(SLICE)) finish
+	$(call report_stage,$(SLICE),6_final,slow,$(SLOW_LIBS),$(call results,$(SLICE))/6_final.spef)
+	$(call report_stage,$(SLICE),6_final,fast,$(FAST_LIBS),$(call results,$(SLICE))/6_final.spef)
+
+# The top's tree stage alone, from a placed top and the slice's views already
+# in BUILD_DIR: the scan order after the tree and the hold buffers that
+# repair then needs
+.PHONY: trial-top-cts
+trial-top-cts:
+	rm -f $(call results,$(TOP))/4_* $(call results,$(TOP))/5_* $(call results,$(TOP))/6_*
+	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) cts
+	grep -E "^Scan order|Inserted [0-9]+ hold buffers|RSZ-0046" $(call logs,$(TOP))/4_1_cts.log

@@ -90,6 +90,7 @@ set slices [lsort -integer -index 0 $slices]
 # registers like the rest.
 set slot_widths {slot_data 64 slot_kind 2 slot_valid 1 lane_state 2 credit_sample 1 marker_seen 1}
 set divider {}
+set divider_latches {}
 set tx_all {}
 foreach pin [all_registers -clock clk_tx -clock_pins] {
   set name [get_full_name $pin]
@@ -100,6 +101,12 @@ foreach pin [all_registers -clock clk_tx -clock_pins] {
   set at [arrival $pin]
   if {[string match {u_clkdiv.div[24]_q*} $name]} {
     lappend divider $at
+    continue
+  }
+  # The scan chain's lockup latch after the divider's registers hangs on
+  # their clock net (doc/floorplan.rst, "Scan chains"), so it is listed with them
+  if {[string match scan_lockup_leaf_* $name]} {
+    lappend divider_latches $at
     continue
   }
   lappend tx_all $at
@@ -124,6 +131,9 @@ proc group_line {name values} {
   puts [format "%-22s %6d %9.1f %9.1f %9.1f" $name [llength $values] $low $high [expr {$high - $low}]]
 }
 group_line "clk_tx divider" $divider
+if {[llength $divider_latches] > 0} {
+  group_line "clk_tx divider latch" $divider_latches
+}
 foreach group [lsort -dictionary [dict keys $tx_groups]] {
   group_line "clk_tx $group" [dict get $tx_groups $group]
 }
@@ -218,6 +228,11 @@ check pin_window [expr {$low >= -$pin_window && $high <= $pin_window}] \
 lassign [span $divider] divider_low divider_high
 puts [format "NOTE divider: its two registers at %.1f to %.1f ps, %.1f to %.1f ps ahead of the rest of clk_tx" \
   $divider_low $divider_high [expr {$tx_low - $divider_high}] [expr {$tx_high - $divider_low}]]
+if {[llength $divider_latches] > 0} {
+  lassign [span $divider_latches] latch_low latch_high
+  puts [format "NOTE divider latch: %d scan lockup latches on the divider's clock net at %.1f to %.1f ps" \
+    [llength $divider_latches] $latch_low $latch_high]
+}
 
 # Figures for the records
 puts [format "clocks %s insertion_tx %.1f insertion_divided %.1f skew_tx %.1f" $corner $tx_high $divided_high [expr {$tx_high - $tx_low}]]

@@ -20,6 +20,13 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stitch the scan chains again by clock leaf now that the tree is final, so
+# that consecutive flops share a leaf and their hops need no hold buffers
+if {[info exists ::env(SCAN_RESTITCH_TCL)] && $::env(SCAN_RESTITCH_TCL) ne ""} {
+  source $::env(SCAN_RESTITCH_TCL)
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold against the real budgets, then legalize
 repair_timing_helper
 detailed_placement

@@ -60,3 +60,7 @@ export SETUP_SLACK_MARGIN = 20
 CLOCK_TAP_NETS = clk_ring clk_tx_tree_centre clk_tx_tree_control clk_tx_tree_port0 clk_tx_tree_port1 \
   $(foreach lane,0 1 2 3 4 5 6 7,clk_tx_tap_slice$(lane))
 export CTS_ARGS = -clk_nets {$(CLOCK_TAP_NETS)} -max_skew 30
+
+# Chains 8 and 9 stitched again by clock leaf once the tree is final, before
+# hold repair, with a lockup latch after the divider's two registers
+export SCAN_RESTITCH_TCL = $(FLOW_SCRIPTS)/scan_restitch_top.tcl

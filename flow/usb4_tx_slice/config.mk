@@ -20,3 +20,8 @@ export MAX_ROUTING_LAYER = M6
 
 # Scan chains by placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch_slice.tcl
+
+# Scan chains stitched again by clock leaf once the tree is final, before
+# hold repair; the main chain's div2 and div4 segments in this order
+export SCAN_RESTITCH_TCL = $(FLOW_SCRIPTS)/scan_restitch_slice.tcl
+export SCAN_SEGMENTS ?= clk_div4 clk_div2
