@@ -33,6 +33,10 @@ set_load 5 [all_outputs]
 
 # Budget the div2 ports. In capture the top's slot registers can change on
 # the clk_tx edge that samples them, so the beats keep the same-edge minimum.
+# Release 1.3 derived -70 ps for the beats and rst_div from the test clock's
+# window in shift and tried it; the minima stand (constraints guide, "Slice
+# port budgets"). make report-clocks-flat checks the top's earliest data at
+# each slice against them (capture_beats, capture_rst_div).
 set div2_outside [at_mean_arrival div2]
 set beat_in [get_ports {in_data[*] in_kind[*] in_valid lane_state[*]}]
 set_input_delay {*}$div2_outside -max 3000 $beat_in

@@ -259,12 +259,35 @@ In ``shift`` the slice's ports get 3 ns against ``div2``, ``div4`` or
 ``clk_ring``, and the ring ports 5 ns. The minima are 0 except on the beats
 and ``rst_div``. In capture the divider is bypassed and ``slot_step`` and
 ``div_released`` hold whatever the chains left in them, so the top can change
-these inputs on the very edge that samples them. Their minima are then the
-same-edge figures of the clock plan, 30 - 115 = -85 ps for the beats and
-30 - 155 = -125 ps for ``rst_div``. The bypass leaves out the divider
-register's clock-to-output, and the bypass delay gives back only part of
-it, so the divided clocks land 24 to 30 ps earlier against ``clk_tx`` at SS
-in ``shift`` than in ``func``, which only adds hold margin.
+these inputs on the very edge that samples them. Their minimum is a
+same-edge figure.
+
+These minima come from the functional clock plan: 30 - 115 = -85 ps for
+the beats and 30 - 155 = -125 ps for ``rst_div``. In test mode, though, one
+clock serves the top and the slices through the bypass delay of release
+1.2, and ``make report-clocks-flat`` measures its window in shift. Release
+1.3 derived the minima again from that window. In release 1.2 (run 054) the
+top's earliest register and the slices' latest stood -79.0 ps apart at FF
+and -91.1 ps at SS. A flop's clock to output is at least 22.9 ps at FF and
+40.4 ps at SS: the kit's fastest SDFH, SLVT, at the smallest slew and load
+of its table. Data from the top therefore changes no earlier than -56.1 ps
+(FF) and -50.7 ps (SS) from the latest slice register, and so no earlier
+than that from the slices' mean. A minimum of -70 ps for both keeps 13.9 ps
+of that at FF.
+
+It was tried on the slice (``runs/057_scan_order_release_1_3.rst``). The
+test-mode capture class fell only from 508 to 495 hold buffers, about seven
+on each beat bit still; why 15 ps less of bound saved so few was not taken
+apart. The changed constraints also moved the slice's placement and clock
+tree: the worst ``div4`` to ``div2`` register pair inside a slice rose to
+119.9 ps against the 120 ps limit (release 1.2: 102.3 ps), and the test
+clock's spread in shift at SS to 120.3 ps, over the limit. The minima
+therefore stand at -85 ps and -125 ps. They lie below the derived -56.1 ps,
+so the top meets them with room. The flat clock report checks that in
+shift, at SS and FF: the earliest arrival of the top's data at each slice's
+input buffers against the slice's minimum (``capture_beats``,
+``capture_rst_div``). ``make report-clocks-flat-fails`` shows both checks
+failing on a minimum of +500 ps.
 
 The slice's sign-off configuration lists these budgets under
 ``[[timing.port]]``, so sign-off holds the SDC to them.

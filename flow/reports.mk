@@ -259,14 +259,17 @@ clocks_flat_must_fail = echo "report-clocks-flat-fails: expecting the $(1) repor
 # The report must fail on slice constraints that leave div2 and div4 no
 # window at the pins (tests/cases/slice_window_closed.sdc), on shift
 # constraints that hold test_mode at 0 (tests/cases/usb4_tx_shift_no_bypass.sdc),
-# and on shift constraints that budget the PHY words against the mean clk_tx
-# arrival at the top's registers (tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc)
+# on shift constraints that budget the PHY words against the mean clk_tx
+# arrival at the top's registers (tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc),
+# and on slice shift constraints whose beats may change only 500 ps after
+# the slice's clock (tests/cases/slice_shift_capture_late.sdc)
 report-clocks-flat-fails:
 	$(flat_check_inputs)
 	@mkdir -p $(FLAT_BUILD)
 	@$(call clocks_flat_must_fail,func,slow,window_closed,SLICE_SDC=tests/cases/slice_window_closed.sdc,pin_window,slice constraints with no pin window)
 	@$(call clocks_flat_must_fail,shift,fast,shift_no_bypass,TOP_SDC=tests/cases/usb4_tx_shift_no_bypass.sdc,bypass,test_mode held at 0)
 	@$(call clocks_flat_must_fail,shift,fast,shift_phy_on_clk_tx,TOP_SDC=tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc,phy[0-7]_clk,PHY words budgeted against clk_tx)
+	@$(call clocks_flat_must_fail,shift,fast,shift_capture_late,SLICE_SDC=tests/cases/slice_shift_capture_late.sdc,capture_beats,slice beats bound 500 ps late)
 
 # Power of each level by unit and by class (clock network of each clock,
 # registers, SRAMs, the slices and the rest), from the sign-off command's

@@ -249,13 +249,17 @@ check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 # (commit e68ed8d) or 1.0 (commit 1a96671, whose views came from its ECO).
 .PHONY: compare-release-views release-views
 
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 RELEASE_COMMIT ?= 1a96671
 RELEASE_VIEWS_TARGET := skew-eco-views
 RELEASE_VIEWS_FOLDER := abstract_eco
-else
+else ifeq ($(RELEASE),1.1)
 RELEASE_COMMIT ?= e68ed8d
+RELEASE_VIEWS_TARGET := views-slice
+RELEASE_VIEWS_FOLDER := abstract
+else
+RELEASE_COMMIT ?= dfe7a47
 RELEASE_VIEWS_TARGET := views-slice
 RELEASE_VIEWS_FOLDER := abstract
 endif

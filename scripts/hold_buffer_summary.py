@@ -95,6 +95,53 @@ def print_level(level, rows, changed):
           " has other clocks, mode or unit")
 
 
+# Release classes, as the run records of releases 1.2 and 1.3 tabulate them.
+# Each buffer falls into the first class whose rule it meets. The unit of a
+# buffer on a port path is "port NAME".
+def port_of(row):
+    return row["unit"][5:] if row["unit"].startswith("port ") else ""
+
+
+def in_slice(name):
+    return re.match(r"u_slice\d+/", name) is not None
+
+
+SLICE_CLASSES = [
+    ("PHY padding", lambda row: row["phy_class"] == "padding"),
+    ("PHY outputs, functional bound", lambda row: row["phy_class"] == "functional"),
+    ("beats and rst_div, test-mode capture",
+     lambda row: re.match(r"(in_data|in_kind|in_valid|lane_state|rst_div)\b", port_of(row)) is not None),
+    ("scan chain hops and scan ports",
+     lambda row: row["mode"] == "shift" or re.match(r"scan_", port_of(row)) is not None),
+    ("ring inputs", lambda row: port_of(row).startswith("ring_")),
+    ("other functional", lambda row: True),
+]
+
+TOP_CLASSES = [
+    ("PHY padding", lambda row: row["phy_class"] == "padding"),
+    ("PHY outputs, functional bound", lambda row: row["phy_class"] == "functional"),
+    ("transport inputs", lambda row: port_of(row).startswith("tp")),
+    ("ring inputs", lambda row: row["mode"] == "func" and (port_of(row).startswith("ring_") or port_of(row) == "rst_ring_n")),
+    ("shift, between the top and the slices",
+     lambda row: row["mode"] == "shift" and (in_slice(row["start"]) or in_slice(row["end"]))),
+    ("shift, inside the top", lambda row: row["mode"] == "shift"),
+    ("other functional", lambda row: True),
+]
+
+
+def release_classes(level, rows, classes):
+    counts = Counter()
+    for row in rows:
+        for name, rule in classes:
+            if rule(row):
+                counts[name] += 1
+                break
+    print(f"hold_buffer_summary: {level} by release class")
+    for name, _ in classes:
+        print(f"  {counts[name]:6d}  {name}")
+    return counts
+
+
 def main():
     folder, slice_level, top_level, copies = Path(sys.argv[1]), sys.argv[2], sys.argv[3], int(sys.argv[4])
     delays = {slice_level: sys.argv[5] if len(sys.argv) > 5 else "", top_level: sys.argv[6] if len(sys.argv) > 6 else ""}
@@ -110,6 +157,7 @@ def main():
         classify_phy(level, rows, functional_bound)
         write_level(folder, level, rows)
         print_level(level, rows, changed)
+        release_classes(level, rows, SLICE_CLASSES if level == slice_level else TOP_CLASSES)
         totals[level] = len(rows)
         phy_totals[level] = sum(row["phy_class"] == "padding" for row in rows)
         print()

@@ -317,8 +317,22 @@ proc read_slice_constraints {file} {
     proc set_clock_latency {args} {
       dict set ::latency [lindex $args end] [lindex $args end-1]
     }
+    set input_min {}
+    proc set_input_delay {args} {
+      set index [lsearch -exact $args -min]
+      if {$index < 0 || ![string is double -strict [lindex $args $index+1]]} {
+        return
+      }
+      set ports [lindex $args end]
+      if {[lindex $ports 0] ne "get_ports"} {
+        return
+      }
+      foreach port [concat {*}[lrange $ports 1 end]] {
+        dict set ::input_min $port [lindex $args $index+1]
+      }
+    }
     foreach command {create_generated_clock set_clock_transition set_propagated_clock set_timing_derate
-      set_case_analysis set_driving_cell set_load set_input_delay set_output_delay set_input_transition
+      set_case_analysis set_driving_cell set_load set_output_delay set_input_transition
       set_max_transition set_max_capacitance set_max_fanout set_units set_false_path set_multicycle_path
       set_max_delay set_min_delay} {
       proc $command {args} {}
@@ -339,7 +353,7 @@ proc read_slice_constraints {file} {
     error "$file: $message"
   }
   set result [list clocks [$reader eval {set clocks}] uncertainty [$reader eval {set uncertainty}] \
-    latency [$reader eval {set latency}]]
+    latency [$reader eval {set latency}] input_min [$reader eval {set input_min}]]
   interp delete $reader
   return $result
 }
@@ -454,12 +468,17 @@ if {$root ne ""} {
 # launch div2 and div4, so they are kept apart.
 set groups {}
 set divider {}
+set divider_latches {}
 foreach item [dict get $sinks clk_tx] {
   lassign $item name slice macro
   if {$slice ne ""} {
     dict lappend groups "clk_tx $slice" $name
   } elseif {[string match {u_clkdiv.div[24]_q*} $name]} {
     lappend divider $name
+  } elseif {[string match scan_lockup_leaf_* $name]} {
+    # The scan chain's lockup latch after the divider's registers hangs on
+    # their clock net (floorplan document, "Scan chains")
+    lappend divider_latches $name
   } elseif {$macro} {
     dict lappend groups "clk_tx sram" $name
   } else {
@@ -478,12 +497,24 @@ proc arrivals {names} {
   return [lmap name $names {set ::at($name)}]
 }
 
+# The scan lockup latch after the divider's registers shares their clock net
+if {[llength $divider_latches] > 0} {
+  lassign [span [arrivals $divider]] low high
+  lassign [span [arrivals $divider_latches]] latch_low latch_high
+  check divider_latch [expr {$latch_low >= $low - 10 && $latch_high <= $high + 10}] \
+    [format "%d scan lockup latches at %.1f to %.1f ps, with the divider's registers at %.1f to %.1f ps" \
+      [llength $divider_latches] $latch_low $latch_high $low $high]
+}
+
 puts [format "%-22s %6s %9s %9s %9s" group sinks min_ps max_ps spread_ps]
 proc group_line {label names} {
   lassign [span [arrivals $names]] low high
   puts [format "%-22s %6d %9.1f %9.1f %9.1f" $label [llength $names] $low $high [expr {$high - $low}]]
 }
 group_line "clk_tx divider" $divider
+if {[llength $divider_latches] > 0} {
+  group_line "clk_tx divider latch" $divider_latches
+}
 foreach label [lsort -dictionary [dict keys $groups]] {
   group_line $label [dict get $groups $label]
 }
@@ -503,9 +534,9 @@ proc domain {clock {where all}} {
 # Spread of clk_tx with the divider's two registers, whose miss passes while
 # the pending list carries it
 proc check_divider {others} {
-  global divider skew_limit divider_key
+  global divider divider_latches skew_limit divider_key
   lassign [span [arrivals $others]] low high
-  lassign [span [concat [arrivals $others] [arrivals $divider]]] all_low all_high
+  lassign [span [concat [arrivals $others] [arrivals $divider] [arrivals $divider_latches]]] all_low all_high
   lassign [span [arrivals $divider]] divider_low divider_high
   set detail [format "%.1f ps, %.1f to %.1f ps with the divider's two registers at %.1f to %.1f ps, %.1f to %.1f ps ahead of the rest" \
     [expr {$all_high - $all_low}] $all_low $all_high $divider_low $divider_high \
@@ -620,6 +651,102 @@ if {$mode eq "shift"} {
     [format "%.1f ps, %.1f to %.1f ps over %d registers" [expr {$high - $low}] $low $high [llength $names]] \
     $shift_skew_key
   check_divider $full_rate
+
+  # Test-mode capture into the slices. The slice's shift constraints let the
+  # beats and rst_div change a bound before its mean register arrival behind
+  # clk_div2 and clk_div4; the slice is repaired and signed off for data no
+  # earlier. The top's data must keep to it: at each slice's input buffer,
+  # the earliest arrival less that mean, against the bound.
+  set capture_problem ""
+  if {[catch {
+    set bounds [dict get $slice_constraints input_min]
+  } message]} {
+    set capture_problem "no -min input delays from $::env(SLICE_SDC): $message"
+  }
+  foreach {class patterns pin_name} {
+    beats {in_data[*] in_kind[*] in_valid lane_state[*]} clk_div2
+    rst_div {rst_div} clk_div4
+  } {
+    if {$capture_problem ne ""} {
+      check capture_$class 0 $capture_problem
+      continue
+    }
+    set bound ""
+    foreach pattern $patterns {
+      if {![dict exists $bounds $pattern]} {
+        set bound ""
+        break
+      }
+      set value [dict get $bounds $pattern]
+      set bound [expr {$bound eq "" ? $value : min($bound, $value)}]
+    }
+    if {$bound eq ""} {
+      check capture_$class 0 "$::env(SLICE_SDC) gives no -min input delay for each of $patterns"
+      continue
+    }
+    set worst ""
+    set worst_at ""
+    set missing {}
+    set counted 0
+    foreach slice $slices {
+      set references {}
+      foreach name [dict get $behind $pin_name] {
+        if {[slice_of $name] ne $slice} {
+          continue
+        }
+        set pin [get_pins $name]
+        lappend references [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      }
+      if {[llength $references] == 0} {
+        lappend missing "$slice: no register behind $pin_name"
+        continue
+      }
+      set reference [expr {[tcl::mathop::+ {*}$references] / [llength $references]}]
+      foreach pattern $patterns {
+        set ports [get_pins -quiet $slice/$pattern]
+        if {[llength $ports] == 0} {
+          lappend missing "$slice/$pattern"
+          continue
+        }
+        foreach port $ports {
+          set loads {}
+          foreach load [get_fanout -from $port -levels 1] {
+            if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input" \
+              && [slice_of [get_full_name $load]] eq $slice} {
+              lappend loads $load
+            }
+          }
+          if {[llength $loads] == 0} {
+            lappend missing "[get_full_name $port] without a load"
+            continue
+          }
+          foreach load $loads {
+            foreach side {arrival_min_rise arrival_min_fall} {
+              set value [get_property $load $side]
+              if {![string is double -strict $value]} {
+                lappend missing "[get_full_name $load] without $side"
+                continue
+              }
+              set delay [expr {$value - $reference}]
+              incr counted
+              if {$worst eq "" || $delay < $worst} {
+                set worst $delay
+                set worst_at [get_full_name $port]
+              }
+            }
+          }
+        }
+      }
+    }
+    if {[llength $missing] > 0 || $worst eq ""} {
+      check capture_$class 0 "[llength $missing] pins or slices without a figure, as [join [lrange $missing 0 2] {, }]"
+      continue
+    }
+    check capture_$class [expr {$worst >= $bound}] \
+      [format "earliest data %+.1f ps from the mean register arrival behind %s, at %s, over %d arrivals in %d slices;\
+        the slice's shift constraints allow %+.1f ps" $worst $pin_name $worst_at $counted [llength $slices] $bound]
+    set capture($class) $worst
+  }
 
   # Read the PHY words' shift budget from the top's limits
   set budget_problem ""
@@ -801,10 +928,12 @@ if {$mode eq "shift"} {
 
   # Figures for the records
   lassign [span [arrivals $divider]] divider_low divider_high
-  puts [format "clocks_flat_shift %s skew_tx %.1f top %.1f %.1f slices %.1f %.1f divider %.1f %.1f skew_ring %.1f phy_hold %s phy_setup %s" \
+  puts [format "clocks_flat_shift %s skew_tx %.1f top %.1f %.1f slices %.1f %.1f divider %.1f %.1f skew_ring %.1f phy_hold %s phy_setup %s capture_beats %s capture_rst_div %s" \
     $corner [expr {$tx_high - $tx_low}] $top_low $top_high $slices_low $slices_high $divider_low $divider_high \
     $skew(clk_ring) [expr {$hold_worst eq "" ? "-" : [format %.1f $hold_worst]}] \
-    [expr {$setup_worst eq "" ? "-" : [format %.1f $setup_worst]}]]
+    [expr {$setup_worst eq "" ? "-" : [format %.1f $setup_worst]}] \
+    [expr {[info exists capture(beats)] ? [format %.1f $capture(beats)] : "-"}] \
+    [expr {[info exists capture(rst_div)] ? [format %.1f $capture(rst_div)] : "-"}]]
   finish
 }
 # Insertion from the clk_tx pin

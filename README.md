@@ -142,7 +142,7 @@ its changes reach. Other targets:
 | `make gds-top`, `eco-top`, `report-clocks` | the top to GDS, its hold ECO (threshold swaps, then buffer chains routed incrementally), and its clock report at both corners |
 | `make report-power`, `report-power-fails` | power of both levels by unit and by class from the sign-off command's TT run, and the table seen failing |
 | `make report-hold-buffers`, `report-hold-buffers-fails` | every hold and padding buffer of both levels by mode, corner, clocks and unit or port, and the report seen failing |
-| `make compare-release-views` | the routed slice against release 1.1's slice views (`RELEASE=1.0` for release 1.0's), built once from the release's commit |
+| `make compare-release-views` | the routed slice against release 1.2's slice views (`RELEASE=1.1` or `1.0` for older ones), built once from the release's commit |
 | `make signoff` | every level rebuilt from a clean build, the sign-off command with its release bars on both levels, and the project's checks and reports |
 | `make picture`, `picture-fails` | the layout pictures of the top and the slice from their GDS and DEF, and the picture seen failing |
 | `make flat-timing`, `flat-timing-fails` | flat timing across the hierarchy, and the report seen failing |
