@@ -81,3 +81,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 054,usb4_tx,signoff,0.028,0.000,0.012,0,0,4924,19036,make signoff --release at dfe7a47 from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.2; DEFs equal to run 053; utilization 71.6%; power 56.7 mW top / 3.21 mW slice
 055,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME) on dfe7a47: 4 of 4 steps passed in 17 min
 056,usb4_tx,signoff,0.013,0.000,0.011,0,0,4894,18971,make signoff --release at e68ed8d (release 1.1) from a clean clone again: both levels SIGNOFF PASS; 12 of 12 steps; DEFs equal to run 051
+057a,usb4_tx_slice,cts,,,,,,,,make trial-slice-cts from release 1.2's placed slice with the chains stitched again by clock leaf: 636 hold buffers at the tree with div4 first and 645 with div2 first (13 against 15 on scan hops and scan_out)
+057b,usb4_tx,route,-0.063,-0.476,0.002,,,,,first layouts of release 1.3 (div2 segment first; beats and rst_div minima -70 ps): slice 774 hold buffers at 68.4%; top setup -63.5 ps on scan_out[4] in the flow's extraction since the chain ended across the slice from its pin
+057c,usb4_tx,signoff,0.007,0.000,0.009,0,0,4878,19036,div4 segment first and chains ending at scan_out; minima -70 ps: slice failed only sdc (budget still -85/-125) and record; top failed only levels and record; flat clock report: crossing pair 119.9 ps and shift spread 120.3 ps at SS (fail); block 8153 hold buffers; minima reverted
+057d,usb4_tx,signoff,0.028,0.000,0.012,0,0,4867,19036,release 1.3 layouts: signoff --record SIGNOFF PASS at both levels; block 9127 hold buffers (slice 896 with 53 on scan hops; top 1959 with 235 inside); slice 68.8% and 3.14 mW; top 56.4 mW; flat clocks and scan-sim passed

@@ -8,97 +8,103 @@ Reed-Solomon parity, frames, deskews and gears its lane down to 110-bit PHY
 words. Eight slices (one hardened partition placed eight times) sit along the
 south edge; the two ports' logic and eight SRAMs sit along the north edge.
 
-![Routed top level of release 1.2](doc/images/usb4_tx_routed.png)
+![Routed top level of release 1.3](doc/images/usb4_tx_routed.png)
 
-*The routed top of release 1.2 (run 053), drawn by `make picture` from its final GDS: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
+*The routed top of release 1.3 (run 057), drawn by `make picture` from its final GDS: the slices outlined in yellow along the south edge, the SRAMs in white, the `clk_tx`, `div2` and `div4` trunks in red along the slice row, and the signal wires coloured by layer over dim power straps.*
 
 The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
-**Release 1.2 is commit dfe7a47.** It recovers the slice area that release
-1.1 spent on padding its PHY outputs for a scan-shift hold budget: the top's
-locked limits now time the PHY words against `phy{s}_clk` at the pin in both
-modes, the padding is gone, and each slice fills 71.6% of its core
-(release 1.1: 73.0%). A delay in the bypass leg of the divided clocks keeps
-the test clock of the scan shift mode within the 120 ps skew limit, which
-the flat clock report now checks. Its run, run 054, is `make signoff` from a
-clean clone of dfe7a47 with an empty `build/`
-([doc/release.rst](doc/release.rst), `runs/054_release_1_2.rst`). The work
-behind it is in `runs/053_area_release_1_2.rst`. CI (`.ci/run` with an
-empty HOME) passed 4 of 4 steps on dfe7a47 (run 055). Releases 1.1 (commit
-e68ed8d) and 1.0 (commit 1a96671) stay buildable from their commits with
-`make signoff`: release 1.1's run was repeated from a clean clone after
-1.2 was cut (run 056, SIGNOFF PASS, layouts equal to run 051), and release
-1.0's run 047 was not repeated. The repository carries no tags. Figures below come from run
-053, whose recorded sign-off figures run 054 compared, unless the table
-names another; `runs/runs.csv` lists every run and `runs/signoff.csv` the
-sign-off command's recorded figures. The commits after dfe7a47 change
-documents and run records only.
+**Release 1.3 is being cut.** It recovers the hold buffers that the scan
+chains' hops took: each slice chain and the top's chains 8 and 9 are now
+stitched again once the clock tree is final, by clock leaf, so that
+consecutive flops share the net that drives their clock pins
+([doc/floorplan.rst](doc/floorplan.rst), "Scan chains"). The block's hold
+buffers fell from 19,267 to 9,127 at the same pins, RTL, limits and bench.
+The work and its trials are in `runs/057_scan_order_release_1_3.rst`, and
+its release run, `make signoff` from a clean clone with an empty `build/`,
+is recorded in [doc/release.rst](doc/release.rst) once it has run. Release
+1.2 is commit dfe7a47 (run 054), release 1.1 commit e68ed8d (runs 051 and
+056) and release 1.0 commit 1a96671 (run 047, not repeated), each
+buildable from its own commit with `make signoff`. The repository carries
+no tags. Figures below come from run 057, whose sign-off figures
+`runs/signoff.csv` records, unless the table names another; `runs/runs.csv`
+lists every run.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 053 |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, gatesim 24 of 24 | run 053 |
-| slice utilization | <= 72% (plan 70%) | 71.6% (release 1.1: 73.0%) | `make check-floorplan`, run 053 |
-| PHY padding buffers, every slice and the top | 0 | 0 (release 1.1: 759 in each slice) | `make report-hold-buffers`, run 053 |
-| hold and padding buffers, top + 8 slices | < release 1.1 | 19,267 (release 1.1: 23,422) | same |
-| slice power at TT, `workload` run | <= 4.5 mW | 3.21 mW (release 1.1: 3.30) | run 053 |
-| top power at TT, slices and SRAMs included | <= 80 mW | 56.7 mW (release 1.1: 57.7) | run 053 |
-| top's own share (`power_mw - macro_power_mw`) | recorded | 24.3 mW (release 1.1: 24.5) | run 053 |
-| slice setup / hold, worst of both modes | >= 0 | +148.6 ps / +5.2 ps (release 1.1: +149.6 / +4.1) | run 053 |
-| top setup / hold, worst of both modes | >= 0 | +28.4 ps (func SS) / +11.7 ps (FF) (release 1.1: +13.1 / +10.6) | run 053 |
-| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 053 |
-| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 053 |
-| top IR drop, SRAMs at their model's figure | <= 2% | 0.78% VDD, 0.74% VSS | run 053 |
-| slice IR drop | <= 1% | 0.20% | run 053 |
-| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 1.06% VDD / 1.02% VSS (top 0.86% / 0.83%, slice 0.20% / 0.19%) | run 053 |
-| flat timing, both modes, SS and FF | >= 0 | all met; worst +24.5 ps setup (func SS), +8.7 ps hold (FF) | `make flat-timing`, run 053 |
-| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 551.1 / 307.7 ps | `make report-clocks-flat`, run 053 |
-| insertion to divided-clock flops, SS / FF | <= 765 ps | 604.4 / 335.6 ps | same |
-| skew within clk_tx, SS / FF | <= 120 ps | 76.2 / 67.4 ps, the divider's two registers aside (listed) | same |
-| skew within div2, div4, clk_ring, SS | <= 120 ps | 28.0, 11.9, 31.0 ps | same |
-| skew at crossing register pairs, SS | <= 120 ps | at most 102.3 ps | same |
-| skew of the test clock in scan shift, SS / FF | <= 120 ps | 109.5 / 79.0 ps (release 1.1: 183.1 / 100.8) | same |
-| PHY words against `phy{s}_clk` in shift, hold, SS / FF | >= 0 | +125.7 / +49.0 ps | same |
-| latency, routed (`make report-latency`) | <= 23 ns | 21.00 ns SS, 20.74 ns FF | run 053 |
-| latency, lane alignment, throughput in the bench | <= 23 ns, <= 1 word, >= 120 Gb/s | 20.5 ns, 1 word, 120.7 Gb/s | run 053 |
-| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 053 |
-| SLVT share | <= 35% | slice 0.1%, top 4.2% | `scripts/check_vt.tcl`, run 053 |
-| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures within | `make compare-views`, run 053 |
-| coverage and mutants, both levels | 90%; 26 of 30 / 14 of 20 | passed | run 053 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 057 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, gatesim 24 of 24 | run 057 |
+| scan hop class, each slice / inside the top | <= 200 / <= 320 | 53 / 235 (release 1.2: 1,399 / 641) | `make report-hold-buffers`, run 057 |
+| hold and padding buffers, top + 8 slices | < 10,000 | 9,127 (release 1.2: 19,267) | same |
+| PHY padding buffers, every slice and the top | 0 | 0 | same |
+| slice utilization | 68% to 72% (plan 70%) | 68.8% (release 1.2: 71.6%) | `make check-floorplan`, run 057 |
+| slice power at TT, `workload` run | <= 4.5 mW, <= release 1.2 | 3.14 mW (release 1.2: 3.21) | run 057 |
+| top power at TT, slices and SRAMs included | <= 80 mW, <= release 1.2 | 56.4 mW (release 1.2: 56.7) | run 057 |
+| top's own share (`power_mw - macro_power_mw`) | recorded | 24.5 mW (release 1.2: 24.3) | run 057 |
+| slice setup / hold, worst of both modes | >= 0 | +147.8 ps / +5.3 ps (release 1.2: +148.6 / +5.2) | run 057 |
+| top setup / hold, worst of both modes | >= 0 | +27.8 ps (func SS) / +11.9 ps (FF) (release 1.2: +28.4 / +11.7) | run 057 |
+| die area (goal at RTL freeze) | top 92,757 um2, slice 3,509 um2 | 92,756.8 / 3,508.5 um2 (609.12 x 152.28, 69.12 x 50.76 um) | run 057 |
+| channels between slices | <= 10 um | 6.048 um | `make check-floorplan`, run 057 |
+| flat timing, both modes, SS and FF | >= 0 | all met; worst +23.3 ps setup (func SS), +11.5 ps hold (FF) | `make flat-timing`, run 057 |
+| insertion to full-rate flops and SRAMs, SS / FF | <= 650 ps | 549.0 / 306.2 ps | `make report-clocks-flat`, run 057 |
+| insertion to divided-clock flops, SS / FF | <= 765 ps | 603.7 / 335.5 ps | same |
+| skew within clk_tx, SS / FF | <= 120 ps | 80.8 / 69.2 ps, the divider's two registers and its lockup latch aside (listed) | same |
+| skew within div2, div4, clk_ring, SS | <= 120 ps | 24.4, 8.1, 28.8 ps | same |
+| skew at crossing register pairs, SS | <= 120 ps | at most 98.8 ps | same |
+| skew of the test clock in scan shift, SS / FF | <= 120 ps | 103.9 / 80.8 ps | same |
+| PHY words against `phy{s}_clk` in shift, hold, SS / FF | >= 0 | +123.5 / +47.5 ps | same |
+| top's beats and `rst_div` against the slices' minima in shift, FF | >= -85 / -125 ps | +17.7 / +71.2 ps | same |
+| IR drop, latency, SLVT, timing models | as in release 1.2 | from the release run | [doc/release.rst](doc/release.rst) |
+| latency, lane alignment, throughput in the bench | <= 23 ns, <= 1 word, >= 120 Gb/s | 20.5 ns, 1 word, 120.7 Gb/s | run 057 |
+| scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 057 |
+| coverage and mutants, both levels | 90%; 26 of 30 / 14 of 20 | passed | run 057 |
 
 The power by unit and by class is in the specification's power section
 ([doc/spec.rst](doc/spec.rst)).
 
 ## Status
 
-Closed in release 1.2: the slice utilization (row
-`floorplan:usb4_tx_slice:utilization` removed from `tb/pending`), the PHY
-padding, the attribution of every hold buffer by class at both levels
-(`make report-hold-buffers`), the shift mode of the flat clock report, the
-test clock's skew in shift, and the review rows A1 to A4 and D1 to D6
-([doc/design_review.rst](doc/design_review.rst)).
+Closed in release 1.3: the scan hop classes (53 buffers in each slice
+against 1,399, and 235 inside the top against 641), the block's hold
+buffers under 10,000, slice and top power no higher than release 1.2's,
+the slice's utilization inside the plan's window without a new outline,
+and the review rows S1 to S3 ([doc/design_review.rst](doc/design_review.rst)).
+The test-mode capture minima of the beats and `rst_div` were derived again
+from the test clock's window, tried at -70 ps and kept at -85 and -125 ps;
+the flat clock report now checks the top's data against them
+([doc/constraints.rst](doc/constraints.rst)). Closed in release 1.2: the
+PHY padding, the attribution of every hold buffer by class, and the shift
+mode of the flat clock report with the test clock's skew.
 
 The row that stays in `tb/pending`, the one pending list:
 
 - `clocks_divider_skew`, the project's flat clock report: the divider's own
-  two registers take `clk_tx` at the pin and stand about 410 to 490 ps ahead
-  of the rest of `clk_tx` at SS, in both modes. Three trees were tried
-  (`runs/038_divider_skew_trials.rst`, [doc/clocking.rst](doc/clocking.rst)).
+  two registers take `clk_tx` at the pin and stand about 407 to 488 ps ahead
+  of the rest of `clk_tx` at SS, in both modes, and since release 1.3 the
+  scan lockup latch that follows them in chain 8 shares their clock net.
+  Three trees were tried (`runs/038_divider_skew_trials.rst`,
+  [doc/clocking.rst](doc/clocking.rst)).
 
 Weaknesses found and not mended:
 
-- Each slice keeps 79 hold buffers on its PHY outputs for the functional
-  bound (words at least 38 ps after `phy_clk` at FF), which the plan keeps.
-- The top's hold buffers on `scan_in[7:0]` (178) keep about 100 ps of hold
-  at FF once routed and were not investigated; the top's buffer classes move
-  by up to 250 between layouts of the same constraints.
-- The slice's shift-mode scan chain hops took 1,399 hold buffers, against
-  1,279 in release 1.1 and 818 in release 1.0, since the clock gates of
-  release 1.1 widened the slice's skew.
-- The worst crossing pair rose from 98.3 to 102.3 ps, and the top's hold at
-  SS from +30.4 to +23.6 ps; neither is a worst slack of its mode.
+- Each slice keeps 102 hold buffers on its PHY outputs for the functional
+  bound (release 1.2: 79), which the plan keeps.
+- The slice's functional classes rose by 129 buffers as the scan hops left
+  (skew line entry to entry: 7 to 65). The report classes a buffer by its
+  worst path, so a buffer that served a hop and a functional path counted
+  as a scan buffer before; this reading was not checked buffer by buffer.
+- The nine hold buffers out of chain 8's lockup latch keep 174.7 ps of hold
+  at SS in the final timing, which does not need them.
+- The top's buffers on `scan_in[7:0]` (146, release 1.2: 178) keep at least
+  20.8 ps of hold at FF and were not investigated; the top's buffer classes
+  move by up to 250 between layouts of the same constraints.
+- The top's setup, hold at SS and flat setup ended 0.6, 3.1 and 1.2 ps
+  below release 1.2's, and the scan hop into the divider's register is now
+  the top's second setup path (+28.6 ps); `runs/057_scan_order_release_1_3.rst`
+  gives each path.
+- The test-mode capture class stays at 507 buffers in each slice.
 - An off slot still clocks the whole skew line at every frame advance, about
   1 mW in each off slice (design review G10).
 - Four mutants survive the sign-off command's draws, all judged equivalent
