@@ -96,7 +96,11 @@ The divider's own two registers stand 414 to 479 ps ahead of the rest of
 pin. The next section shows why no tree can bring them into the band. Their
 paths from ``div_stop`` and ``div_clear`` are timed as usual and meet setup
 and hold, and their outputs are the source of the divided clocks, so every
-path that they launch is timed as a ``div2`` or ``div4`` path.
+path that they launch is timed as a ``div2`` or ``div4`` path. Since release
+1.3 the scan chain's lockup latch that follows them (``scan_lockup_leaf_0``,
+floorplan document, "Scan chains") hangs on their clock net as well; the
+clock reports list it with them and check that it lands within 10 ps of
+them (``divider_latch``).
 
 Divider registers and the skew band
 -----------------------------------
@@ -217,9 +221,11 @@ check                              limit
 ``tx_insertion``                   latest full-rate register or SRAM pin, 650 ps
 ``divided_insertion``              latest ``div2`` or ``div4`` register, 765 ps
 ``skew_*``                         spread of each clock's registers, 120 ps
-``skew_clk_tx_divider``            ``clk_tx`` with the divider's two registers,
-                                   120 ps, unless ``tb/pending`` lists
-                                   ``clocks_divider_skew``
+``skew_clk_tx_divider``            ``clk_tx`` with the divider's two registers and
+                                   the lockup latch on their net, 120 ps, unless
+                                   ``tb/pending`` lists ``clocks_divider_skew``
+``divider_latch``                  a scan lockup latch on the divider's clock net
+                                   within 10 ps of the divider's registers
 ``pairs *``                        every register pair on a timing path between two
                                    of ``clk_tx``, ``div2`` and ``div4``, capture
                                    less launch arrival within 120 ps either way
@@ -352,7 +358,7 @@ check                              limit
 ``skew_clk_tx``                    spread of ``clk_tx`` over every register and
                                    SRAM clock pin of the top and of the eight
                                    slices together, the divider's two registers
-                                   aside, 120 ps
+                                   and their lockup latch aside, 120 ps
 ``skew_clk_ring``                  spread of ``clk_ring``, 120 ps
 ``skew_clk_tx_divider``            as in the functional mode
 ``phy_budget``                     the shift budget of the PHY words read from the
@@ -361,6 +367,12 @@ check                              limit
                                    ``phy{s}_active`` against ``phy{s}_clk`` at
                                    the pins, at least 0, for every slice
 ``pin_window``                     as in the functional mode
+``capture_beats``,                 the earliest arrival of the top's data at each
+``capture_rst_div``                slice's input buffers of the beats and of
+                                   ``rst_div``, less the mean arrival of the slice's
+                                   registers behind ``clk_div2`` and ``clk_div4``, at
+                                   least the slice's minimum input delay in shift
+                                   (constraints guide, "Slice port budgets")
 =================================  ==================================================
 
 The SRAM clock pins are counted in ``skew_clk_tx``, because their clock

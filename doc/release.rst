@@ -8,11 +8,70 @@ signoff`` with an empty ``build/``.
 =========  ========  ==================================================
 release    commit    run of ``make signoff`` from a clean clone
 =========  ========  ==================================================
+1.3        768e01b   run 058 (``runs/058_release_1_3.rst``)
 1.2        dfe7a47   run 054 (``runs/054_release_1_2.rst``)
 1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``), repeated as
                      run 056
 1.0        1a96671   run 047 (``runs/047_release.rst``)
 =========  ========  ==================================================
+
+Release 1.3
+-----------
+
+Release 1.3 recovers the hold buffers that the scan chains' hops took. Each
+slice chain and the top's chains 8 and 9 are stitched again once the clock
+tree is final, by clock leaf, so that consecutive flops share the net that
+drives their clock pins (:doc:`floorplan`, "Scan chains"). In the slice the
+``div4`` flops come first and the ``div2`` flops end beside ``scan_out``. In
+chain 8 a lockup latch follows the divider's two registers. The pins, RTL,
+locked limits, bench, reference model and ``[power]`` settings are those of
+release 1.2. The slice keeps release 1.2's placement and tree and its
+outline. The review rows S1 to S3 are in :doc:`design_review`.
+
+Its run, ``make signoff`` from a clean clone of commit 768e01b with an
+empty ``build/`` (run 058, ``runs/058_release_1_3.rst``), gave SIGNOFF PASS
+with the release bars at both levels, and all 12 steps passed. Its rebuilt
+layouts equal those of run 057 byte for byte. Release 1.2's commit was
+built again in this session (slice views and the top with its hold ECO, in
+a worktree under ``build/release_1.2``), and its hold-buffer classes equal
+run 053's.
+
+=============================================  ===============  ===============
+figure                                         release 1.2      release 1.3
+=============================================  ===============  ===============
+hold and padding buffers, top + 8 slices       19,267           9,127
+scan hop class, each slice / inside the top    1,399 / 641      53 / 235
+slice utilization (68% to 72%)                 71.6%            68.8%
+slice power at TT (limit 4.5 mW)               3.21 mW          3.14 mW
+top power at TT, slices and SRAMs (80 mW)      56.7 mW          56.4 mW
+top's own share                                24.3 mW          24.5 mW
+top setup / hold, worst                        +28.4 / +11.7    +27.8 / +11.9
+slice setup / hold, worst                      +148.6 / +5.2    +147.8 / +5.3
+flat timing, worst setup / hold                +24.5 / +8.7 ps  +23.3 / +11.5 ps
+insertion, full-rate / divided, SS             551.1 / 604.4    549.0 / 603.7
+skew in clk_tx / at crossings, SS              76.2 / 102.3 ps  80.8 / 98.8 ps
+test clock spread in shift, SS / FF            109.5 / 79.0     103.9 / 80.8
+=============================================  ===============  ===============
+
+What changed: the second stitch of the chains after the tree
+(``flow/scripts/scan_restitch_slice.tcl``, ``scan_restitch_top.tcl``), the
+trial target of the slice's tree stage (``make trial-slice-cts``), the
+release classes of ``make report-hold-buffers``, the clock reports' place for
+the lockup latch, and the flat clock report's check of the top's data
+against the slices' test-mode capture minima. Those minima were derived
+again from the test clock's window and tried at -70 ps; they stand at -85
+and -125 ps (:doc:`constraints`). The work, the trials and every class
+before and after are in ``runs/057_scan_order_release_1_3.rst``.
+
+The row ``clocks_divider_skew`` stays in ``tb/pending``.
+
+Weaknesses: the slice's functional classes rose by 129 buffers as the hops
+left, the nine buffers out of chain 8's lockup latch are more than the final
+timing needs, the top's setup, hold at SS and flat setup ended 0.6, 3.1
+and 1.2 ps below release 1.2's, and the test-mode capture class stays at 507
+buffers in each slice. The weaknesses of release 1.2 that concern the PHY
+functional buffers, the skew line's off slots, the model, the mutants and
+the LANE_CFG receiver stand.
 
 Release 1.2
 -----------

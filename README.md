@@ -16,21 +16,23 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
-**Release 1.3 is being cut.** It recovers the hold buffers that the scan
-chains' hops took: each slice chain and the top's chains 8 and 9 are now
-stitched again once the clock tree is final, by clock leaf, so that
+**Release 1.3 is commit 768e01b.** It recovers the hold buffers that the
+scan chains' hops took: each slice chain and the top's chains 8 and 9 are
+now stitched again once the clock tree is final, by clock leaf, so that
 consecutive flops share the net that drives their clock pins
 ([doc/floorplan.rst](doc/floorplan.rst), "Scan chains"). The block's hold
 buffers fell from 19,267 to 9,127 at the same pins, RTL, limits and bench.
-The work and its trials are in `runs/057_scan_order_release_1_3.rst`, and
-its release run, `make signoff` from a clean clone with an empty `build/`,
-is recorded in [doc/release.rst](doc/release.rst) once it has run. Release
-1.2 is commit dfe7a47 (run 054), release 1.1 commit e68ed8d (runs 051 and
-056) and release 1.0 commit 1a96671 (run 047, not repeated), each
-buildable from its own commit with `make signoff`. The repository carries
-no tags. Figures below come from run 057, whose sign-off figures
-`runs/signoff.csv` records, unless the table names another; `runs/runs.csv`
-lists every run.
+Its run, run 058, is `make signoff` from a clean clone of 768e01b with an
+empty `build/`: SIGNOFF PASS with the release bars at both levels, 12 of 12
+steps, layouts equal to run 057's ([doc/release.rst](doc/release.rst),
+`runs/058_release_1_3.rst`). The work and its trials are in
+`runs/057_scan_order_release_1_3.rst`. Release 1.2 is commit dfe7a47 (run
+054), release 1.1 commit e68ed8d (runs 051 and 056) and release 1.0 commit
+1a96671 (run 047); [doc/release.rst](doc/release.rst) says which of their
+runs were repeated. The repository carries no tags. Figures below come from
+run 057, whose sign-off figures `runs/signoff.csv` records and run 058
+compared, unless the table names another; `runs/runs.csv` lists every run.
+The commits after 768e01b change documents and run records only.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -56,7 +58,12 @@ lists every run.
 | skew of the test clock in scan shift, SS / FF | <= 120 ps | 103.9 / 80.8 ps | same |
 | PHY words against `phy{s}_clk` in shift, hold, SS / FF | >= 0 | +123.5 / +47.5 ps | same |
 | top's beats and `rst_div` against the slices' minima in shift, FF | >= -85 / -125 ps | +17.7 / +71.2 ps | same |
-| IR drop, latency, SLVT, timing models | as in release 1.2 | from the release run | [doc/release.rst](doc/release.rst) |
+| top IR drop, SRAMs at their model's figure | <= 2% | 0.72% VDD, 0.76% VSS | run 058 |
+| slice IR drop | <= 1% | 0.20% | run 058 |
+| IR drop at the specification's 4 mW per SRAM, both levels (`make report-ir`) | 3% per rail | 0.99% VDD / 1.04% VSS (top 0.79% / 0.85%, slice 0.20% / 0.19%) | run 058 |
+| latency, routed (`make report-latency`) | <= 23 ns | 20.83 ns SS, 20.66 ns FF | run 058 |
+| SLVT share | <= 35% | slice 0.1%, top 3.7% | `scripts/check_vt.tcl`, run 058 |
+| timing models against their routed levels, SS and FF | 5 ps or 2% | 412 figures within | `make compare-views`, run 058 |
 | latency, lane alignment, throughput in the bench | <= 23 ns, <= 1 word, >= 120 Gb/s | 20.5 ns, 1 word, 120.7 Gb/s | run 057 |
 | scan shift through every chain | all pass | 2 slice and 11 top chains | `make scan-sim`, run 057 |
 | coverage and mutants, both levels | 90%; 26 of 30 / 14 of 20 | passed | run 057 |
