@@ -31,7 +31,8 @@ outline. The review rows S1 to S3 are in :doc:`design_review`.
 Its run, ``make signoff`` from a clean clone of commit 768e01b with an
 empty ``build/`` (run 058, ``runs/058_release_1_3.rst``), gave SIGNOFF PASS
 with the release bars at both levels, and all 12 steps passed. Its rebuilt
-layouts equal those of run 057 byte for byte. Release 1.2's commit was
+layouts equal those of run 057 byte for byte. CI passed 4 of 4 steps on
+the same commit (run 059). Release 1.2's commit was
 built again in this session (slice views and the top with its hold ECO, in
 a worktree under ``build/release_1.2``), and its hold-buffer classes equal
 run 053's.

@@ -13,7 +13,9 @@ and so did every project step::
 
 The record check compared the figures with those of run 057 and passed at
 both levels (18 of 18 and 20 of 20 items). The lock check is not applicable
-in a clone outside the project's folder; ``make ci`` runs it.
+in a clone outside the project's folder; ``make ci`` runs it. CI
+(``.ci/run`` with an empty HOME, ``CI_CORES=6`` beside another run) passed 4
+of 4 steps on the same commit in 18 minutes (run 059).
 
 =================================  ==============================================
 step                               result

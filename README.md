@@ -25,7 +25,8 @@ buffers fell from 19,267 to 9,127 at the same pins, RTL, limits and bench.
 Its run, run 058, is `make signoff` from a clean clone of 768e01b with an
 empty `build/`: SIGNOFF PASS with the release bars at both levels, 12 of 12
 steps, layouts equal to run 057's ([doc/release.rst](doc/release.rst),
-`runs/058_release_1_3.rst`). The work and its trials are in
+`runs/058_release_1_3.rst`). CI (`.ci/run` with an empty HOME) passed 4 of
+4 steps on 768e01b (run 059). The work and its trials are in
 `runs/057_scan_order_release_1_3.rst`. Release 1.2 is commit dfe7a47 (run
 054), release 1.1 commit e68ed8d (runs 051 and 056) and release 1.0 commit
 1a96671 (run 047); [doc/release.rst](doc/release.rst) says which of their
