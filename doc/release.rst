@@ -12,7 +12,8 @@ release    commit    run of ``make signoff`` from a clean clone
 1.2        dfe7a47   run 054 (``runs/054_release_1_2.rst``)
 1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``), repeated as
                      run 056
-1.0        1a96671   run 047 (``runs/047_release.rst``)
+1.0        1a96671   run 047 (``runs/047_release.rst``), repeated as
+                     run 060
 =========  ========  ==================================================
 
 Release 1.3
@@ -135,7 +136,6 @@ Release 1.1
 Run 056 repeated ``make signoff`` from a clean clone of e68ed8d after
 release 1.2 was cut: SIGNOFF PASS with the release bars at both levels, all
 12 steps passed, and the rebuilt DEFs equal those of run 051 byte for byte.
-Release 1.0's run 047 was not repeated.
 
 Release 1.1 gates the clocks of the stripe buffer's SRAM banks and of the
 slices' skew lines (:doc:`spec`, "Clock gating" and "Power"), holds the SKEW
@@ -204,6 +204,13 @@ Release 1.0 is commit 1a96671. Its run, ``make signoff`` from a clean clone
 of that commit with an empty ``build/`` (run 047, ``runs/047_release.rst``),
 gave SIGNOFF PASS with the release bars at both levels, and every project
 check and report passed.
+
+Release 1.0's run was repeated as run 060, ``make signoff`` from a clean
+clone of 1a96671 with an empty ``build/`` during release 1.3's work: SIGNOFF
+PASS with the release bars at both levels, all 12 steps passed, and the
+record check passed against run 047's figures (18 of 18 and 19 of 19
+items). Run 047's layouts are gone with its build, so they were not
+compared byte for byte.
 
 What was released
 ~~~~~~~~~~~~~~~~~

@@ -87,3 +87,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 057d,usb4_tx,signoff,0.028,0.000,0.012,0,0,4867,19036,release 1.3 layouts: signoff --record SIGNOFF PASS at both levels; block 9127 hold buffers (slice 896 with 53 on scan hops; top 1959 with 235 inside); slice 68.8% and 3.14 mW; top 56.4 mW; flat clocks and scan-sim passed
 058,usb4_tx,signoff,0.028,0.000,0.012,0,0,4867,19036,make signoff --release at 768e01b from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.3; DEFs equal to run 057; record check 18 of 18 and 20 of 20
 059,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=6) on 768e01b: 4 of 4 steps passed in 18 min
+060,usb4_tx,signoff,,,,,,,,make signoff --release at 1a96671 (release 1.0) from a clean clone: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS; 12 of 12 steps; record check 18 of 18 and 19 of 19 against run 047

@@ -29,8 +29,9 @@ steps, layouts equal to run 057's ([doc/release.rst](doc/release.rst),
 4 steps on 768e01b (run 059). The work and its trials are in
 `runs/057_scan_order_release_1_3.rst`. Release 1.2 is commit dfe7a47 (run
 054), release 1.1 commit e68ed8d (runs 051 and 056) and release 1.0 commit
-1a96671 (run 047); [doc/release.rst](doc/release.rst) says which of their
-runs were repeated. The repository carries no tags. Figures below come from
+1a96671 (run 047, repeated from a clean clone as run 060: SIGNOFF PASS,
+12 of 12 steps, record check passed), each buildable from its own commit
+with `make signoff`. The repository carries no tags. Figures below come from
 run 057, whose sign-off figures `runs/signoff.csv` records and run 058
 compared, unless the table names another; `runs/runs.csv` lists every run.
 The commits after 768e01b change documents and run records only.
