@@ -47,6 +47,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# Spare clusters after hold repair, with every design cell locked
+export SPARE_TCL = $(FLOW_SCRIPTS)/spare_insert.tcl
+
 # Timing repair, margins in ps
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

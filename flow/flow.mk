@@ -105,9 +105,10 @@ $(BUILD_DIR)/$(SLICE)/synth/$(SLICE).v: $(call input,$(SLICE_FILES) $(SLICE_SDC)
 # top's clock tree hooks restart it from the tree only. Scripts that only
 # report or write views restart nothing.
 SHARED_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_util.tcl scan_order_util.tcl tapcell.tcl post_resize.tcl)
-SLICE_SCRIPTS := $(addprefix flow/scripts/,slice_pins.tcl pdn_slice.tcl scan_stitch_slice.tcl scan_restitch_slice.tcl post_cts.tcl sram_clock_join.tcl)
+SLICE_SCRIPTS := $(addprefix flow/scripts/,slice_pins.tcl pdn_slice.tcl scan_stitch_slice.tcl scan_restitch_slice.tcl post_cts.tcl sram_clock_join.tcl spare_insert.tcl spare_cells.tcl)
 TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,sram_clock_apart.tcl sram_clock_join.tcl clock_trunks.tcl \
-  clock_padding.tcl clock_model.tcl post_cts_top.tcl post_cts.tcl scan_restitch_top.tcl scan_order_util.tcl)
+  clock_padding.tcl clock_model.tcl post_cts_top.tcl post_cts.tcl scan_restitch_top.tcl scan_order_util.tcl \
+  spare_insert.tcl spare_cells.tcl)
 TOP_SCRIPTS := $(addprefix flow/scripts/,clock_root_keep.tcl macro_place_top.tcl tapcell_top.tcl top_pins.tcl pdn_top.tcl \
   power_mesh_rc.tcl scan_stitch_top.tcl)
 SLICE_SETTINGS := flow/asap7.mk $(SHARED_SCRIPTS) $(SLICE_SCRIPTS)

@@ -31,3 +31,8 @@ if {[info exists ::env(SCAN_RESTITCH_TCL)] && $::env(SCAN_RESTITCH_TCL) ne ""} {
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Add the spare clusters to the repaired layout
+if {[info exists ::env(SPARE_TCL)] && $::env(SPARE_TCL) ne ""} {
+  source $::env(SPARE_TCL)
+}
