@@ -48,7 +48,7 @@ ci-early:
 # Floorplan, scan chains and threshold-flavour targets on the routed levels
 VT_NETLISTS ?= $(foreach level,$(LEVELS),$(call results,$(level))/6_final.v)
 
-ci-checks: check-floorplan scan-sim scan-sim-fails directed directed-fails
+ci-checks: check-floorplan check-floorplan-spares-fails scan-sim scan-sim-fails directed directed-fails
 	@for netlist in $(VT_NETLISTS); do \
 	  echo "ci: SLVT share of $$netlist"; \
 	  tclsh scripts/check_vt.tcl $$netlist || exit 1; \

@@ -62,7 +62,8 @@ scan-sim-top:
 	@$(call scan_run,$(SCAN_BUILD)/top,scan_top_tb)
 
 # A slice copy with one SI pin moved to skip a flop: the trace and the shift
-# run against the intact chain lengths must both fail on it
+# run against the intact chain lengths must both fail on it. The trace must
+# also fail on a copy whose spare flop takes its SI from a design net.
 scan-sim-fails:
 	@mkdir -p $(SCAN_BUILD)/fails
 	@echo "scan-sim-fails: breaking one link of $(SCAN_SLICE_NETLIST)"
@@ -82,4 +83,13 @@ scan-sim-fails:
 	  echo "scan-sim-fails: the shift run passed the broken copy"; exit 1; \
 	fi
 	@grep -q '^SCAN FAIL' $(SCAN_BUILD)/fails/sim.log || { echo "scan-sim-fails: the shift run gave no verdict"; exit 1; }
+	@echo "scan-sim-fails: moving one spare flop's SI to a design net"
+	@python3 tests/cases/spare_flop_si_moved.py $(SCAN_SLICE_NETLIST) $(SCAN_BUILD)/fails/spare_si_moved.v
+	@echo "scan-sim-fails: tracing the spare copy, which must fail"
+	@if $(SCAN_TRACE_SLICE) $(SCAN_BUILD)/fails/spare_si_moved.v > $(SCAN_BUILD)/fails/trace_spare.log; then \
+	  echo "scan-sim-fails: the trace passed the spare flop on a design net"; exit 1; \
+	fi
+	@grep 'FAIL' $(SCAN_BUILD)/fails/trace_spare.log
+	@grep -q '^scan: FAIL spare_c[0-9]*_sdfh_[0-9]*: SI ' $(SCAN_BUILD)/fails/trace_spare.log \
+	  || { echo "scan-sim-fails: the trace did not fail on the spare flop's SI"; exit 1; }
 	@echo "scan-sim-fails: the trace and the shift run failed as they must"

@@ -510,3 +510,5 @@ include flow/ci.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/trials.mk
+include flow/release_cts.mk
+include flow/spare_checks.mk

@@ -73,6 +73,10 @@ proc um {value} {
   global unit
   return [expr {$value / $unit}]
 }
+
+# Spare cell table, reach and the cells that the rule leaves out
+source [file join [file dirname [info script]] .. flow scripts spare_cells.tcl]
+
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
@@ -408,12 +412,392 @@ foreach input [lsort -dictionary $chains] {
     "to $output through $flops flops, $latches lockup latches, $blocks slices; last flop [expr {$last eq {} ? {none} : $last}]"
 }
 set loose 0
+set spare_flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    # Spare flops are tied inactive, with no clock, and are on no chain
+    if {[string match $::spare_pattern [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     incr loose
   }
 }
-check chain_cover [expr {$loose == 0}] "$loose scan flops on no chain"
+check chain_cover [expr {$loose == 0}] "$loose scan flops on no chain, $spare_flops spare flops exempt"
+
+# Spare clusters
+
+# Centre of a cell in um
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
+}
+
+# Nearest cluster centre to a point: its number and Manhattan distance
+proc nearest_cluster {x y} {
+  global centres
+  set nearest ""
+  set distance 1e9
+  dict for {cluster centre} $centres {
+    lassign $centre cx cy
+    set here [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$here < $distance} {
+      set distance $here
+      set nearest $cluster
+    }
+  }
+  return [list $nearest $distance]
+}
+
+# Count of faults and the first few
+proc fault_list {faults} {
+  if {[llength $faults] == 0} {
+    return ""
+  }
+  set count [llength $faults]
+  return ", $count [expr {$count == 1 ? {fault} : {faults}}]: [join [lrange $faults 0 2] {; }]"
+}
+
+# Spare check, which fails on a level without clusters
+proc spare_check {name ok detail} {
+  global cluster_count level
+  if {$cluster_count == 0} {
+    check $name 0 "no spare cluster in $level"
+  } else {
+    check $name $ok $detail
+  }
+}
+
+# Sort the spare cells into clusters by the number in their names
+set clusters {}
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $::spare_pattern $name]} {
+    continue
+  }
+  if {[regexp {^spare_c(\d+)_} $name -> number]} {
+    dict lappend clusters [scan $number %d] $inst
+  } else {
+    lappend spare_faults "$name has no cluster number"
+  }
+}
+set clusters [dict create {*}[lsort -integer -stride 2 -index 0 $clusters]]
+set cluster_count [dict size $clusters]
+
+# Hold the clusters to the table: numbered from 00 without gaps, each with
+# exactly the table's cells
+set table_cells {}
+dict for {value spec} $::spare_ties {
+  lappend table_cells tie$value 0 [lindex $spec 0]
+}
+foreach {kind master count pins} $::spare_cluster_cells {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend table_cells $kind $index $master
+  }
+}
+set cluster_size [expr {[llength $table_cells] / 3}]
+for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+  if {![dict exists $clusters $cluster]} {
+    lappend spare_faults [format "cluster c%02d missing" $cluster]
+  }
+}
+dict for {cluster members} $clusters {
+  set found {}
+  foreach inst $members {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach {kind index master} $table_cells {
+    set name [spare_name $cluster $kind $index]
+    if {![dict exists $found $name]} {
+      lappend spare_faults "$name missing"
+    } elseif {[dict get $found $name] ne $master} {
+      lappend spare_faults "$name is [dict get $found $name], not $master"
+    }
+    dict unset found $name
+  }
+  foreach name [dict keys $found] {
+    lappend spare_faults "$name is not a cell of the table"
+  }
+}
+spare_check spare_table [expr {[llength $spare_faults] == 0}] [format "%d clusters c%02d to c%02d of %d cells each%s" \
+  $cluster_count [lindex [dict keys $clusters] 0] [lindex [dict keys $clusters] end] $cluster_size [fault_list $spare_faults]]
+
+# Check the ties: every spare input on its own cluster's tie net of the
+# table's value, each tie net driven by its own tie cell and loading only
+# those inputs
+set tie_pins {}
+foreach {kind master count pins} $::spare_cluster_cells {
+  dict set tie_pins $kind $pins
+}
+set tie_faults {}
+set tied 0
+set loads {}
+dict for {cluster members} $clusters {
+  foreach inst $members {
+    if {![regexp {^spare_c\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] || ![dict exists $tie_pins $kind]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $tie_pins $kind $pin]} {
+        lappend tie_faults "[$inst getName]/$pin has no tie in the table"
+        continue
+      }
+      set wanted [spare_tie_net $cluster [dict get $tie_pins $kind $pin]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend tie_faults "[$inst getName]/$pin on [expr {$net eq {NULL} ? {no net} : [$net getName]}], not $wanted"
+        continue
+      }
+      incr tied
+      dict set loads "[$inst getName]/$pin" 1
+    }
+  }
+}
+set tie_nets 0
+dict for {cluster members} $clusters {
+  dict for {value spec} $::spare_ties {
+    lassign $spec master pin
+    set net_name [spare_tie_net $cluster $value]
+    set tie_name [spare_name $cluster tie$value 0]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      lappend tie_faults "no net $net_name"
+      continue
+    }
+    incr tie_nets
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set here "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $here
+        if {$here ne "$tie_name/$pin" || [[$inst getMaster] getName] ne $master} {
+          lappend tie_faults "$net_name driven by $here ([[$inst getMaster] getName])"
+        }
+      } elseif {![dict exists $loads $here]} {
+        lappend tie_faults "$net_name loads $here"
+      }
+    }
+    if {[llength $drivers] != 1} {
+      lappend tie_faults "$net_name has [llength $drivers] drivers"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend tie_faults "$net_name reaches port [$bterm getName]"
+    }
+  }
+}
+spare_check spare_ties [expr {[llength $tie_faults] == 0}] \
+  "$tied spare inputs on $tie_nets tie nets[fault_list $tie_faults]"
+
+# Check that every spare output is left open
+set open_outputs 0
+set output_faults {}
+dict for {cluster members} $clusters {
+  foreach inst $members {
+    if {![regexp {^spare_c\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] || ![dict exists $tie_pins $kind]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open_outputs
+      } else {
+        lappend output_faults "[$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+      }
+    }
+  }
+}
+spare_check spare_outputs [expr {[llength $output_faults] == 0}] \
+  "$open_outputs spare outputs open[fault_list $output_faults]"
+
+# Centre of each cluster, the mean of its cells' centres, and its spread
+set centres {}
+set spread_worst 0.0
+set spread_cluster ""
+dict for {cluster members} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [centre_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {$sum_x / [llength $members]}]
+  set cy [expr {$sum_y / [llength $members]}]
+  dict set centres $cluster [list $cx $cy]
+  foreach inst $members {
+    lassign [centre_of $inst] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance > $spread_worst} {
+      set spread_worst $distance
+      set spread_cluster [format c%02d $cluster]
+    }
+  }
+}
+spare_check spare_spread [expr {$spread_worst <= $::spare_spread}] \
+  [format "widest cluster %s, a cell %.2f um from its centre, limit %.1f um" $spread_cluster $spread_worst $::spare_spread]
+
+# Hold every register and logic cell to the level's reach of a cluster
+# centre. At the top the port buffers under the slices are left out.
+set strip_top 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "usb4_tx_slice"} {
+    set bottom [[$inst getBBox] yMin]
+    set strip_top [expr {$strip_top == 0 ? $bottom : min($strip_top, $bottom)}]
+  }
+}
+set reach [dict get $::spare_reach $level]
+set targets 0
+set exempt 0
+set reach_worst 0.0
+set reach_cell none
+set reach_cluster none
+set beyond 0
+foreach inst [$block getInsts] {
+  if {[spare_exempt $inst $strip_top]} {
+    incr exempt
+    continue
+  }
+  incr targets
+  lassign [centre_of $inst] x y
+  lassign [nearest_cluster $x $y] cluster distance
+  if {$distance > $reach} {
+    incr beyond
+  }
+  if {$distance > $reach_worst} {
+    set reach_worst $distance
+    set reach_cell [$inst getName]
+    set reach_cluster [expr {$cluster eq "" ? "none" : [format c%02d $cluster]}]
+  }
+}
+spare_check spare_reach [expr {$beyond == 0}] \
+  [format "%d cells, %d beyond %.1f um of a cluster, worst %.2f um at %s (%s); %d left out" \
+    $targets $beyond $reach $reach_worst $reach_cell $reach_cluster $exempt]
+
+# Hold each named unit's registers to its own, shorter reach
+set units [dict get $::spare_units $level]
+if {[dict size $units] > 0} {
+  set unit_faults {}
+  dict for {name spec} $units {
+    lassign $spec unit_reach patterns
+    set registers 0
+    set unit_worst 0.0
+    set unit_cell none
+    set unit_cluster none
+    foreach inst $cells {
+      if {![[$inst getMaster] isSequential] || [spare_exempt $inst $strip_top]} {
+        continue
+      }
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set matched 1
+          break
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      incr registers
+      lassign [centre_of $inst] x y
+      lassign [nearest_cluster $x $y] cluster distance
+      if {$distance > $unit_worst} {
+        set unit_worst $distance
+        set unit_cell [$inst getName]
+        set unit_cluster [expr {$cluster eq "" ? "none" : [format c%02d $cluster]}]
+      }
+    }
+    puts [format "INFO spare_units: %s, %d registers, worst %.2f um at %s (%s), reach %.1f um" \
+      $name $registers $unit_worst $unit_cell $unit_cluster $unit_reach]
+    if {$registers == 0} {
+      lappend unit_faults "$name holds no register"
+    } elseif {$unit_worst > $unit_reach} {
+      lappend unit_faults [format "%s at %.2f um" $name $unit_worst]
+    }
+  }
+  spare_check spare_units [expr {[llength $unit_faults] == 0}] \
+    "[dict size $units] units[expr {[llength $unit_faults] ? [fault_list $unit_faults] : {, each within its reach}}]"
+}
+
+# Find the keep-outs by query: macros with their halo, the pin band inside
+# each core edge that holds signal pins, and at the top the clock trunk rows
+set spare_halo 0.0
+foreach key {MACRO_PLACE_HALO MACRO_ROWS_HALO_X} {
+  if {[setting $key] ne ""} {
+    set spare_halo [expr {max($spare_halo, [lindex [setting $key] 0])}]
+  }
+}
+set spare_keep_outs {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend spare_keep_outs [list "[$macro getName] halo" [expr {[um [$box xMin]] - $spare_halo}] \
+    [expr {[um [$box yMin]] - $spare_halo}] [expr {[um [$box xMax]] + $spare_halo}] [expr {[um [$box yMax]] + $spare_halo}]]
+}
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set pin_band [expr {4 * $row_height}]
+set pin_edges {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  if {$y < $core_y0} {
+    dict set pin_edges south [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $pin_band}]]
+  } elseif {$y > $core_y1} {
+    dict set pin_edges north [list $core_x0 [expr {$core_y1 - $pin_band}] $core_x1 $core_y1]
+  } elseif {$x < $core_x0} {
+    dict set pin_edges west [list $core_x0 $core_y0 [expr {$core_x0 + $pin_band}] $core_y1]
+  } elseif {$x > $core_x1} {
+    dict set pin_edges east [list [expr {$core_x1 - $pin_band}] $core_y0 $core_x1 $core_y1]
+  }
+}
+dict for {edge box} $pin_edges {
+  lappend spare_keep_outs [concat [list "$edge pin band"] $box]
+}
+set trunk_low 1e9
+set trunk_high -1e9
+foreach inst $cells {
+  if {[regexp {_trunk_.*buffer} [$inst getName]]} {
+    set box [$inst getBBox]
+    set trunk_low [expr {min($trunk_low, [um [$box yMin]])}]
+    set trunk_high [expr {max($trunk_high, [um [$box yMax]])}]
+  }
+}
+if {$trunk_low < $trunk_high} {
+  lappend spare_keep_outs [list "trunk rows" $core_x0 $trunk_low $core_x1 $trunk_high]
+}
+# Count the spare cells that overlap a keep-out by more than a rounding error
+set intruders {}
+set tolerance 0.001
+dict for {cluster members} $clusters {
+  foreach inst $members {
+    set box [$inst getBBox]
+    foreach keep_out $spare_keep_outs {
+      lassign $keep_out what x0 y0 x1 y1
+      if {[um [$box xMax]] > $x0 + $tolerance && [um [$box xMin]] < $x1 - $tolerance \
+        && [um [$box yMax]] > $y0 + $tolerance && [um [$box yMin]] < $y1 - $tolerance} {
+        lappend intruders "[$inst getName] in $what"
+      }
+    }
+  }
+}
+set trunk_span [expr {$trunk_low < $trunk_high ? [format "trunk rows %.2f-%.2f um" $trunk_low $trunk_high] : "no trunk rows"}]
+spare_check spare_keep_outs [expr {[llength $intruders] == 0}] \
+  [format "%d macros with a %.2f um halo, pin bands %s, %s%s" [llength $macros] $spare_halo \
+    [join [lsort [dict keys $pin_edges]] {, }] $trunk_span [fault_list $intruders]]
 
 puts "$passed passed, $listed listed, $failed failed"
 if {$failed > 0} {

@@ -7,6 +7,7 @@ import re
 import sys
 from pathlib import Path
 
+SPARE = re.compile(r"spare_(c\d+)_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[^\s]")
 DIRECTIONS = ("input", "output", "inout")
 
@@ -445,23 +446,52 @@ def trace_design(design, log, async_clocks):
             errors.append(f"{chain['name']}: mixes an asynchronous clock with others "
                           f"({', '.join(sorted(chain['shift_clocks']))})")
 
-    # Flops on no chain or on two
+    # Flops on no chain or on two. Spare flops are tied inactive, with no
+    # clock, and join no chain, so their ties are checked instead.
     unchained = []
+    spares = []
     for instance in design.module.instances:
         if cell_kind(instance.cell) == "scan_flop":
             chained = owner.get(instance.name, [])
-            if not chained:
+            if SPARE.match(instance.name):
+                spares.append(instance)
+            elif not chained:
                 unchained.append(instance.name)
             elif len(chained) > 1:
                 errors.append(f"{instance.name}: on chains {', '.join(chained)}")
     if unchained:
         errors.append(f"{len(unchained)} scan flops on no chain, first {', '.join(unchained[:5])}")
 
+    # Each spare flop's inputs on a TIELO cell of its own cluster
+    tied = 0
+    for instance in spares:
+        cluster = SPARE.match(instance.name).group(1)
+        faults = 0
+        for pin in ("CLK", "D", "SE", "SI"):
+            source = design.driver.get(design.single(instance, pin))
+            if source is None or source[0] == "port":
+                faults += 1
+                errors.append(f"{instance.name}: {pin} is not tied low by {cluster} "
+                              f"({'port ' + source[1] if source else 'no driver'})")
+                continue
+            tie = source[0]
+            tie_match = SPARE.match(tie.name)
+            if not (cell_base(tie.cell).startswith("TIELO") and tie_match and tie_match.group(1) == cluster):
+                faults += 1
+                errors.append(f"{instance.name}: {pin} is driven by {tie.name}/{source[1]} ({tie.cell}), "
+                              f"not by a TIELO cell of {cluster}")
+        tied += faults == 0
+    log(f"scan: {module.name}: {len(spares)} spare flops left off the chains and off scan_en, "
+        f"{tied} of them tied low by their own cluster")
+
     # Scan flops must follow scan_en, and clock gates must be open in shift
+    spare_names = {instance.name for instance in spares}
     stuck = []
     for instance in design.module.instances:
         kind = cell_kind(instance.cell)
         enable = design.single(instance, "SE")
+        if instance.name in spare_names:
+            continue
         if kind == "scan_flop":
             if design.static_value(enable, {"scan_en": 1}) != 1 or design.static_value(enable, {"scan_en": 0}) != 0:
                 stuck.append(instance.name)
@@ -473,7 +503,7 @@ def trace_design(design, log, async_clocks):
     if stuck:
         errors.append(f"{len(stuck)} scan flops not on scan_en or clock gates closed in shift, "
                       f"first {', '.join(stuck[:5])}")
-    return chains, errors, unchained
+    return chains, errors, unchained, len(spares)
 
 
 def last_flop(order):
@@ -594,13 +624,13 @@ def main():
         name, path = item.split("=", 1)
         design = load(path, name, blocks, cells, log)
         designs.append(design)
-        chains, errors, _ = trace_design(design, log, set(args.async_clock))
+        chains, errors, _, _ = trace_design(design, log, set(args.async_clock))
         block_errors.extend(f"{name}: {error}" for error in errors)
         blocks[name] = Block(design.module, block_segments(chains, design.module))
 
     design = load(args.netlist, args.top, blocks, cells, log)
     designs.append(design)
-    chains, errors, unchained = trace_design(design, log, set(args.async_clock))
+    chains, errors, unchained, spares = trace_design(design, log, set(args.async_clock))
     errors = block_errors + errors
 
     # Report
@@ -616,6 +646,7 @@ def main():
 
     if args.json:
         summary = {"netlist": args.netlist, "top": args.top, "errors": errors, "unchained": unchained,
+                   "spare_flops": spares,
                    "chains": [{key: sorted(value) if isinstance(value, set) else value
                                for key, value in chain.items() if key != "flop_names"}
                               for chain in chains]}
