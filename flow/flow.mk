@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 .PHONY: check-flow-slice check-flow-top check-flow-fails ci-flow equiv-slice equiv-top equiv-top-release equiv-top-release-run
-.PHONY: cts-top grt-top gds-top eco-top eco-top-round eco-top-apply eco-top-insert eco-top-insert-route picture picture-fails report-clocks report-clocks-fails
+.PHONY: cts-top grt-top gds-top eco-top eco-top-round eco-top-apply eco-top-insert eco-top-insert-route picture picture-fails picture-spares report-clocks report-clocks-fails
 
 # Copies of the checkout's inputs, whose dates move only when their content
 # does. Expensive stages name them as prerequisites, so that a fresh
@@ -353,6 +353,17 @@ picture: $(addprefix $(call results,$(TOP))/6_final.,gds def) $(addprefix $(call
 	$(PICTURE_CMD) $(PICTURE_SLICE) -rd png=doc/images/usb4_tx_slice_routed.png \
 	  -rd width=900 -rd oversampling=1 -rd clock_width=3 \
 	  -rd slice=$(SLICE) -rd clocks='(clk_div[24]|clk_ring)$$' -rd use=CLOCK
+
+# Placement pictures of the clock-tree stage with the spare clusters and
+# the reach of each, drawn from the stage's DEF
+SPARE_PICTURE_CMD = klayout -zz -r scripts/spare_picture.py
+SPARE_PICTURE_LEFS = $(CELL_LEFS) $(SLICE_LEF)
+
+picture-spares: $(call results,$(SLICE))/4_1_cts.def $(call results,$(TOP))/4_1_cts.def
+	$(SPARE_PICTURE_CMD) -rd def=$(call results,$(SLICE))/4_1_cts.def -rd png=doc/images/usb4_tx_slice_spares.png \
+	  -rd width=900 -rd reach=20 -rd lefs='$(SPARE_PICTURE_LEFS)'
+	$(SPARE_PICTURE_CMD) -rd def=$(call results,$(TOP))/4_1_cts.def -rd png=doc/images/usb4_tx_spares.png \
+	  -rd width=1600 -rd reach=30 -rd lefs='$(SPARE_PICTURE_LEFS)'
 
 # The picture must fail on the slice's layout when the top's SRAMs, a slice
 # master that it lacks or the top's clock nets are asked of it, and on a DEF

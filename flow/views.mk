@@ -20,7 +20,8 @@ SLICE_VIEW_DIR ?= $(SLICE_VIEWS)
 VIEW_FILES := $(addprefix $(TOP_VIEWS)/,$(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef \
   $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_typical.lib $(TOP).v $(TOP).spef $(TOP).clocks.sdc \
   $(SLICE).odb $(SLICE).def $(SLICE).gds $(SLICE).lef \
-  $(SLICE)_slow.lib $(SLICE)_fast.lib $(SLICE)_typical.lib $(SLICE).v $(SLICE).spef)
+  $(SLICE)_slow.lib $(SLICE)_fast.lib $(SLICE)_typical.lib $(SLICE).v $(SLICE).spef \
+  $(SLICE)_spares.csv $(TOP)_spares.csv)
 
 # Check the folder against its list: every view listed, present and unchanged
 views: $(TOP_VIEWS)/MANIFEST.txt
@@ -86,6 +87,24 @@ $(TOP_VIEWS)/$(TOP).def $(TOP_VIEWS)/$(SLICE).def:
 	@test ! $(word 2,$^) -nt $< || { echo "views: $< is older than $(word 2,$^)"; exit 1; }
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# Spare cluster map of each routed level, from its checked DEF. The slice's
+# abstract is only read, so that a new abstract alone redoes no map.
+SPARE_MAP_INPUTS := scripts/spare_map.tcl flow/scripts/spare_cells.tcl
+
+define write_spare_map
+	mkdir -p $(dir $@) $(VIEWS_LOGS)
+	LEF_FILES="$(1)" DEF_FILE=$< MAP_FILE=$@.part openroad -no_init -exit scripts/spare_map.tcl \
+	  > $(VIEWS_LOGS)/spares_$(2).log 2>&1 || { tail $(VIEWS_LOGS)/spares_$(2).log; exit 1; }
+	mv $@.part $@
+	@grep -E "^spare_map: [0-9]+ (clusters|rows)" $(VIEWS_LOGS)/spares_$(2).log
+endef
+
+$(TOP_VIEWS)/$(SLICE)_spares.csv: $(TOP_VIEWS)/$(SLICE).def $(SPARE_MAP_INPUTS)
+	$(call write_spare_map,$(CELL_LEFS),$(SLICE))
+
+$(TOP_VIEWS)/$(TOP)_spares.csv: $(TOP_VIEWS)/$(TOP).def $(SPARE_MAP_INPUTS) | $(SLICE_VIEW_DIR)/$(SLICE).lef
+	$(call write_spare_map,$(CELL_LEFS) $(SLICE_VIEW_DIR)/$(SLICE).lef,$(TOP))
 
 # Abstract of the routed top
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_FINAL).odb flow/scripts/write_abstract.tcl
@@ -245,11 +264,12 @@ check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 # The routed slice against an earlier release's slice views, at SS and FF,
 # with the same tolerance: a figure that fails has moved at the slice's
 # interface. The views are built once from the release's commit, in a
-# worktree of their own (about 15 minutes on 8 threads). RELEASE picks 1.1
-# (commit e68ed8d) or 1.0 (commit 1a96671, whose views came from its ECO).
+# worktree of their own (about 15 minutes on 8 threads). RELEASE picks 1.3
+# (commit 768e01b), 1.2 (dfe7a47), 1.1 (e68ed8d) or 1.0 (1a96671, whose
+# views came from its ECO).
 .PHONY: compare-release-views release-views
 
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 RELEASE_COMMIT ?= 1a96671
 RELEASE_VIEWS_TARGET := skew-eco-views
@@ -258,8 +278,12 @@ else ifeq ($(RELEASE),1.1)
 RELEASE_COMMIT ?= e68ed8d
 RELEASE_VIEWS_TARGET := views-slice
 RELEASE_VIEWS_FOLDER := abstract
-else
+else ifeq ($(RELEASE),1.2)
 RELEASE_COMMIT ?= dfe7a47
+RELEASE_VIEWS_TARGET := views-slice
+RELEASE_VIEWS_FOLDER := abstract
+else
+RELEASE_COMMIT ?= 768e01b
 RELEASE_VIEWS_TARGET := views-slice
 RELEASE_VIEWS_FOLDER := abstract
 endif
