@@ -91,3 +91,5 @@ trial-top-cts:
 	rm -f $(call results,$(TOP))/4_* $(call results,$(TOP))/5_* $(call results,$(TOP))/6_*
 	$(call orfs,$(TOP)) $(TOP_MACRO_LIBS) $(TOP_TOOL_SETTINGS) cts
 	grep -E "^Scan order|Inserted [0-9]+ hold buffers|RSZ-0046" $(call logs,$(TOP))/4_1_cts.log
+
+include flow/trial_g10.mk
