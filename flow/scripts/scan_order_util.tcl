@@ -1,5 +1,5 @@
-# Scan chains stitched again after the clock tree: procedures
-#
+# Scan order procedures
+
 # A chain is read back from the netlist that the first stitch made, from its
 # input port to its output port, so that it keeps its ports and population.
 # Its elements are then ordered by clock leaf (the net that drives their

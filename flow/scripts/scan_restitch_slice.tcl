@@ -1,3 +1,5 @@
+# Slice scan chains by clock leaf
+
 # Slice scan chains stitched again by clock leaf once the tree is final,
 # before hold repair. The first stitch, after global placement, set each
 # chain's ports and population; this one keeps both.

@@ -1,3 +1,5 @@
+# Top scan chains by clock leaf
+
 # Top scan chains 8 and 9 stitched again by clock leaf once the tree is
 # final, before hold repair. The first stitch, after global placement, set
 # each chain's ports and population; this one keeps both. Chains 0 to 7 pass
