@@ -1,6 +1,7 @@
 # Flat timing across the hierarchy
 
 source [file join [file dirname [info script]] flat_paths.tcl]
+source [file join [file dirname [info script]] spare_flops.tcl]
 set started [clock milliseconds]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -546,12 +547,21 @@ with_output_to_variable setup_log {
   check_setup -verbose -unconstrained_endpoints -no_clock
 }
 set open_ends {}
+set spare_ends 0
+set spare_loose {}
 set listing 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {unconstrained endpoint|unclocked|no clock} $line]} {
     set listing 1
   } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
-    if {$endpoint ni $clock_ports} {
+    # Leave out the pins of spare flops, which stand on their ties
+    if {[spare_flop_of $endpoint] ne ""} {
+      if {[spare_pin_tied $endpoint]} {
+        incr spare_ends
+      } else {
+        lappend spare_loose $endpoint
+      }
+    } elseif {$endpoint ni $clock_ports} {
       lappend open_ends $endpoint
     }
   } else {
@@ -560,6 +570,8 @@ foreach line [split $setup_log "\n"] {
 }
 check constrained [expr {[llength $open_ends] == 0}] \
   "[llength $open_ends] unconstrained endpoints or unclocked registers [lrange $open_ends 0 9]"
+check spare_flops [expr {[llength $spare_loose] == 0}] \
+  "$spare_ends pins of spare flops left out, each on its cluster's TIELO, [llength $spare_loose] not [lrange $spare_loose 0 4]"
 
 # Worst slack by capturing clock. Paths under set_max_delay form a group of
 # their own, which is judged beside the clocks.

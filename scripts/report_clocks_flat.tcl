@@ -1,5 +1,6 @@
 # Clock insertion and skew of the flat routed block
 
+source [file join [file dirname [info script]] spare_flops.tcl]
 set started [clock milliseconds]
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set corner $::env(FLAT_CORNER)
@@ -415,8 +416,20 @@ set domains [expr {$mode eq "func" ? {clk_tx div2 div4 clk_ring} : {clk_tx clk_r
 set unclocked {}
 set inverted {}
 set shared {}
+set spare_tied 0
+set spare_loose {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+
+  # Leave out spare flops, which are tied and take no clock
+  if {[spare_flop_of $name] ne ""} {
+    if {[spare_pin_tied $name]} {
+      incr spare_tied
+    } else {
+      lappend spare_loose $name
+    }
+    continue
+  }
   set clocks {}
   foreach clock [get_property $pin clocks] {
     if {[get_name $clock] in $domains} {
@@ -450,6 +463,8 @@ foreach pin [all_registers -clock_pins] {
 check register_clocks [expr {[llength $unclocked] + [llength $inverted] + [llength $shared] == 0}] \
   "[array size at] register clock pins, [llength $unclocked] without a clock [lrange $unclocked 0 4],\
   [llength $shared] with two [lrange $shared 0 2], [llength $inverted] inverted [lrange $inverted 0 4]"
+check spare_flops [expr {[llength $spare_loose] == 0}] \
+  "$spare_tied spare flops left out, their clock pins on their clusters' TIELO, [llength $spare_loose] not [lrange $spare_loose 0 4]"
 foreach name $domains {
   if {![dict exists $sinks $name]} {
     check register_clocks 0 "no register of $name"
