@@ -67,7 +67,8 @@ flat-timing:
 	test $$failed -eq 0
 
 # The report must fail once every setup uncertainty is widened, and on the
-# crossings between the top and the slices, which pass without it
+# crossings between the top and the slices, which pass without it, on a bad
+# references file, and on a spare flop whose scan input is not tied
 flat-timing-fails:
 	$(flat_check_inputs)
 	@mkdir -p $(FLAT_BUILD)
@@ -91,6 +92,18 @@ flat-timing-fails:
 	  echo "flat-timing-fails: the report failed on the references, as it must"; \
 	else \
 	  echo "flat-timing-fails: the report failed, but not on the references"; exit 1; \
+	fi
+	@echo "flat-timing-fails: expecting the flat timing to fail on a slice whose spare flop takes its SI from a design net"
+	@python3 tests/cases/spare_flop_si_moved.py $(FLAT_SLICE_NETLIST) $(FLAT_BUILD)/slice_spare_si_moved.v
+	@if $(call flat_run,func,slow,_spare_si_moved,SLICE_NETLIST=$(FLAT_BUILD)/slice_spare_si_moved.v); then \
+	  echo "flat-timing-fails: the report passed the spare flop on a design net"; exit 1; \
+	fi; \
+	if grep -q "^FAIL spare_flops" $(FLAT_BUILD)/flat_func_slow_spare_si_moved.log; then \
+	  grep "^FAIL spare_flops" $(FLAT_BUILD)/flat_func_slow_spare_si_moved.log; \
+	  echo "flat-timing-fails: the report failed on the spare flop, as it must"; \
+	else \
+	  grep -E "^(FAIL|flat_timing: [0-9])" $(FLAT_BUILD)/flat_func_slow_spare_si_moved.log; \
+	  echo "flat-timing-fails: the report failed, but not on the spare flop"; exit 1; \
 	fi
 
 # Latency: the bench's latency run, in Verilator (verilator) or in the
@@ -261,8 +274,9 @@ clocks_flat_must_fail = echo "report-clocks-flat-fails: expecting the $(1) repor
 # constraints that hold test_mode at 0 (tests/cases/usb4_tx_shift_no_bypass.sdc),
 # on shift constraints that budget the PHY words against the mean clk_tx
 # arrival at the top's registers (tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc),
-# and on slice shift constraints whose beats may change only 500 ps after
-# the slice's clock (tests/cases/slice_shift_capture_late.sdc)
+# on slice shift constraints whose beats may change only 500 ps after
+# the slice's clock (tests/cases/slice_shift_capture_late.sdc), and on a
+# slice whose spare flop takes a design flop's clock
 report-clocks-flat-fails:
 	$(flat_check_inputs)
 	@mkdir -p $(FLAT_BUILD)
@@ -270,6 +284,8 @@ report-clocks-flat-fails:
 	@$(call clocks_flat_must_fail,shift,fast,shift_no_bypass,TOP_SDC=tests/cases/usb4_tx_shift_no_bypass.sdc,bypass,test_mode held at 0)
 	@$(call clocks_flat_must_fail,shift,fast,shift_phy_on_clk_tx,TOP_SDC=tests/cases/usb4_tx_shift_phy_on_clk_tx.sdc,phy[0-7]_clk,PHY words budgeted against clk_tx)
 	@$(call clocks_flat_must_fail,shift,fast,shift_capture_late,SLICE_SDC=tests/cases/slice_shift_capture_late.sdc,capture_beats,slice beats bound 500 ps late)
+	@python3 tests/cases/spare_flop_si_moved.py $(FLAT_SLICE_NETLIST) $(FLAT_BUILD)/slice_spare_clock_moved.v CLK
+	@$(call clocks_flat_must_fail,func,slow,spare_clock_moved,SLICE_NETLIST=$(FLAT_BUILD)/slice_spare_clock_moved.v,spare_flops,a spare flop on a design clock)
 
 # Power of each level by unit and by class (clock network of each clock,
 # registers, SRAMs, the slices and the rest), from the sign-off command's
