@@ -434,3 +434,79 @@ Liberty for figures.
        follows the divider's registers in chain 8.
      - sign-off of the top in both modes at FF and ``make
        report-hold-buffers``, run 057
+
+Spare-cell review
+-----------------
+
+The spare-cell plan of release 1.4, which adds clusters of spare cells to
+both levels for later metal-only fixes, was reviewed by one reviewer who
+had no part in it and was given the requirements and the plan. The reviewer
+worked the change through by reading, with runs 046 and 057, the floorplan,
+clocking and constraints documents, the flow's scripts and configurations,
+the project's check scripts and the kit's LEF and Liberty for figures. Two
+questions were left to a trial: whether the sign-off command's structure
+check counts the spares' tied outputs, and whether its equivalence check
+accepts a spare register without an RTL partner. A slice with one cluster
+passed the command's structure, equivalence, RTL and timing checks with no
+entry for the spares (run 061).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A tied spare flop, on no chain and with no clock, fails the
+       floorplan check's chain cover, the scan trace's chain and
+       ``scan_en`` checks, the flat clock report's register clocks and flat
+       timing's unclocked registers.
+     - high
+     - The flop stays tied and unclocked. Those checks leave ``spare_*``
+       flops out by name, with the reason written, and check instead that
+       each of their pins stands on its own cluster's TIELO.
+     - ``make check-floorplan``, ``make scan-sim``, ``make
+       report-clocks-flat``, ``make flat-timing`` and the one-cluster trial
+       of the sign-off command, run 061
+   * - E2
+     - The top's port buffers in the strip under the slices stand in the
+       slices' halo and pin band, where no cluster may stand, and about 224
+       of them are out of a 30 um reach. The slot bands alone need eight
+       clusters or more.
+     - high
+     - The rule covers registers and logic cells and leaves out tap, fill
+       and clock-tree cells and those port buffers. The count follows from
+       the rule.
+     - ``spare_reach`` of ``make check-floorplan`` on the routed top and
+       ``make check-floorplan-spares-fails``, run 061
+   * - E3
+     - Spares inserted after global placement move every later stage, and
+       the one trial of release 1.3 that moved the slice's placement missed
+       the test clock's spread in shift (120.3 ps).
+     - high
+     - Spares go in at the end of the clock-tree stage, after hold repair,
+       with every design cell locked.
+     - ``make compare-release-cts`` (the slice's stage equals release
+       1.3's), ``make compare-release-cts-top`` (the top's stage, built on
+       release 1.3's slice views, equals release 1.3's) and the flat clock
+       report in both modes, run 061
+   * - E4
+     - NAND2xp33 at SS takes 133 ps into 5.76 fF, and a fix at the edge of
+       the top's reach would add 130 ps or more per stage on ``clk_tx``
+       paths with 27.8 ps of slack. The xp cells are on the don't-use list.
+     - medium
+     - x1 drives, x2 for the buffer, and a cluster within 15 um of the
+       registers of the LANE_CFG receiver, the lane-map select, the credit
+       counters and the reset sequencer.
+     - the spare map's nearest-cluster figures and ``spare_units`` of
+       ``make check-floorplan``, run 061; the delay of each fix is timed in
+       the metal-only ECO that uses it
+   * - E5
+     - ``spare_<cluster>_<kind>`` names two cells of one kind alike, so the
+       second is not created and the name-keyed checks miscount.
+     - low
+     - ``spare_<cluster>_<kind>_<index>``.
+     - ``spare_table`` of ``make check-floorplan``, run 061

@@ -64,9 +64,10 @@ die                                    609.12 x    aspect ratio 4.00
 
 Run 007 gave the routed slice in this outline: 2,299 um2 of cells and taps
 in the 3,275 um2 core, a utilization of 70.2%. The floorplan check accepts
-70% within two points on the routed slice. Release 1.2 routes it at 71.6%
-(2,330 um2 of cells); release 1.1 reached 73.0% with the padding of its PHY
-outputs (run 053).
+70% within two points on the routed slice. Release 1.4 routes it at 69.3%
+with its spares (2,254.7 um2 of cells, 2,238.0 um2 without the spares),
+release 1.3 at 68.8% and release 1.2 at 71.6% (2,330 um2 of cells); release
+1.1 reached 73.0% with the padding of its PHY outputs (run 053).
 
 ``make picture`` draws the routed slice from its final GDS, with the clock
 wires taken from its routed DEF. The signal wires are coloured by layer (M3
@@ -74,7 +75,7 @@ blue, M4 green, M5 orange, M6 magenta) over dim power straps.
 
 .. figure:: images/usb4_tx_slice_routed.png
 
-   The routed slice of release 1.2 (run 053), with the trees of its three clock pins in red.
+   The routed slice of release 1.4 (run 061), with the trees of its three clock pins in red.
 
 Slice pins
 ----------
@@ -228,6 +229,144 @@ check-floorplan`` follows each chain from its input port to its output port,
 and the equivalence proofs hold ``scan_en`` at 0, so none of them depends on
 the order. The chain table of the integration notes gives each chain's
 length and latches.
+
+Spare cells
+-----------
+
+Since release 1.4 both levels hold clusters of spare cells, so that a later
+functional fix can be made in the metal and via layers alone. Each cluster
+is the same set of 14 cells, all at x1 drive but the buffer, since the xp
+cells are on the flow's don't-use list and too slow for a ``clk_tx`` fix
+over the reach below:
+
+==============================  =====  =========================================
+cell                            count  inputs tied to
+==============================  =====  =========================================
+``INVx1_ASAP7_75t_R``           2      TIELO
+``NAND2x1_ASAP7_75t_R``         2      TIEHI
+``NOR2x1_ASAP7_75t_R``          2      TIELO
+``AOI21x1_ASAP7_75t_R``         1      TIEHI
+``OAI21x1_ASAP7_75t_R``         1      TIELO
+``AOI22x1_ASAP7_75t_R``         1      TIEHI
+``XNOR2x1_ASAP7_75t_R``         1      TIELO
+``BUFx2_ASAP7_75t_R``           1      TIELO
+``SDFHx1_ASAP7_75t_R``          1      TIELO (``CLK``, ``D``, ``SE``, ``SI``)
+``TIEHIx1_ASAP7_75t_R``         1      none
+``TIELOx1_ASAP7_75t_R``         1      none
+==============================  =====  =========================================
+
+A cluster covers 1.52 um2. Its cells are named
+``spare_c<cluster>_<kind>_<index>`` (``spare_c04_nand2_1``), and its tie
+nets ``spare_c<cluster>_tiehi`` and ``spare_c<cluster>_tielo``. Every
+output is left open. The gates and the tie nets are marked dont_touch, so
+that repair and buffer removal leave them alone. The spare flop has its
+clock, data, scan enable and scan input on the cluster's TIELO, so it is no
+clock sink, joins no chain and starts or ends no timed path.
+
+The set follows from the fixes that the design has needed or is likely to
+need. Release 1.0's acknowledge fix takes one NAND2 on ``reset_n`` and the
+synchronizer's QN. At the top, a changed term or polarity, or an added
+register with its enable term, in the LANE_CFG receiver, the lane-map
+select, the credit counters or the reset sequencer fits one cluster (the
+scan enable serves as an enable, or an AOI22 and an INV go ahead of D). The
+off-slot clocking of the skew line (design review G10) needs no cell at all
+in its smallest form, only the OA21 of the line's enable term moved onto the
+reset (``make trial-g10``, run 061). The rest is a reserve in every region.
+
+Reach
+~~~~~
+
+Every register and logic cell of a level must lie within 20 um (slice) or
+30 um (top) of a cluster's centre, the mean of its cells' centres, in
+Manhattan distance. The rule leaves out tap and fill cells, the buffers and
+inverters of the clock tree, and at the top the port buffers in the strip
+under the slices, since a fix to a PHY output is made inside the slice. The
+registers of four units at the top must lie within 15 um of a cluster,
+because their ``clk_tx`` paths of 683.5 ps keep less than 30 ps of setup
+slack:
+
+=====================  ====================================================
+unit                   registers
+=====================  ====================================================
+LANE_CFG receiver      ``u_port*.u_cfg.*``
+lane-map select        ``u_port*.u_ctrl.reversed``, ``u_port*.u_ctrl.goal_reversed``
+credit counters        ``u_port*.u_ctrl.credits*``, ``u_port*.u_ctrl.credit_ready``
+reset sequencer        ``u_reset_seq.*``
+=====================  ====================================================
+
+No cluster stands over a macro or its 2.16 um halo, in the four rows inside
+a core edge that holds pins, or in the rows of the top's clock trunks.
+
+Insertion
+~~~~~~~~~
+
+``flow/scripts/spare_insert.tcl`` runs at the end of the clock-tree stage,
+after hold repair (``post_cts.tcl``). The table, the reaches and the units
+are in ``flow/scripts/spare_cells.tcl``, which the checks read too.
+
+1. Every design cell is locked, so that the tree, the chains and the
+   repaired layout stay as they are.
+2. The cluster points are taken from the placed cells on a grid of 1 um
+   bins. The units' registers are served first, at 15 um, then every other
+   cell. Each round takes the uncovered cell with the fewest legal points
+   within its reach and puts a cluster at the one of those points that
+   reaches the most uncovered cells. A point is then dropped wherever the
+   others, each moved toward the mean of the cells nearest to it, still
+   cover every cell. Each point keeps 1.5 um of its reach for the cells'
+   spread after legalization.
+3. The clusters are created at their points, tied, and legalized with the
+   keep-outs blocked, every design cell still locked.
+4. The script holds every cell to its reach from the legalized centres and
+   stops if one is beyond it or if a cluster spreads over more than 5 um.
+
+The count follows from the rule. The slice takes 11 clusters (154 cells,
+16.7 um2, 0.5 points of its utilization), within the 9 that its core needs
+at the least and the 12 that the plan allowed. The top takes 53 (742
+cells, 80.4 um2). The top's count is larger than the plan's 24 to 32,
+because the rule also reaches the logic in the channels between the slices,
+along the west and east edges, in the channels between the SRAMs and above
+them, and each of these stands more than 30 um from the slot bands.
+
+.. figure:: images/usb4_tx_slice_spares.png
+
+   The slice's clock-tree stage of release 1.4 (run 061) with its 11
+   clusters in red and the 20 um reach of each in yellow, drawn by ``make
+   picture-spares``.
+
+.. figure:: images/usb4_tx_spares.png
+
+   The top's clock-tree stage of release 1.4 (run 061) with its 53 clusters
+   and their 30 um reach.
+
+Cell counts
+~~~~~~~~~~~
+
+Counts and areas in these documents are given with the spares and without
+them where both matter. The spares are not counted against the
+specification's cell estimate, and the synthesized netlists that the size
+check reads hold none.
+
+==========================================  ===============  ===============
+figure (run 061)                            slice            top, own cells
+==========================================  ===============  ===============
+spare clusters                              11               53
+spare cells                                 154              742
+cell area with spares                       2,254.7 um2      4,915.7 um2
+cell area without spares                    2,238.0 um2      4,835.3 um2
+utilization with spares                     69.3%            48.9%
+==========================================  ===============  ===============
+
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-floorplan`` holds each level to the cluster table, the ties,
+the open outputs, the spread, the keep-outs, the reach and, at the top, the
+units' reach. Its chain check leaves out ``spare_*`` flops by name, because
+they are tied and on no chain. ``make scan-sim``, ``make report-clocks-flat``
+and ``make flat-timing`` leave them out the same way and check instead that
+each of their pins stands on its own cluster's TIELO. ``make
+check-floorplan-spares-fails`` shows the check failing on a cluster moved
+out of reach and on a spare input cut from its tie.
 
 Power grid
 ----------

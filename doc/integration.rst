@@ -436,6 +436,8 @@ file                                           content
 ``usb4_tx_slice.gds``, ``usb4_tx_slice.lef``   layout and abstract of the slice
 ``usb4_tx_slice_{slow,fast,typical}.lib``      timing models of the slice
 ``usb4_tx_slice.v``, ``usb4_tx_slice.spef``    netlist and parasitics of the slice
+``usb4_tx_spares.csv``                         spare map of the top (see Spare cells)
+``usb4_tx_slice_spares.csv``                   spare map of the slice
 ``MANIFEST.txt``                               SHA-256 sum of every file above
 =============================================  ==============================================
 
@@ -505,6 +507,32 @@ cause has not been found. The typical models and the slew and load
 dependence of the tables are not compared. ``make compare-views-fails``
 shows the check failing on the SS model of the top held against the top at
 FF, and on a driven ``clk_div2`` of the slice.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for fixes in the metal and via
+layers alone: 11 in each slice and 53 at the top (floorplan document,
+section "Spare cells"). Each cluster holds two INVx1, two NAND2x1, two
+NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1, a BUFx2, an SDFHx1
+scan flop and the TIEHIx1 and TIELOx1 that tie every input. Every output
+is open. The cells are named ``spare_c<cluster>_<kind>_<index>`` and take
+no part in the function, the scan chains or the timing, so your own flat
+checks can leave out ``spare_*`` cells by name. The spare flop's clock pin
+is tied low, and a checker that lists register clock pins without a clock
+will list these 141 flops (11 in each of the eight slices, 53 at the top).
+
+The spare maps, ``usb4_tx_spares.csv`` and ``usb4_tx_slice_spares.csv``,
+are comma-separated tables with a header row. Their first rows give each
+cluster: its name, the centre of its cells in um, its cell count and its
+kinds. The rows after them give each named unit (the top's four units whose
+registers must have a cluster within 15 um, then each module instance): the
+centroid of its registers, the cluster nearest to that centroid, and the
+worst distance from any of its registers to its own nearest cluster, with
+the level's reach. A fix is made from the map: you pick the clusters within
+reach of the cells that it changes, reconnect their inputs from the tie
+nets to the design's nets, and route the changed nets.
+
 
 Estimates
 ---------

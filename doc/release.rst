@@ -16,6 +16,64 @@ release    commit    run of ``make signoff`` from a clean clone
                      run 060
 =========  ========  ==================================================
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to both levels, so that a later functional
+fix can be made in the metal and via layers alone, with the sign-off
+command's ``[frozen]`` check against release 1.4's routed databases. Each
+slice holds 11 clusters and the top 53, each of two INVx1, two NAND2x1,
+two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1, a BUFx2, an
+SDFHx1 and the TIEHIx1 and TIELOx1 that tie every input
+(:doc:`floorplan`, "Spare cells"). They go in at the end of the clock-tree
+stage, after hold repair, with every design cell locked. The pins, outline,
+RTL, locked limits, bench, reference model and ``[power]`` settings are
+those of release 1.3. The slice's clock-tree stage equals release 1.3's
+cell for cell. The top is placed against the slice's views, which the
+spares moved by a few picoseconds, so its layout was closed again; on
+release 1.3's slice views its stage equals release 1.3's. The review rows
+E1 to E5 are in :doc:`design_review`, and the work is in
+``runs/061_spare_cells_release_1_4.rst``.
+
+=============================================  ===============  ===============
+figure                                         release 1.3      release 1.4
+=============================================  ===============  ===============
+spare clusters / cells, slice                  0 / 0            11 / 154
+spare clusters / cells, top                    0 / 0            53 / 742
+slice cell area with / without spares          2,238.0 um2      2,254.7 / 2,238.0
+top cell area with / without spares            4,867.0 um2      4,915.7 / 4,835.3
+slice utilization (68% to 72%)                 68.8%            69.3%
+hold and padding buffers, top + 8 slices       9,127            9,070
+scan hop class, each slice / inside the top    53 / 235         53 / 204
+slice power at TT (limit 4.5 mW)               3.14 mW          3.14 mW
+top power at TT, slices and SRAMs (80 mW)      56.4 mW          56.2 mW
+top's own share                                24.5 mW          24.3 mW
+top setup / hold, worst                        +27.8 / +11.9    +21.3 / +11.0
+slice setup / hold, worst                      +147.8 / +5.3    +149.4 / +5.3
+flat timing, worst setup / hold                +23.3 / +11.5 ps +15.1 / +10.7 ps
+insertion, full-rate / divided, SS             549.0 / 603.7    558.4 / 604.7
+skew in clk_tx / at crossings, SS              80.8 / 98.8 ps   85.4 / 97.5 ps
+test clock spread in shift, SS / FF            103.9 / 80.8     106.7 / 77.8
+top IR drop at the SRAM model, VDD / VSS       0.72 / 0.76%     0.90 / 0.69%
+=============================================  ===============  ===============
+
+What changed: the spare insertion (``flow/scripts/spare_insert.tcl`` with
+the table in ``spare_cells.tcl``), the spare checks of the floorplan check,
+the scan trace, the flat clock report and flat timing, each with its failing
+case, the spare maps among the hand-off views, the comparison of the
+clock-tree stage with release 1.3's (``make compare-release-cts``), the
+placement pictures with the clusters (``make picture-spares``) and the trial
+of the off-slot skew-line change (``make trial-g10``), whose RTL stays out of
+``rtl/``.
+
+The row ``clocks_divider_skew`` stays in ``tb/pending``.
+
+Weaknesses: the top's stage up to its spares is not release 1.3's; the top
+needs 53 clusters against the plan's 24 to 32; the top's setup, hold at FF
+and flat timing ended 6.5, 0.9, 8.2 and 0.8 ps below release 1.3's, and
+its IR drop on VDD rose to 0.90%; the G10 change in its smallest form needs
+a reset after test mode. The weaknesses of release 1.3 stand.
+
 Release 1.3
 -----------
 

@@ -159,7 +159,17 @@ passes only if the report fails and the ``beats`` or ``returns`` group is
 among the failures, because those cross the boundary and pass without the
 margin. It then runs the same session on ``tests/cases/flat_references_bad.txt``,
 a references file whose one line lacks the mean arrival, and passes only if
-the ``top_alone`` check fails.
+the ``top_alone`` check fails. Last, it runs the session on a copy of the
+slice's netlist whose first spare flop takes its scan input from a design
+net, and passes only if the ``spare_flops`` check fails.
+
+Spare flops have their clock, data, scan enable and scan input on their
+cluster's TIELO, so both flat reports leave them out by name: flat timing
+out of its unconstrained endpoints, the flat clock report out of its
+register clock pins. Each reports the count in its ``spare_flops`` check,
+which fails if any pin of such a flop is not on its own cluster's TIELO.
+``make report-clocks-flat-fails`` shows that check failing on a slice whose
+spare flop takes a design flop's clock.
 
 Latency and lane alignment
 --------------------------

@@ -88,3 +88,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 058,usb4_tx,signoff,0.028,0.000,0.012,0,0,4867,19036,make signoff --release at 768e01b from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.3; DEFs equal to run 057; record check 18 of 18 and 20 of 20
 059,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=6) on 768e01b: 4 of 4 steps passed in 18 min
 060,usb4_tx,signoff,,,,,,,,make signoff --release at 1a96671 (release 1.0) from a clean clone: usb4_tx_slice_eco and usb4_tx_eco SIGNOFF PASS; 12 of 12 steps; record check 18 of 18 and 19 of 19 against run 047
+061a,usb4_tx_slice,signoff,0.146,0.000,0.005,0,0,,11157,one spare cluster in the slice (SPARE_CLUSTER_LIMIT=1): signoff --only structure,equiv,rtl,timing SIGNOFF PARTIAL with 11 of 11 passed; tied unloaded spares and the unmatched spare flop need no entry
+061b,usb4_tx_slice,route,0.150,0.000,0.009,,,,,slice with 11 spare clusters (154 cells); clock-tree stage equal to release 1.3's (make compare-release-cts); compare-release-views RELEASE=1.3 96 of 103 at SS and 99 of 103 at FF (scan_ring_out +13.8 ps; phy_word[0] +6.1 ps)
+061c,usb4_tx,cts,,,,,,,,first top with spares stopped in spare_insert.tcl: cluster 13 spread 6.13 um; the flow had cleared MACRO_PLACE_HALO before the tree so the halo read 0; halo 2.16 um set in spare_cells.tcl
+061d,usb4_tx,cts,,,,,,,,top's tree built on release 1.3's slice views with this release's scripts (make compare-release-cts-top): design cells equal to release 1.3's; 51 clusters added
+061e,usb4_tx_slice,synth,,,,,,,11152,make trial-g10: off-slot term dropped from the skew line's gate enables; no cell added; INVx1 and OA21x2 removed; directed skew-line bench on the copy fails (6155 off-slot gate edges expected by its table; 22 beats left by test mode)
+061f,usb4_tx,signoff,0.021,0.000,0.011,0,0,4916,19036,release 1.4 layouts: both levels SIGNOFF PASS with the release bars, then with --record; 11 and 53 spare clusters; block 9070 hold buffers; slice 69.3% and 3.14 mW; top 56.2 mW; flat +15.1 / +10.7 ps; every project step passed

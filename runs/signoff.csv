@@ -2,21 +2,21 @@ name,figure,value
 usb4_tx,bench_lane_align_words,1
 usb4_tx,bench_latency_ns,20.5
 usb4_tx,bench_port_gbps,120.7
-usb4_tx,cell_area_um2,4867.02
+usb4_tx,cell_area_um2,4915.69
 usb4_tx,core_area_um2,91116.8
 usb4_tx,die_area_um2,92756.8
 usb4_tx,excepted_endpoints,776
 usb4_tx,exceptions,14
-usb4_tx,hold_slack_ns,0.011902
+usb4_tx,hold_slack_ns,0.011034
 usb4_tx,max_delays_ns,0.6835
 usb4_tx,multicycles,7
 usb4_tx,period_ns,0.6835
-usb4_tx,power_mw,56.3726
-usb4_tx,setup_slack_ns,0.027779
+usb4_tx,power_mw,56.1576
+usb4_tx,setup_slack_ns,0.021321
 usb4_tx,synth_cells,19036
 usb4_tx,timed_endpoints,35613
-usb4_tx,top_own_power_mw,24.4919
-usb4_tx,wire_length_um,299674
+usb4_tx,top_own_power_mw,24.3005
+usb4_tx,wire_length_um,298762
 usb4_tx_eco,bench_lane_align_words,1
 usb4_tx_eco,bench_latency_ns,20.5
 usb4_tx_eco,bench_port_gbps,120.7
@@ -37,19 +37,19 @@ usb4_tx_eco,wire_length_um,413604
 usb4_tx_slice,bench_lane_align_words,1
 usb4_tx_slice,bench_latency_ns,20.5
 usb4_tx_slice,bench_port_gbps,120.7
-usb4_tx_slice,cell_area_um2,2238.02
+usb4_tx_slice,cell_area_um2,2254.72
 usb4_tx_slice,core_area_um2,3275.25
 usb4_tx_slice,die_area_um2,3508.53
 usb4_tx_slice,excepted_endpoints,44
 usb4_tx_slice,exceptions,11
-usb4_tx_slice,hold_slack_ns,0.005347
+usb4_tx_slice,hold_slack_ns,0.00531
 usb4_tx_slice,max_delays_ns,1.367
 usb4_tx_slice,period_ns,1.367
-usb4_tx_slice,power_mw,3.14347
-usb4_tx_slice,setup_slack_ns,0.147773
+usb4_tx_slice,power_mw,3.14044
+usb4_tx_slice,setup_slack_ns,0.149389
 usb4_tx_slice,synth_cells,11157
 usb4_tx_slice,timed_endpoints,17976
-usb4_tx_slice,wire_length_um,69354.4
+usb4_tx_slice,wire_length_um,69225.1
 usb4_tx_slice_eco,bench_lane_align_words,1
 usb4_tx_slice_eco,bench_latency_ns,20.5
 usb4_tx_slice_eco,bench_port_gbps,120.7
