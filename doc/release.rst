@@ -8,6 +8,7 @@ signoff`` with an empty ``build/``.
 =========  ========  ==================================================
 release    commit    run of ``make signoff`` from a clean clone
 =========  ========  ==================================================
+1.4        e9f9b21   run 062 (``runs/062_release_1_4.rst``)
 1.3        768e01b   run 058 (``runs/058_release_1_3.rst``)
 1.2        dfe7a47   run 054 (``runs/054_release_1_2.rst``)
 1.1        e68ed8d   run 051 (``runs/051_release_1_1.rst``), repeated as
@@ -34,6 +35,13 @@ spares moved by a few picoseconds, so its layout was closed again; on
 release 1.3's slice views its stage equals release 1.3's. The review rows
 E1 to E5 are in :doc:`design_review`, and the work is in
 ``runs/061_spare_cells_release_1_4.rst``.
+
+Release 1.4 is commit e9f9b21. Its run, ``make signoff`` from a clean clone
+of that commit with an empty ``build/`` (run 062,
+``runs/062_release_1_4.rst``), gave SIGNOFF PASS with the release bars at
+both levels, and all 12 steps passed. Its rebuilt layouts equal those of
+run 061 byte for byte, and its record check passed against run 061's
+figures. CI passed 4 of 4 steps on the same commit (run 063).
 
 =============================================  ===============  ===============
 figure                                         release 1.3      release 1.4

@@ -209,7 +209,8 @@ on the slice and 51 at the top (worst reach 18.26 um of 20 and 28.52 um of
 30; the four named units 10.72 to 12.47 um of 15), ``make
 check-floorplan-spares-fails`` failed on both of its cases, ``make
 scan-sim`` shifted 2 slice and 11 top chains with 11 and 53 spare flops
-tied, the flat clock report passed 26 and 24 checks per mode with 141
+tied, the flat clock report passed 26 checks in each functional run and 25 in
+each shift run with 141
 spare flops left out, and ``make flat-timing`` passed 48, 48, 44 and 44.
 The project's equivalence proof of the slice's netlist with spares passed.
 

@@ -94,3 +94,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 061d,usb4_tx,cts,,,,,,,,top's tree built on release 1.3's slice views with this release's scripts (make compare-release-cts-top): design cells equal to release 1.3's; 51 clusters added
 061e,usb4_tx_slice,synth,,,,,,,11152,make trial-g10: off-slot term dropped from the skew line's gate enables; no cell added; INVx1 and OA21x2 removed; directed skew-line bench on the copy fails (6155 off-slot gate edges expected by its table; 22 beats left by test mode)
 061f,usb4_tx,signoff,0.021,0.000,0.011,0,0,4916,19036,release 1.4 layouts: both levels SIGNOFF PASS with the release bars, then with --record; 11 and 53 spare clusters; block 9070 hold buffers; slice 69.3% and 3.14 mW; top 56.2 mW; flat +15.1 / +10.7 ps; every project step passed
+062,usb4_tx,signoff,0.021,0.000,0.011,0,0,4916,19036,make signoff --release at e9f9b21 from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.4; DEFs equal to run 061; record check 18 of 18 and 20 of 20
+063,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=6) on e9f9b21: 4 of 4 steps passed in 19 min

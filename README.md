@@ -16,7 +16,7 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
-**Release 1.4** adds spare cells to both
+**Release 1.4 is commit e9f9b21.** It adds spare cells to both
 levels at the same pins, outline, RTL, limits and bench, so that a later
 functional fix can be made in the metal and via layers alone: 11 clusters
 of 14 cells in each slice and 53 at the top, every register and logic cell
@@ -24,13 +24,19 @@ within 20 um (slice) or 30 um (top) of one
 ([doc/floorplan.rst](doc/floorplan.rst), "Spare cells"). They go in at the
 end of the clock-tree stage, after hold repair, with every design cell
 locked, and the slice's stage equals release 1.3's cell for cell. The work
-is in `runs/061_spare_cells_release_1_4.rst`. Release 1.3 is commit
+is in `runs/061_spare_cells_release_1_4.rst`. Its run, run 062, is
+`make signoff` from a clean clone of e9f9b21 with an empty `build/`:
+SIGNOFF PASS with the release bars at both levels, 12 of 12 steps, layouts
+equal to run 061's (`runs/062_release_1_4.rst`). CI (`.ci/run` with an
+empty HOME) passed 4 of 4 steps on e9f9b21 (run 063). Release 1.3 is commit
 768e01b (run 058), release 1.2 commit dfe7a47 (run 054), release 1.1 commit
 e68ed8d (runs 051 and 056) and release 1.0 commit 1a96671 (runs 047 and
 060), each buildable from its own commit with `make signoff`
 ([doc/release.rst](doc/release.rst)). The repository carries no tags.
 Figures below come from run 061, whose sign-off figures `runs/signoff.csv`
-records, unless the table names another; `runs/runs.csv` lists every run.
+records and run 062 compared, unless the table names another;
+`runs/runs.csv` lists every run. The commits after e9f9b21 change documents
+and run records only.
 
 | target | limit | measured | from |
 |---|---|---|---|
