@@ -225,8 +225,9 @@ Resets
 ------
 
 Both reset pins are asynchronous and active low. Each is synchronized in the
-block by a two-stage ``sync_2ff`` on the clock of its domain. Assert both at
-power-up.
+block by a two-stage ``sync_2ff`` on the clock of its domain. Assert both
+together at power-up, with ``clk_tx`` and ``clk_ring`` running, so that the
+ring side is reset before the datapath leaves reset and asks for its values.
 The sequence of ``rst_tx_n`` and what each reset clears are given in the
 Resets section of :doc:`spec`. As your top level sees them:
 
@@ -241,9 +242,9 @@ reset           minimum low time                    clears
 ==============  ==================================  ====================================
 
 A reset of ``rst_tx_n`` alone leaves the ring and its registers working. A
-reset of ``rst_ring_n`` alone returns the registers to their defaults, but the
-datapath keeps its lane count, map and skew and keeps running. Both together
-give the union of the two.
+reset of ``rst_ring_n`` alone returns the registers, except STATUS and SWITCH,
+to their defaults, but the datapath keeps its lane count, map and skew and
+keeps running. Both together give the union of the two.
 
 The release of ``rst_tx_n`` is counted in rising edges of ``clk_tx`` from
 edge 0, the first edge at which the synchronizer samples the pin high. Each
@@ -282,7 +283,10 @@ value again and the port trains its lanes for two marker intervals before
 it issues data. The words that it accepts from edge 38 wait in the stripe
 buffer until then, and the credits hold the sender back once it is full.
 Software must read a port's SWITCH register after each lane change and tell
-the link partner at which marker count the new lanes and map apply. SKEW is
+the link partner at which marker count the new lanes and map apply. Write
+LANE_CFG again only once STATUS shows no change in progress and you have read
+SWITCH, because a value written during a change is taken up as soon as that
+change ends and SWITCH then shows only the later change's marker. SKEW is
 written only while the slice's slot is off.
 
 The ring's synchronized reset falls on the second ``clk_ring`` edge that

@@ -79,18 +79,18 @@ a read-only register, changes nothing and sets the same bit.
 Port node (ring positions 0 and 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ========  ======  =======  ========================================================
-address  name      access  reset    fields
-=======  ========  ======  =======  ========================================================
-0x00     LANE_CFG  rw      0x0002   [1:0] lanes: 2 or 3; [3:2] map: 0 normal, 1 reversed
-0x01     STATUS    ro      --       [1:0] active lanes; [3:2] active map; [4] change in
-                                    progress; [5] port enabled; [15:8] slot states, two
-                                    bits a slot, slot 0 in [9:8]
-0x02     ERROR     rw1c    0x0000   [0] illegal LANE_CFG write; [2] bad address or access
-0x03     SCRATCH   rw      0x0000   [15:0] free
-0x04     SWITCH    ro      0x0000   [7:0] count of the marker at which the active lanes and
-                                    map took effect (M2 of the last change)
-=======  ========  ======  =======  ========================================================
+=======  ========  ======  =========================  ========================================================
+address  name      access  reset                      fields
+=======  ========  ======  =========================  ========================================================
+0x00     LANE_CFG  rw      0x0002                     [1:0] lanes: 2 or 3; [3:2] map: 0 normal, 1 reversed
+0x01     STATUS    ro      --                         [1:0] active lanes; [3:2] active map; [4] change in
+                                                      progress; [5] port enabled; [15:8] slot states, two
+                                                      bits a slot, slot 0 in [9:8]
+0x02     ERROR     rw1c    0x0000                     [0] illegal LANE_CFG write; [2] bad address or access
+0x03     SCRATCH   rw      0x0000                     [15:0] free
+0x04     SWITCH    ro      0x0000 after ``rst_tx_n``  [7:0] count of the marker at which the active lanes and
+                                                      map took effect (M2 of the last change)
+=======  ========  ======  =========================  ========================================================
 
 STATUS reports 0 active lanes from reset until the first change reaches M2.
 A LANE_CFG write with lanes 0 or 1, or with map 2 or 3, is illegal: it leaves
@@ -104,7 +104,8 @@ Slice node (ring positions 1 to 4 and 6 to 9)
 =======  ========  ======  =======  ========================================================
 address  name      access  reset    fields
 =======  ========  ======  =======  ========================================================
-0x00     SKEW      rw      0x0000   [4:0] delay of the skew line in slots
+0x00     SKEW      rw      0x0000   [4:0] delay of the skew line in slots; bits above are
+                                    ignored and read as zero
 0x01     STATUS    ro      --       [1:0] the slot's applied state; [12:8] SKEW_DEPTH
 0x02     ERROR     rw1c    0x0000   [0] SKEW write while the slot is not off; [1] SKEW
                                     value of SKEW_DEPTH or more; [2] bad address or access
@@ -113,7 +114,8 @@ address  name      access  reset    fields
 
 A SKEW write is applied only while the slot's applied state, as last
 synchronized into ``clk_ring``, is off, and only with a value below
-``SKEW_DEPTH``. Otherwise the register is unchanged and the ERROR bit is set.
+``SKEW_DEPTH``. Otherwise the register is unchanged, and every ERROR bit whose
+condition holds is set.
 Software must not write SKEW while a lane change that turns the slot on is
 pending.
 

@@ -231,9 +231,10 @@ Slot states
 ~~~~~~~~~~~
 
 ``lane_state`` from the port controller gives each slot one of three states.
-A slice applies a new state only at a marker: it samples ``lane_state`` when
-the read stage reaches the marker slot, and the slots after the marker follow
-the new state.
+A slice applies a new state only at a marker, and the slots after the marker
+follow the new state. A ``lane_state`` value that is stable on the three
+``div2`` edges before the edge that raises ``in_marker`` is applied at that
+marker; a value that changes later is applied at that marker or the next.
 
 =====  ========  =========================================
 code   state     slot carries
@@ -311,7 +312,8 @@ the sequence, which the RTL keeps:
   use the sample at the next edge.
 
 A change that trains a slot ends at the sixth marker report after the
-LANE_CFG value reaches the port, and one that trains none at the second. The
+LANE_CFG value reaches the port, and one that trains none at the second, or
+at the third when the drain of step 3 spans a marker report. The
 value reaches the port about 50 ns after the ring write (or after the port is
 enabled, for the value that the ring sends after a reset), and a marker seen
 at the PHY trails its report by a few slots, so at the PHY a change that
@@ -353,8 +355,9 @@ bits        field
 ==========  ==============================================================
 
 A node that receives a request with hops = 0 carries it out and sends on, in
-its place, a response with the same address: a read response carries the
-register's value, and a write response the register's value after the write.
+its place, a response with the same address, hops 0 and bits [25:24] zero: a
+read response carries the register's value, and a write response the
+register's value after the write (zero for an address that is not listed).
 A request with hops > 0 goes on with hops decreased by one. Responses and
 invalid flits pass unchanged. A request that leaves ``ring_out`` still a
 request found no node. The register map is in :doc:`interface`.
@@ -567,10 +570,9 @@ edge 0, the sender sees the first credit on edge 39, which is 39.5 cycles
 (27.0 ns) after the pin rises.
 
 A pulse sampled low on fewer than 28 edges does not clear the divider. The
-divider then restarts on edge 3, or, if the assertion sequence is still
-running, 5 cycles after the last ``div4`` rise of that sequence. ``rst_div``
-falls 17 edges and the ports are enabled 34 edges after that restart, as in
-the table.
+divider then restarts on edge 3 or 5 cycles after the last ``div4`` rise of
+the assertion sequence, whichever is later. ``rst_div`` falls 17 edges and the
+ports are enabled 34 edges after that restart, as in the table.
 
 The minimum low time of ``rst_tx_n`` is 32 ``clk_tx`` cycles (21.9 ns). A
 shorter pulse that the synchronizer catches still runs the whole sequence. The
@@ -581,9 +583,10 @@ A reset of ``rst_tx_n`` alone:
 
 * empties the ingress FIFO, the stripe buffer, the striper and every slice
   pipeline; data in flight are lost;
-* drops ``tp{p}_credit`` low from the first synchronized cycle; credits in
-  flight to the sender are lost, and the sender must clear its credit count
-  with the same reset;
+* stops the credits. ``tp{p}_credit`` can still pulse on the second
+  ``clk_tx`` edge after the synchronizer first samples ``rst_tx_n`` low, and
+  is low from the third. Credits in flight to the sender are lost, and the
+  sender must clear its credit count with the same reset;
 * ignores ``tp{p}_valid`` until the port is enabled;
 * sets every slot to off with no active lane, and the slot credit counters
   to 8; ``phy_active`` is low and ``phy_word`` zero from the word that the
@@ -604,15 +607,16 @@ write SKEW. The first PHY word after that release is already zero.
 ``rst_ring_n``
 ~~~~~~~~~~~~~~
 
-``rst_ring_n`` resets the ring nodes and every configuration register to its
-default. The top sends the synchronized reset to each slice on ``ring_rst``,
-which the slice registers once on ``clk_ring``. The minimum low time is 8
+``rst_ring_n`` resets the ring nodes and the configuration registers. The
+top sends the synchronized reset to each slice on ``ring_rst``, which the
+slice registers once on ``clk_ring``. The minimum low time is 8
 ``clk_ring`` cycles (80 ns). A reset of ``rst_ring_n`` alone:
 
 * drops flits in flight on the ring; ``ring_out_valid`` is low, and
   ``ring_in_valid`` is ignored, until the synchronized reset has fallen;
-* returns every register to its default, but sends no transfer into the
-  datapath, which keeps its lane count, map and skew and keeps running;
+* returns every register except STATUS and SWITCH, which report the
+  datapath, to its default, but sends no transfer into the datapath, which
+  keeps its lane count, map and skew and keeps running;
 * ends a handshake in flight: a transfer that the datapath had already taken
   stays applied, and one that it had not taken is lost.
 
@@ -624,12 +628,13 @@ Latency and throughput
 ----------------------
 
 *Latency* is the time from the ``clk_tx`` edge that samples a transport word
-to the ``div4`` edge that presents the PHY word carrying a lane's first byte
-of that word, the longest over the port's active lanes, with every skew line
-at zero and no other traffic. The limit is 23 ns. *Lane alignment* is the
-largest difference, between a port's active lanes, in the index of the PHY
-word that carries the lane's first byte of one transport word; the limit is
-one PHY word.
+to the ``div4`` edge that launches the PHY word onto ``phy{s}_word``, taking
+the PHY word that carries the first bit of the lane's first byte of that word,
+the longest over the port's active lanes, with every skew line at zero and
+no other traffic. The limit is 23 ns. *Lane alignment* is the largest
+difference, between a port's active lanes, in the index of the PHY word that
+carries the first bit of the lane's first byte of one transport word; the
+limit is one PHY word.
 
 ================================================================  =========  ======  ======
 stage                                                             clock      cycles  ns

@@ -16,6 +16,9 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 
 ## Targets and results
 
+The block is not signed off: the `clk_tx` skew at the divider's two
+registers stays listed as a miss.
+
 **Release 1.4 is commit e9f9b21.** It adds spare cells to both
 levels at the same pins, outline, RTL, limits and bench, so that a later
 functional fix can be made in the metal and via layers alone: 11 clusters
