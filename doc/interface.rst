@@ -125,7 +125,7 @@ Where requests meet
 ==============================================  ================================================================
 case                                            outcome
 ==============================================  ================================================================
-write and read on one SRAM bank in one cycle    the read is performed; the write follows one cycle later
+write and read on one SRAM bank in one cycle    the write is performed; the read follows one cycle later
 two ring requests to one register               carried out in ring order, one a cycle
 ring write to LANE_CFG during a lane change     stored at once; taken up when the change in progress ends
 ring write to a register during traffic         SCRATCH, ERROR: at once. LANE_CFG: by the lane-change sequence.

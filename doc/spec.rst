@@ -92,11 +92,11 @@ striper. Otherwise words are written at the tail of the buffer and read from
 its head, in order. The buffer takes a word from the ingress FIFO only while
 it has room, so the ingress FIFO, and then the credits, throttle the sender.
 
-Each macro has one port. When a write and a read address the same bank in one
-cycle, the read is performed and the write waits one cycle in the write
-register. The write pointer then lies one bank behind the read pointer, and
-sustained traffic meets no further conflict. Read data are captured only in
-the cycle after a read.
+Each macro has one port. When a word is stored into the bank that the next
+read would address, the write is performed and the read is issued one cycle
+later, which the four-entry output queue absorbs. The buffer therefore takes
+a word in every cycle until it holds 1,024 words. Read data are captured only
+in the cycle after a read.
 
 Byte striper
 ~~~~~~~~~~~~
