@@ -158,9 +158,9 @@ same way, by a reviewer who was given the requirements and the changed plan
 only. The reviewer worked the cases below through the text, recomputed the
 budgets from runs 036 and 041 and the kit's Liberty files, and marked the
 cases that pass. Figures at an SRAM pin rest on the macro's typical-only view
-and are estimates. The directed tests are ``make skew-line`` and ``make
-stripe-buffer`` (``make directed``), each seen to fail on faulty copies of its
-unit (``make directed-fails``).
+and are estimates. The directed tests of the gates are ``make skew-line`` and
+``make stripe-buffer`` (both in ``make directed``), each seen to fail on
+faulty copies of its unit (``make directed-fails``).
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,8 @@ unit (``make directed-fails``).
    * - G4
      - A bank read or write in the first cycle after its gate opens, a lane
        change that starts buffering in mid-traffic, the last word leaving as
-       a new one arrives, a write that waits for a read, the read return.
+       a new one arrives, a write and a read of one bank in one cycle, the
+       read return.
      - passes
      - None. Gate and chip enable come from the same registers.
      - ``make stripe-buffer``; bench runs ``stripe_buffer`` and

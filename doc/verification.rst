@@ -240,21 +240,41 @@ command                     what it does
                             with every gate open, and frame gaps at ten delays
 ``make stripe-buffer``      words through an empty buffer with no bank clocked,
                             an access in the first cycle after each gate opens,
-                            the last word leaving as a new one arrives, writes
-                            that wait for a read, random traffic with
+                            the last word leaving as a new one arrives, reads
+                            that wait for a write of their bank, a fill from
+                            empty at the two- and three-lane group rates (0.46
+                            and 0.56 words a cycle), random traffic with
                             backpressure and lane changes, six resets in
                             mid-traffic, test mode; each bank clock pin rises
-                            in exactly the cycles whose chip enable is high
-``make directed``           both tests
-``make directed-fails``     both tests on five faulty copies in ``tests/cases``
-                            (a line without the reset or the inactive-beat term,
-                            a line with one enable for every gate, a bank gate a
-                            cycle late, a bank gate on reads only), each of which
-                            must fail on its check
+                            in exactly the cycles whose chip enable is high,
+                            every stored word is written at the next edge and
+                            read in order, and ``in_ready`` is high in every
+                            cycle in which the banks hold fewer than 1,024 words
+``make credit-rate``        the whole block with a sender on ``tp0`` that sends
+                            in every cycle in which it holds a credit, from an
+                            idle port at LANE_CFG 0x0002, 0x0006, 0x0003 and
+                            0x0007; the sender must never wait for a credit
+                            while fewer than 1,024 words are inside the port
+``make directed``           the three tests
+``make directed-fails``     the tests on faulty copies in ``tests/cases``, each
+                            of which must fail on its checks: a line without the
+                            reset or the inactive-beat term, a line with one
+                            enable for every gate, and six copies of the stripe
+                            buffer (a bank gate a cycle late, a bank gate on
+                            reads only, full four words early, a read that waits
+                            two cycles for a write, a bank read and written at
+                            one edge, and release 1.4's buffer, whose bank
+                            conflicts refuse the ingress word); the credit-rate
+                            test runs on the block with release 1.4's buffer
 ==========================  =====================================================
 
-Both tests run in the simulator in a few seconds and are part of ``make
-ci``. The skew-line test found that a delay held through a reset loses the
+The tests run in the simulator in seconds and are part of ``make ci``. The
+credit-rate test counts a word as inside until the reference model's
+receiver has decoded it at the PHY, which decodes a whole block at a time,
+so the count can read up to 28 words high with two lanes and 42 with three.
+On release 1.4's buffer it found the sender waiting in 138 and 139 of the
+first 600 cycles with two lanes and in 31 and 40 with three, the first wait
+with 30 to 66 words inside; on the current buffer it waits in none. The skew-line test found that a delay held through a reset loses the
 first beat after it, since the use flags clear in reset. The slice cannot
 reach this, because the delay clears in the same reset, and the
 specification states it.

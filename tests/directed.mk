@@ -1,29 +1,38 @@
-# Directed unit tests of the clock-gated units
+# Directed tests of the clock-gated units and of the transport credit rate
 
 DIRECTED_BUILD = $(BUILD_DIR)/directed
 DIRECTED_SEED ?= 1
 DIRECTED_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: directed directed-fails skew-line skew-line-fails stripe-buffer stripe-buffer-fails
+.PHONY: directed directed-fails skew-line skew-line-fails stripe-buffer stripe-buffer-fails credit-rate credit-rate-fails
 
 # Sources of each bench around one copy of its unit
 skew_line_files = rtl/usb4_tx_pkg.sv rtl/clk_gate.sv $(1) $(DIRECTED_CELLS) tests/directed/skew_line_test.sv
 stripe_buffer_files = rtl/usb4_tx_pkg.sv rtl/clk_gate.sv rtl/sram_256x128.sv model/fakeram_256x128.sv $(1) \
   $(DIRECTED_CELLS) tests/directed/stripe_buffer_test.sv
+credit_rate_files = $(1) model/usb4_tx_model_pkg.sv tests/directed/credit_rate_test.sv
 
-# Faulty copies in tests/cases, each with the message of the check that
-# must catch it
+# Faulty copies in tests/cases, each with the messages of the checks that
+# must catch it, separated by semicolons
 SKEW_LINE_FAULTS := no_reset no_inactive one_enable
 SKEW_LINE_CHECK_no_reset := from before the last reset
 SKEW_LINE_CHECK_no_inactive := the gating table gives 1
 SKEW_LINE_CHECK_one_enable := clocked at delay 0 with the slot on
 
-STRIPE_BUFFER_FAULTS := late_gate read_gate
+STRIPE_BUFFER_FAULTS := late_gate read_gate conflict_refuses full_early read_late no_clash
 STRIPE_BUFFER_CHECK_late_gate := rose 0 times in a cycle whose chip enable is 1
 STRIPE_BUFFER_CHECK_read_gate := rose 0 times in a cycle whose chip enable is 1
+STRIPE_BUFFER_CHECK_conflict_refuses := in_ready 0 while the banks hold; is not written at the next edge
+STRIPE_BUFFER_CHECK_full_early := in_ready 0 while the banks hold 1020 words; the banks hold 1020 words after
+STRIPE_BUFFER_CHECK_read_late := does not follow the write of its bank by one cycle
+STRIPE_BUFFER_CHECK_no_clash := the next word to write is; the oldest word to read is at address
+
+CREDIT_RATE_FAULTS := tx_stripe_buffer_conflict_refuses
+CREDIT_RATE_UNIT_tx_stripe_buffer_conflict_refuses := tx_stripe_buffer
+CREDIT_RATE_CHECK_tx_stripe_buffer_conflict_refuses := the sender waits for a credit with
 
 # The simulator keeps its cache beside the runs
-skew-line skew-line-fails stripe-buffer stripe-buffer-fails: TB_BUILD = $(DIRECTED_BUILD)
+skew-line skew-line-fails stripe-buffer stripe-buffer-fails credit-rate credit-rate-fails: TB_BUILD = $(DIRECTED_BUILD)
 
 # One run of a bench: top, run folder, sources. The verdict is the bench's
 # last line, so a run that does not compile or stops early fails.
@@ -41,12 +50,14 @@ endef
 
 define directed_fault
 echo "directed: $(1) on tests/cases/$(2).sv, which must fail with \"$(3)\""; \
-$(call directed_run,$(4),faults/$(2),$(5)) > $(DIRECTED_BUILD)/faults/$(2)/run.log 2>&1; \
-if tail -n 20 $(DIRECTED_BUILD)/faults/$(2)/run.log | grep -q '^TEST PASS'; then \
+$(call directed_run,$(4),faults/$(4)/$(2),$(5)) > $(DIRECTED_BUILD)/faults/$(4)/$(2)/run.log 2>&1; \
+if tail -n 20 $(DIRECTED_BUILD)/faults/$(4)/$(2)/run.log | grep -q '^TEST PASS'; then \
   echo "directed: $(1) passed on the faulty copy $(2)"; exit 1; \
 fi; \
-tail -n 20 $(DIRECTED_BUILD)/faults/$(2)/run.log | grep '^TEST FAIL' || { echo "directed: $(1) gave no verdict on $(2)"; exit 1; }; \
-grep -m 1 '$(3)' $(DIRECTED_BUILD)/faults/$(2)/run.log || { echo "directed: $(1) failed on $(2), but not by its check"; exit 1; };
+tail -n 20 $(DIRECTED_BUILD)/faults/$(4)/$(2)/run.log | grep '^TEST FAIL' || { echo "directed: $(1) gave no verdict on $(2)"; exit 1; }; \
+printf '%s\n' '$(3)' | tr ';' '\n' | sed 's/^ *//' | while read -r message; do \
+  grep -m 1 -F "$$message" $(DIRECTED_BUILD)/faults/$(4)/$(2)/run.log || exit 1; \
+done || { echo "directed: $(1) failed on $(2), but not by each of its checks"; exit 1; };
 endef
 
 skew-line:
@@ -63,8 +74,16 @@ stripe-buffer-fails:
 	@$(foreach fault,$(STRIPE_BUFFER_FAULTS),$(call directed_fault,stripe buffer,tx_stripe_buffer_$(fault),$(STRIPE_BUFFER_CHECK_$(fault)),stripe_buffer_test,$(call stripe_buffer_files,tests/cases/tx_stripe_buffer_$(fault).sv)))
 	@echo "directed: the stripe buffer bench failed on each of its $(words $(STRIPE_BUFFER_FAULTS)) faulty copies by its check"
 
+# The whole block, and the block with one unit replaced by a faulty copy
+credit-rate:
+	@$(call directed_pass,credit rate,credit_rate,credit_rate_test,$(call credit_rate_files,$(TB_DESIGN_FILES)))
+
+credit-rate-fails:
+	@$(foreach fault,$(CREDIT_RATE_FAULTS),$(call directed_fault,credit rate,$(fault),$(CREDIT_RATE_CHECK_$(fault)),credit_rate_test,$(call credit_rate_files,$(patsubst %/$(CREDIT_RATE_UNIT_$(fault)).sv,tests/cases/$(fault).sv,$(TB_DESIGN_FILES)))))
+	@echo "directed: the credit rate bench failed on each of its $(words $(CREDIT_RATE_FAULTS)) faulty copies by its check"
+
 # Run every test, and fail at the end if any of them failed
-DIRECTED_TESTS := skew-line stripe-buffer
+DIRECTED_TESTS := skew-line stripe-buffer credit-rate
 
 directed directed-fails:
 	@passed=0; failed=0; \

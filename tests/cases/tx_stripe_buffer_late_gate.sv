@@ -38,9 +38,6 @@ module tx_stripe_buffer
   logic [ROW_BITS-1:0]     write_row;
   logic [WORD_BITS-1:0]    write_data;
   logic [STRIPE_BANKS-1:0] write_bank_next;
-  logic                    write_blocked;
-  logic                    write_done;
-  logic                    write_free;
 
   // Read request and return
   logic [STRIPE_BANKS-1:0] read_bank;
@@ -49,6 +46,7 @@ module tx_stripe_buffer
   logic [STRIPE_BANKS-1:0] return_bank;
   logic                    return_valid;
   logic [WORD_BITS-1:0]    return_data;
+  logic                    read_clash;
   logic                    read_issue;
 
   // Output queue
@@ -84,46 +82,35 @@ module tx_stripe_buffer
   assign queue_room = reserved != (QUEUE_BITS + 1)'(QUEUE_DEPTH);
 
   // Route the incoming word past the macros or into the write register
-  assign write_done = write_valid & !write_blocked;
-  assign write_free = !write_valid | write_done;
   assign bypass_open = stored_empty & flight_empty & !change_pending & queue_room;
-  assign store_open = write_free & !stored_full;
+  assign store_open = !stored_full;
   assign in_ready = bypass_open | store_open;
   assign bypass = in_valid & bypass_open;
   assign store = in_valid & !bypass_open & store_open;
+  assign write_bank_next = store ? STRIPE_BANKS'(1) << tail[BANK_BITS-1:0] : '0;
 
-  always_comb begin
-    write_bank_next = write_bank;
-    if (store) begin
-      write_bank_next = STRIPE_BANKS'(1) << tail[BANK_BITS-1:0];
-    end else if (write_done) begin
-      write_bank_next = '0;
-    end
-  end
-
-  // Register the bank conflict ahead, so that the write data enable is shallow
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
       write_bank <= '0;
-      write_blocked <= 1'b0;
     end else begin
-      write_valid <= |write_bank_next;
+      write_valid <= store;
       write_bank <= write_bank_next;
-      write_blocked <= |(write_bank_next & read_bank_next);
     end
   end
 
-  // Load the data whenever the register is free, since only a stored word marks it valid
+  // Load the data in every cycle, since only a stored word marks it valid
   always_ff @(posedge clk) begin
-    if (write_free) begin
-      write_row <= tail[ADDRESS_BITS-1:BANK_BITS];
-      write_data <= in_data;
-    end
+    write_row <= tail[ADDRESS_BITS-1:BANK_BITS];
+    write_data <= in_data;
   end
 
-  // Issue a read of the oldest committed word while the queue can take it
-  assign read_issue = committed_word & queue_room;
+  // Issue a read of the oldest committed word while the queue can take it.
+  // A word stored into the bank of that read takes the bank, and the read
+  // follows a cycle later, so that the buffer never refuses a word while it
+  // has room.
+  assign read_clash = store & (tail[BANK_BITS-1:0] == head[BANK_BITS-1:0]);
+  assign read_issue = committed_word & queue_room & !read_clash;
   assign read_bank_next = read_issue ? STRIPE_BANKS'(1) << head[BANK_BITS-1:0] : '0;
 
   always_ff @(posedge clk) begin
@@ -146,7 +133,7 @@ module tx_stripe_buffer
 
   // Step the pointers and register the flags that the next cycle decides on
   assign tail_next = tail + (ADDRESS_BITS + 1)'(store);
-  assign commit_next = commit + (ADDRESS_BITS + 1)'(write_done);
+  assign commit_next = commit + (ADDRESS_BITS + 1)'(write_valid);
   assign head_next = head + (ADDRESS_BITS + 1)'(read_issue);
 
   always_ff @(posedge clk) begin
@@ -169,10 +156,9 @@ module tx_stripe_buffer
     end
   end
 
-  // Drive the banks. A read takes its bank, and a write to that bank waits in
-  // the write register for one cycle.
+  // Drive the banks
   assign bank_select = read_bank | write_bank;
-  assign bank_write = write_bank & ~read_bank;
+  assign bank_write = write_bank;
 
   always_ff @(posedge clk) begin
     bank_select_q <= bank_select;
@@ -263,6 +249,7 @@ module tx_stripe_buffer
   assert property (@(posedge clk) disable iff (rst) reserved <= (QUEUE_BITS + 1)'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (rst) queue_count <= reserved);
   assert property (@(posedge clk) disable iff (rst) ($countones(read_bank) <= 1) && ($countones(write_bank) <= 1));
+  assert property (@(posedge clk) disable iff (rst) (read_bank & write_bank) == '0);
   assert property (@(posedge clk) disable iff (rst) ($countones(queue_write) == 1) && ($countones(queue_read) == 1));
 
 endmodule

@@ -8,6 +8,8 @@ module stripe_buffer_test;
   localparam realtime PERIOD = 0.6835;
   localparam int RESET_CYCLES = 32;
   localparam int POINTER_BITS = $clog2(STRIPE_WORDS) + 1;
+  localparam int ROW_BITS = $clog2(STRIPE_WORDS / STRIPE_BANKS);
+  localparam int QUEUE_DEPTH = 4;
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
@@ -38,11 +40,15 @@ module stripe_buffer_test;
   // SRAM pins
   logic [STRIPE_BANKS-1:0] chip_enable;
   logic [STRIPE_BANKS-1:0] write_enable;
+  logic [ROW_BITS-1:0]     bank_row [STRIPE_BANKS];
+  logic [WORD_BITS-1:0]    bank_data [STRIPE_BANKS];
   int                      bank_edges [STRIPE_BANKS];
 
   for (genvar b = 0; b < STRIPE_BANKS; b++) begin : g_pins
     assign chip_enable[b] = dut.g_bank[b].u_sram.u_macro.ce_in;
     assign write_enable[b] = dut.g_bank[b].u_sram.u_macro.we_in;
+    assign bank_row[b] = dut.g_bank[b].u_sram.u_macro.addr_in;
+    assign bank_data[b] = dut.g_bank[b].u_sram.u_macro.wd_in;
 
     always @(posedge dut.g_bank[b].u_sram.u_macro.clk) bank_edges[b]++;
   end
@@ -51,12 +57,32 @@ module stripe_buffer_test;
   logic [WORD_BITS-1:0]    words [$];
   logic [STRIPE_BANKS-1:0] edge_enable;
   logic [STRIPE_BANKS-1:0] edge_write;
+  logic [ROW_BITS-1:0]     edge_row [STRIPE_BANKS];
+  logic [WORD_BITS-1:0]    edge_data [STRIPE_BANKS];
   logic [STRIPE_BANKS-1:0] previous_enable;
-  logic [STRIPE_BANKS-1:0] waiting_write;
   bit                      edge_test_mode;
   bit                      reset_sampled;
   bit                      reset_seen;
   bit                      pins_checking;
+
+  // Bank model, from the oldest word not yet read to the newest word stored
+  typedef struct {
+    int                   address;
+    logic [WORD_BITS-1:0] data;
+    longint               stored_edge;
+    longint               written_edge;
+  } bank_word_t;
+
+  bank_word_t              bank_words [$];
+  int                      written_words;
+  int                      stores;
+  int                      bank_reads;
+  int                      passed_on;
+  int                      pops;
+  longint                  edge_count;
+  bit                      room_before;
+  bit                      read_expected;
+  int                      expected_address;
 
   // Bench state
   string                   case_name = "power-up";
@@ -69,6 +95,10 @@ module stripe_buffer_test;
   int                      pending_left;
   int                      accepted_since_pop;
   int                      most_accepted_since_pop;
+  int                      window_words;
+  bit                      window_half;
+  int                      burst_left;
+  int                      gap_left;
 
   // Results
   int                      errors [string];
@@ -78,6 +108,7 @@ module stripe_buffer_test;
   int                      pin_cycles;
   int                      bank_edge_total;
   int                      test_mode_cycles;
+  int                      refused_cycles;
   int                      covered [string];
 
   function automatic void fail(string check, string message);
@@ -92,18 +123,112 @@ module stripe_buffer_test;
     covered[item]++;
   endfunction
 
+  function automatic int bank_of(int address);
+    return address % STRIPE_BANKS;
+  endfunction
+
+  function automatic int row_of(int address);
+    return address / STRIPE_BANKS;
+  endfunction
+
+  // Count the words in the banks, with the read on the pins already out
+  function automatic int banks_held();
+    int reading = 0;
+
+    for (int b = 0; b < STRIPE_BANKS; b++) reading += int'(chip_enable[b] === 1'b1 && write_enable[b] === 1'b0);
+    return stores - bank_reads - reading;
+  endfunction
+
+  // Check the bank accesses of one edge against the bank model. A stored word
+  // is written at the next edge, and a read of the bank just written follows
+  // one edge later. A bank read and written at one edge would lose its read or
+  // its write, so every access must be the one that the model expects.
+  function automatic void check_banks();
+    int written_bank = -1;
+    bit room;
+
+    if (read_expected && !(edge_enable[bank_of(expected_address)] && !edge_write[bank_of(expected_address)])) begin
+      fail("read after write", $sformatf("read of address %0d does not follow the write of its bank by one cycle", expected_address));
+    end
+
+    // Take the reads, oldest word first
+    for (int b = 0; b < STRIPE_BANKS; b++) begin
+      if (edge_enable[b] && !edge_write[b]) begin
+        bank_reads++;
+        if (bank_words.size() == 0) begin
+          fail("read", $sformatf("read of bank %0d row %0d with no word to read", b, edge_row[b]));
+        end else begin
+          if (bank_of(bank_words[0].address) != b || edge_row[b] != ROW_BITS'(row_of(bank_words[0].address)) ||
+              bank_words[0].written_edge < 0) begin
+            fail("read", $sformatf("read of bank %0d row %0d, the oldest word to read is at address %0d%s", b, edge_row[b],
+              bank_words[0].address, bank_words[0].written_edge < 0 ? ", not yet written" : ""));
+          end
+          if (bank_words[0].written_edge >= 0) written_words--;
+          void'(bank_words.pop_front());
+        end
+      end
+    end
+
+    // Mark the writes
+    for (int b = 0; b < STRIPE_BANKS; b++) begin
+      if (edge_enable[b] && edge_write[b]) begin
+        written_bank = b;
+        if (written_words >= bank_words.size()) begin
+          fail("write", $sformatf("write of bank %0d row %0d with no word to write", b, edge_row[b]));
+        end else begin
+          if (bank_of(bank_words[written_words].address) != b || edge_row[b] != ROW_BITS'(row_of(bank_words[written_words].address)) ||
+              edge_data[b] !== bank_words[written_words].data) begin
+            fail("write", $sformatf("write of bank %0d row %0d with %h, the next word to write is %h at address %0d", b,
+              edge_row[b], edge_data[b], bank_words[written_words].data, bank_words[written_words].address));
+          end
+          bank_words[written_words].written_edge = edge_count;
+          written_words++;
+        end
+      end
+    end
+
+    if (bank_words.size() != 0 && bank_words[$].stored_edge == edge_count - 1 && bank_words[$].written_edge < 0) begin
+      fail("write", $sformatf("word stored at address %0d is not written at the next edge", bank_words[$].address));
+    end
+
+    // A read needs an output queue entry for its data, counting the reads in
+    // flight, and an entry is free again from the edge after its pop. The
+    // room found here is that of the cycle whose read meets the next edge.
+    room = bank_reads + passed_on - pops < QUEUE_DEPTH;
+    read_expected = 1'b0;
+    if (written_bank >= 0 && bank_words.size() != 0 && bank_of(bank_words[0].address) == written_bank &&
+        bank_words[0].written_edge >= 0 && bank_words[0].written_edge < edge_count && room) begin
+      read_expected = 1'b1;
+      expected_address = bank_words[0].address;
+      if (bank_words[0].written_edge < edge_count - 1 && room_before) reached("read waits for a write of its bank");
+    end
+    room_before = room;
+  endfunction
+
   // Step the model at each edge, from the signals before the edge
   always @(posedge clk) begin
     edge_enable = chip_enable;
     edge_write = write_enable;
+    edge_row = bank_row;
+    edge_data = bank_data;
     edge_test_mode = test_mode;
     pins_checking = reset_seen;
+    edge_count++;
 
     if (rst) begin
       words.delete();
-      waiting_write = '0;
+      bank_words.delete();
+      written_words = 0;
+      stores = 0;
+      bank_reads = 0;
+      passed_on = 0;
+      pops = 0;
+      read_expected = 1'b0;
+      room_before = 1'b1;
       accepted_since_pop = 0;
     end else begin
+      check_banks();
+
       // Take a word out, then in
       if (out_valid && out_ready) begin
         if (words.size() == 0) begin
@@ -116,24 +241,22 @@ module stripe_buffer_test;
           void'(words.pop_front());
         end
         words_out++;
+        pops++;
         accepted_since_pop = 0;
       end
       if (in_valid && in_ready) begin
         words.push_back(in_data);
         words_in++;
+        if (dut.store) begin
+          bank_words.push_back('{address: stores % STRIPE_WORDS, data: in_data, stored_edge: edge_count, written_edge: -1});
+          stores++;
+        end else begin
+          passed_on++;
+        end
         accepted_since_pop++;
         if (reset_sampled) reached(change_pending ? "first word after reset stored" : "first word after reset passed on");
       end
       if (accepted_since_pop > most_accepted_since_pop) most_accepted_since_pop = accepted_since_pop;
-
-      // Check that a write held back by a read follows at the next edge
-      for (int b = 0; b < STRIPE_BANKS; b++) begin
-        if (waiting_write[b] && !(edge_enable[b] && edge_write[b])) begin
-          fail("conflict", $sformatf("bank %0d: write that waited for a read is not performed at the next edge", b));
-        end
-      end
-      waiting_write = dut.read_bank & dut.write_bank;
-      if (waiting_write != '0) reached("write waits for a read of its bank");
 
       // Note the accesses of a bank whose gate was closed in the cycle before
       for (int b = 0; b < STRIPE_BANKS; b++) begin
@@ -174,6 +297,16 @@ module stripe_buffer_test;
     end
     if (reset_seen && !reset_sampled && (in_ready === 1'bx || out_valid === 1'bx)) begin
       fail("reset", $sformatf("in_ready %b, out_valid %b unknown after reset", in_ready, out_valid));
+    end
+
+    // Hold in_ready high while the banks have room. The bound counts the
+    // banks alone, since the words taken and not yet out also include up to
+    // four in the output queue and its reads, and a bound on them would let a
+    // refusal pass while the queue holds words.
+    if (reset_seen && !rst && in_ready !== 1'b1 && banks_held() < STRIPE_WORDS) begin
+      if (in_valid) refused_cycles++;
+      fail("ready", $sformatf("in_ready %b while the banks hold %0d words, %0d taken and not yet out", in_ready, banks_held(),
+        words.size()));
     end
   end
 
@@ -357,9 +490,82 @@ module stripe_buffer_test;
     end
   endtask
 
+  // Drive one cycle with the output read like the striper: a window of three
+  // words, and a group every other cycle in bursts of 4 to 16 groups with gaps
+  // between them. Two lanes use a word a group, three lanes one and a half.
+  task automatic group_cycle(bit valid, int lanes, int gap_least, int gap_most, int cycle);
+    @(posedge clk);
+    if (in_valid && in_ready) in_data <= next_word();
+    if (out_valid && out_ready) window_words++;
+    if (cycle % 2 == 0) begin
+      if (burst_left == 0 && gap_left == 0) begin
+        burst_left = $urandom_range(16, 4);
+        gap_left = $urandom_range(gap_most, gap_least);
+      end
+      if (burst_left != 0) begin
+        burst_left--;
+        if (lanes == 2 && window_words >= 1) begin
+          window_words--;
+        end else if (lanes == 3 && window_words >= 2) begin
+          window_words -= window_half ? 2 : 1;
+          window_half = !window_half;
+        end
+      end else begin
+        gap_left--;
+      end
+    end
+    in_valid <= valid;
+    out_ready <= window_words < 3;
+    change_pending <= 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic case_group_rate(int lanes, int gap_least, int gap_most);
+    int cycles = 0;
+    int quarter = 1;
+    int refused_before = refused_cycles;
+    int out_before = words_out;
+    int first_refusal_words = -1;
+    int full_cycles;
+
+    case_name = $sformatf("group rate %0d lanes", lanes);
+    $display("%.3f ns case %s: a word offered in every cycle, read at a %0d-lane group rate, from empty until the banks are full",
+      $realtime, case_name, lanes);
+    window_words = 0;
+    window_half = 1'b0;
+    burst_left = 0;
+    gap_left = 0;
+
+    // Fill until the banks hold every word and in_ready falls
+    while (cycles < 12000) begin
+      group_cycle(1'b1, lanes, gap_least, gap_most, cycles);
+      cycles++;
+      if (first_refusal_words < 0 && refused_cycles != refused_before) first_refusal_words = words.size();
+      while (quarter <= 4 && banks_held() >= quarter * STRIPE_WORDS / 4) begin
+        $display("%.3f ns case %s: %0d words in the banks after %0d cycles, %0d cycles refused", $realtime, case_name,
+          quarter * STRIPE_WORDS / 4, cycles, refused_cycles - refused_before);
+        quarter++;
+      end
+      if (banks_held() >= STRIPE_WORDS && !in_ready) break;
+    end
+    full_cycles = cycles;
+    if (banks_held() < STRIPE_WORDS) fail("group rate", $sformatf("the banks hold %0d words after %0d cycles", banks_held(), cycles));
+    $display("%.3f ns case %s: %0d words in the banks after %0d cycles at %.3f words a cycle out, %0d cycles refused before full%s",
+      $realtime, case_name, banks_held(), full_cycles, real'(words_out - out_before) / full_cycles, refused_cycles - refused_before,
+      first_refusal_words < 0 ? "" : $sformatf(", the first with %0d words taken and not yet out", first_refusal_words));
+
+    // Drain at the same rate
+    while ((words.size() != 0 || out_valid) && cycles < 24000) begin
+      group_cycle(1'b0, lanes, gap_least, gap_most, cycles);
+      cycles++;
+    end
+    $display("%.3f ns case %s: drained after %0d more cycles", $realtime, case_name, cycles - full_cycles);
+    idle(4, 1'b1);
+  endtask
+
   initial begin
     string items [9] = '{"word passed on past the banks", "word stored", "write as the gate opens", "read as the gate opens",
-      "write waits for a read of its bank", "last stored word read as a word arrives", "last word out as a word arrives",
+      "read waits for a write of its bank", "last stored word read as a word arrives", "last word out as a word arrives",
       "first word after reset passed on", "first word after reset stored"};
 
     void'($value$plusargs("seed=%d", seed));
@@ -376,6 +582,8 @@ module stripe_buffer_test;
     case_test_mode();
     case_fill();
     drain();
+    case_group_rate(2, 0, 2);
+    case_group_rate(3, 1, 6);
     @(negedge clk);
 
     // Verdict
@@ -388,6 +596,7 @@ module stripe_buffer_test;
     foreach (items[i]) $display("  %s: %0d", items[i], covered.exists(items[i]) ? covered[items[i]] : 0);
     $display("stripe buffer test: %0d words in, %0d out, %0d cycles of SRAM clock pins checked, %0d in test mode",
       words_in, words_out, pin_cycles, test_mode_cycles);
+    $display("stripe buffer test: %0d cycles refused a word while the banks had room", refused_cycles);
     if (error_count == 0) begin
       $display("TEST PASS stripe buffer");
     end else begin

@@ -180,14 +180,14 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the flow of both levels at full size from a clean
 `build/` to GDS with its equivalence proofs, early sign-off of each level's
 placed database, the floorplan check, the scan shift runs, the directed
-tests of the clock gates and the SLVT check. The flow's expensive stages take content copies of their inputs
+tests and the SLVT check. The flow's expensive stages take content copies of their inputs
 (`build/inputs`), so a fresh checkout beside an old build redoes only what
 its changes reach. Other targets:
 
 | target | what it does |
 |---|---|
 | `make sim` | every bench run in Verilator |
-| `make directed`, `directed-fails` | the directed tests of the skew line and the stripe buffer, and both seen failing on faulty copies |
+| `make directed`, `directed-fails` | the directed tests of the skew line, the stripe buffer and the transport credit rate, each seen failing on faulty copies |
 | `make reset-checks-fails`, `model-selftest` | the model's reset checks seen failing on faults, and the model's own test |
 | `make latency-sweep`, `latency-sweep-fails` | the latency run at every arrival phase, and the check seen failing |
 | `make reset-sweep` | `reset_both`, `reset_tx` and `reset_ring` from 40 random power-up contents each (outside CI, about 5 minutes) |
