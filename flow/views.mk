@@ -264,12 +264,12 @@ check-clock-file-fails: $(CLOCK_CHECK_INPUTS) $(TOP_CLOCKS_SDC)
 # The routed slice against an earlier release's slice views, at SS and FF,
 # with the same tolerance: a figure that fails has moved at the slice's
 # interface. The views are built once from the release's commit, in a
-# worktree of their own (about 15 minutes on 8 threads). RELEASE picks 1.3
-# (commit 768e01b), 1.2 (dfe7a47), 1.1 (e68ed8d) or 1.0 (1a96671, whose
-# views came from its ECO).
+# worktree of their own (about 15 minutes on 8 threads). RELEASE picks 1.4
+# (commit e9f9b21), 1.3 (768e01b), 1.2 (dfe7a47), 1.1 (e68ed8d) or 1.0
+# (1a96671, whose views came from its ECO).
 .PHONY: compare-release-views release-views
 
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.0)
 RELEASE_COMMIT ?= 1a96671
 RELEASE_VIEWS_TARGET := skew-eco-views
@@ -282,8 +282,12 @@ else ifeq ($(RELEASE),1.2)
 RELEASE_COMMIT ?= dfe7a47
 RELEASE_VIEWS_TARGET := views-slice
 RELEASE_VIEWS_FOLDER := abstract
-else
+else ifeq ($(RELEASE),1.3)
 RELEASE_COMMIT ?= 768e01b
+RELEASE_VIEWS_TARGET := views-slice
+RELEASE_VIEWS_FOLDER := abstract
+else
+RELEASE_COMMIT ?= e9f9b21
 RELEASE_VIEWS_TARGET := views-slice
 RELEASE_VIEWS_FOLDER := abstract
 endif
