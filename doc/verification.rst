@@ -255,17 +255,25 @@ command                     what it does
                             idle port at LANE_CFG 0x0002, 0x0006, 0x0003 and
                             0x0007; the sender must never wait for a credit
                             while fewer than 1,024 words are inside the port
-``make directed``           the three tests
+``make shift-clock``        the whole block in test mode at 10 ns, through
+                            resets, capture and shift with random scan inputs;
+                            ``div2``, ``div4`` and every ``phy{s}_clk`` must have
+                            the level of ``clk_tx`` a quarter period after each
+                            of its edges
+``make directed``           the four tests
 ``make directed-fails``     the tests on faulty copies in ``tests/cases``, each
                             of which must fail on its checks: a line without the
                             reset or the inactive-beat term, a line with one
-                            enable for every gate, and six copies of the stripe
+                            enable for every gate, a line whose output register
+                            is always in use, six copies of the stripe
                             buffer (a bank gate a cycle late, a bank gate on
                             reads only, full four words early, a read that waits
                             two cycles for a write, a bank read and written at
                             one edge, and release 1.4's buffer, whose bank
                             conflicts refuse the ingress word); the credit-rate
-                            test runs on the block with release 1.4's buffer
+                            test runs on the block with release 1.4's buffer,
+                            and the shift-clock test on the block with a bypass
+                            delay that inverts ``clk_tx``
 ==========================  =====================================================
 
 The tests run in the simulator in seconds and are part of ``make ci``. The
@@ -274,10 +282,15 @@ receiver has decoded it at the PHY, which decodes a whole block at a time,
 so the count can read up to 28 words high with two lanes and 42 with three.
 On release 1.4's buffer it found the sender waiting in 138 and 139 of the
 first 600 cycles with two lanes and in 31 and 40 with three, the first wait
-with 30 to 66 words inside; on the current buffer it waits in none. The skew-line test found that a delay held through a reset loses the
-first beat after it, since the use flags clear in reset. The slice cannot
-reach this, because the delay clears in the same reset, and the
-specification states it.
+with 30 to 66 words inside; on the current buffer it waits in none. The
+skew-line test found that a delay held through a reset loses the first beat
+after it, since the use flags clear in reset. The slice cannot reach this,
+because the delay clears in the same reset, and the specification states it.
+
+The shift-clock test and the skew line's ``output_used`` copy answer
+mutants of the sign-off command's draw that the bench, which runs in the
+functional mode and sees no gate, cannot catch. The draw still lists them,
+because it runs the bench alone (``runs/064_stripe_buffer_ingress_release_1_5.rst``).
 
 Gaps
 ----

@@ -1,23 +1,26 @@
-# Directed tests of the clock-gated units and of the transport credit rate
+# Directed tests of the clock-gated units, the transport credit rate and the shift clocks
 
 DIRECTED_BUILD = $(BUILD_DIR)/directed
 DIRECTED_SEED ?= 1
 DIRECTED_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: directed directed-fails skew-line skew-line-fails stripe-buffer stripe-buffer-fails credit-rate credit-rate-fails
+.PHONY: directed directed-fails skew-line skew-line-fails stripe-buffer stripe-buffer-fails credit-rate credit-rate-fails \
+  shift-clock shift-clock-fails
 
 # Sources of each bench around one copy of its unit
 skew_line_files = rtl/usb4_tx_pkg.sv rtl/clk_gate.sv $(1) $(DIRECTED_CELLS) tests/directed/skew_line_test.sv
 stripe_buffer_files = rtl/usb4_tx_pkg.sv rtl/clk_gate.sv rtl/sram_256x128.sv model/fakeram_256x128.sv $(1) \
   $(DIRECTED_CELLS) tests/directed/stripe_buffer_test.sv
 credit_rate_files = $(1) model/usb4_tx_model_pkg.sv tests/directed/credit_rate_test.sv
+shift_clock_files = $(1) tests/directed/shift_clock_test.sv
 
 # Faulty copies in tests/cases, each with the messages of the checks that
 # must catch it, separated by semicolons
-SKEW_LINE_FAULTS := no_reset no_inactive one_enable
+SKEW_LINE_FAULTS := no_reset no_inactive one_enable output_used
 SKEW_LINE_CHECK_no_reset := from before the last reset
-SKEW_LINE_CHECK_no_inactive := the gating table gives 1
+SKEW_LINE_CHECK_no_inactive := the gating table gives 1; where the model has none
 SKEW_LINE_CHECK_one_enable := clocked at delay 0 with the slot on
+SKEW_LINE_CHECK_output_used := gate u_output_gate passed 1 edges, the gating table gives 0; u_output_gate clocked at delay 0 with the slot on
 
 STRIPE_BUFFER_FAULTS := late_gate read_gate conflict_refuses full_early read_late no_clash
 STRIPE_BUFFER_CHECK_late_gate := rose 0 times in a cycle whose chip enable is 1
@@ -31,8 +34,14 @@ CREDIT_RATE_FAULTS := tx_stripe_buffer_conflict_refuses
 CREDIT_RATE_UNIT_tx_stripe_buffer_conflict_refuses := tx_stripe_buffer
 CREDIT_RATE_CHECK_tx_stripe_buffer_conflict_refuses := the sender waits for a credit with
 
+SHIFT_CLOCK_FAULTS := clk_delay_inverted
+SHIFT_CLOCK_UNIT_clk_delay_inverted := clk_delay
+SHIFT_CLOCK_CHECK_clk_delay_inverted := div2 is 0 a quarter period after a rising clk_tx edge; \
+  div4 is 1 a quarter period after a falling clk_tx edge; phy7_clk is 0 a quarter period after a rising clk_tx edge
+
 # The simulator keeps its cache beside the runs
-skew-line skew-line-fails stripe-buffer stripe-buffer-fails credit-rate credit-rate-fails: TB_BUILD = $(DIRECTED_BUILD)
+skew-line skew-line-fails stripe-buffer stripe-buffer-fails credit-rate credit-rate-fails shift-clock shift-clock-fails: \
+  TB_BUILD = $(DIRECTED_BUILD)
 
 # One run of a bench: top, run folder, sources. The verdict is the bench's
 # last line, so a run that does not compile or stops early fails.
@@ -82,8 +91,16 @@ credit-rate-fails:
 	@$(foreach fault,$(CREDIT_RATE_FAULTS),$(call directed_fault,credit rate,$(fault),$(CREDIT_RATE_CHECK_$(fault)),credit_rate_test,$(call credit_rate_files,$(patsubst %/$(CREDIT_RATE_UNIT_$(fault)).sv,tests/cases/$(fault).sv,$(TB_DESIGN_FILES)))))
 	@echo "directed: the credit rate bench failed on each of its $(words $(CREDIT_RATE_FAULTS)) faulty copies by its check"
 
+# The whole block in test mode
+shift-clock:
+	@$(call directed_pass,shift clock,shift_clock,shift_clock_test,$(call shift_clock_files,$(TB_DESIGN_FILES)))
+
+shift-clock-fails:
+	@$(foreach fault,$(SHIFT_CLOCK_FAULTS),$(call directed_fault,shift clock,$(fault),$(SHIFT_CLOCK_CHECK_$(fault)),shift_clock_test,$(call shift_clock_files,$(patsubst %/$(SHIFT_CLOCK_UNIT_$(fault)).sv,tests/cases/$(fault).sv,$(TB_DESIGN_FILES)))))
+	@echo "directed: the shift clock bench failed on each of its $(words $(SHIFT_CLOCK_FAULTS)) faulty copies by its check"
+
 # Run every test, and fail at the end if any of them failed
-DIRECTED_TESTS := skew-line stripe-buffer credit-rate
+DIRECTED_TESTS := skew-line stripe-buffer credit-rate shift-clock
 
 directed directed-fails:
 	@passed=0; failed=0; \
