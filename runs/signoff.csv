@@ -2,21 +2,21 @@ name,figure,value
 usb4_tx,bench_lane_align_words,1
 usb4_tx,bench_latency_ns,20.5
 usb4_tx,bench_port_gbps,120.7
-usb4_tx,cell_area_um2,4915.69
+usb4_tx,cell_area_um2,4894.24
 usb4_tx,core_area_um2,91116.8
 usb4_tx,die_area_um2,92756.8
 usb4_tx,excepted_endpoints,776
 usb4_tx,exceptions,14
-usb4_tx,hold_slack_ns,0.011034
+usb4_tx,hold_slack_ns,0.010766
 usb4_tx,max_delays_ns,0.6835
 usb4_tx,multicycles,7
 usb4_tx,period_ns,0.6835
-usb4_tx,power_mw,56.1576
-usb4_tx,setup_slack_ns,0.021321
-usb4_tx,synth_cells,19036
-usb4_tx,timed_endpoints,35613
-usb4_tx,top_own_power_mw,24.3005
-usb4_tx,wire_length_um,298762
+usb4_tx,power_mw,55.9975
+usb4_tx,setup_slack_ns,0.018218
+usb4_tx,synth_cells,18871
+usb4_tx,timed_endpoints,35603
+usb4_tx,top_own_power_mw,24.1411
+usb4_tx,wire_length_um,299007
 usb4_tx_eco,bench_lane_align_words,1
 usb4_tx_eco,bench_latency_ns,20.5
 usb4_tx_eco,bench_port_gbps,120.7
