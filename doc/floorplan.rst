@@ -335,7 +335,7 @@ them, and each of these stands more than 30 um from the slot bands.
 
 .. figure:: images/usb4_tx_spares.png
 
-   The top's clock-tree stage of release 1.4 (run 061) with its 53 clusters
+   The top's clock-tree stage of release 1.5 (run 064) with its 53 clusters
    and their 30 um reach.
 
 Cell counts
@@ -347,12 +347,12 @@ specification's cell estimate, and the synthesized netlists that the size
 check reads hold none.
 
 ==========================================  ===============  ===============
-figure (run 061)                            slice            top, own cells
+figure (run 064)                            slice            top, own cells
 ==========================================  ===============  ===============
 spare clusters                              11               53
 spare cells                                 154              742
-cell area with spares                       2,254.7 um2      4,915.7 um2
-cell area without spares                    2,238.0 um2      4,835.3 um2
+cell area with spares                       2,254.7 um2      4,894.2 um2
+cell area without spares                    2,238.0 um2      4,813.8 um2
 utilization with spares                     69.3%            48.9%
 ==========================================  ===============  ===============
 

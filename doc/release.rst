@@ -17,6 +17,64 @@ release    commit    run of ``make signoff`` from a clean clone
                      run 060
 =========  ========  ==================================================
 
+Release 1.5
+-----------
+
+Release 1.5 mends the stripe buffer, which refused the ingress word in
+every cycle in which the pending write and a read met on one bank, so that
+a sender at full rate waited for credits long before the buffer was full.
+A word stored into the bank of the next read now takes the bank, and the
+read follows a cycle later (:doc:`spec`, "Stripe buffer"). The pins,
+outline, locked limits, bench, reference model, ``[power]`` settings,
+constraints, flow and spare rule are those of release 1.4. The slice's
+layout is release 1.4's byte for byte. The top was synthesized and laid out
+again, with 53 spare clusters as before. The stripe buffer's directed test
+and the block-level credit-rate test fail on release 1.4's buffer and pass
+on release 1.5's, and the mutant survivors that the RTL change brought to
+the top's draw are answered by a test or an argument. The work is in
+``runs/064_stripe_buffer_ingress_release_1_5.rst``.
+
+=============================================  ===============  ===============
+figure                                         release 1.4      release 1.5
+=============================================  ===============  ===============
+waits in 600 cycles at full rate, 2 / 3 lanes  138 / 31         0 / 0
+top synthesis cells                            19,036           18,871
+top cell area with / without spares            4,915.7 /        4,894.2 /
+                                               4,835.3 um2      4,813.8 um2
+spare clusters, top / worst reach              53 / 28.52 um    53 / 28.79 um
+hold and padding buffers, top + 8 slices       9,070            8,978
+scan hop class, each slice / inside the top    53 / 204         53 / 178
+top power at TT, slices and SRAMs (80 mW)      56.2 mW          56.0 mW
+top's own share                                24.3 mW          24.1 mW
+top setup / hold, worst                        +21.3 / +11.0    +18.2 / +10.8
+flat timing, worst setup / hold (ps)           +15.1 / +10.7    +13.6 / +10.5
+insertion, full-rate / divided, SS             558.4 / 604.7    554.5 / 600.0
+skew in clk_tx / at crossings, SS              85.4 / 97.5 ps   81.8 / 90.6 ps
+test clock spread in shift, SS / FF            106.7 / 77.8     95.0 / 73.3
+top IR drop at the SRAM model, VDD / VSS       0.90 / 0.69%     0.70 / 0.73%
+top mutants caught, full / control draw        26 of 30 /       28 of 30 /
+                                               14 of 20         15 of 20
+=============================================  ===============  ===============
+
+What changed: ``rtl/tx_stripe_buffer.sv``, the specification's "Stripe
+buffer" paragraph and the interface's "Where requests meet" row, the stripe
+buffer's directed test with four new faulty copies, the credit-rate and
+shift-clock tests (``make credit-rate``, ``make shift-clock``), and
+``make compare-release-views``, which now compares with release 1.4 by
+default. ``make compare-release-cts-top`` and ``make equiv-top-release``
+compare the top with releases whose RTL differs from release 1.5's in the
+stripe buffer. They run at commit e9f9b21 and stay outside the build and
+CI.
+
+The row ``clocks_divider_skew`` stays in ``tb/pending``.
+
+Weaknesses: the top's setup, hold at FF and flat timing ended 3.1, 0.2,
+1.5 and 0.2 ps below release 1.4's; its ring-input hold class rose from 77
+to 175 buffers and its SLVT share from 3.1% to 4.1%; no test bounds the
+output queue's slack after a delayed read in every burst. The weaknesses of
+release 1.4 stand, except the top's IR drop on VDD, which fell back to
+0.70%.
+
 Release 1.4
 -----------
 
@@ -58,7 +116,7 @@ top power at TT, slices and SRAMs (80 mW)      56.4 mW          56.2 mW
 top's own share                                24.5 mW          24.3 mW
 top setup / hold, worst                        +27.8 / +11.9    +21.3 / +11.0
 slice setup / hold, worst                      +147.8 / +5.3    +149.4 / +5.3
-flat timing, worst setup / hold                +23.3 / +11.5 ps +15.1 / +10.7 ps
+flat timing, worst setup / hold (ps)           +23.3 / +11.5    +15.1 / +10.7
 insertion, full-rate / divided, SS             549.0 / 603.7    558.4 / 604.7
 skew in clk_tx / at crossings, SS              80.8 / 98.8 ps   85.4 / 97.5 ps
 test clock spread in shift, SS / FF            103.9 / 80.8     106.7 / 77.8

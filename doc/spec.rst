@@ -689,24 +689,25 @@ and leakage. The slices appear at the top level as one figure each, from
 their own report. The figures of each release are in :doc:`release`.
 
 These are the figures of release 1.0 (run 047), release 1.1 (run 051),
-release 1.2 (run 053), release 1.3 (run 057) and release 1.4 (run 061), in
-mW at TT.
+release 1.2 (run 053), release 1.3 (run 057), release 1.4 (run 061) and
+release 1.5 (run 064), in mW at TT. The slice of release 1.5 is release
+1.4's.
 
-=====================================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-class                                  slice  slice  slice  slice  slice  top    top    top    top    top
-                                       1.0    1.1    1.2    1.3    1.4    1.0    1.1    1.2    1.3    1.4
-=====================================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-clock network, ``clk_tx``              -      -      -      -      -      6.70   6.73   6.56   6.88   6.82
-clock network, ``div2``                0.93   0.43   0.43   0.43   0.43   0.19   0.20   0.20   0.20   0.21
-clock network, ``div4``                0.03   0.03   0.03   0.03   0.03   0.09   0.09   0.09   0.09   0.09
-clock network, ``clk_ring``            0.00   0.00   0.00   0.00   0.00   0.05   0.05   0.06   0.05   0.05
-register internal (clock pins)         2.97   1.15   1.15   1.15   1.15   10.22  10.21  10.20  10.20  10.20
-SRAM internal (clock pins, accesses)   -      -      -      -      -      31.54  5.62   5.62   5.62   5.62
-data                                   1.96   1.69   1.60   1.54   1.53   8.57   7.30   7.24   7.13   7.00
-leakage                                0.00   0.00   0.00   0.00   0.00   1.06   1.05   1.05   1.05   1.05
-eight slices                           -      -      -      -      -      47.17  26.43  25.69  25.14  25.12
-total                                  5.90   3.30   3.21   3.14   3.14   105.6  57.7   56.7   56.4   56.2
-=====================================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+=====================================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+class                                  slice  slice  slice  slice  slice  top    top    top    top    top    top
+                                       1.0    1.1    1.2    1.3    1.4    1.0    1.1    1.2    1.3    1.4    1.5
+=====================================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+clock network, ``clk_tx``              -      -      -      -      -      6.70   6.73   6.56   6.88   6.82   6.57
+clock network, ``div2``                0.93   0.43   0.43   0.43   0.43   0.19   0.20   0.20   0.20   0.21   0.20
+clock network, ``div4``                0.03   0.03   0.03   0.03   0.03   0.09   0.09   0.09   0.09   0.09   0.09
+clock network, ``clk_ring``            0.00   0.00   0.00   0.00   0.00   0.05   0.05   0.06   0.05   0.05   0.07
+register internal (clock pins)         2.97   1.15   1.15   1.15   1.15   10.22  10.21  10.20  10.20  10.20  10.21
+SRAM internal (clock pins, accesses)   -      -      -      -      -      31.54  5.62   5.62   5.62   5.62   5.62
+data                                   1.96   1.69   1.60   1.54   1.53   8.57   7.30   7.24   7.13   7.00   7.07
+leakage                                0.00   0.00   0.00   0.00   0.00   1.06   1.05   1.05   1.05   1.05   1.05
+eight slices                           -      -      -      -      -      47.17  26.43  25.69  25.14  25.12  25.12
+total                                  5.90   3.30   3.21   3.14   3.14   105.6  57.7   56.7   56.4   56.2   56.0
+=====================================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 In release 1.3 the data power fell by 0.06 mW in each slice and by
 0.11 mW at the top, while the scan hop buffers left. The top's ``clk_tx``
@@ -714,6 +715,8 @@ network rose by 0.32 mW. Its tree was built again over a placement that
 moved with the slice's new views, and the rise was not taken apart. The
 spares of release 1.4 add only their leakage, below the tables' last digit
 at TT. The top's data power fell by another 0.13 mW with its new placement.
+In release 1.5 the stripe buffer's write register loads in every cycle, and
+the top's ``clk_tx`` network fell by 0.25 mW with its new tree.
 
 The skew line's registers went from 1.93 to 0.11 mW of internal power in a
 slice, and each stripe-buffer bank from 3.94 to 0.70 mW.
