@@ -8,6 +8,7 @@ signoff`` with an empty ``build/``.
 =========  ========  ==================================================
 release    commit    run of ``make signoff`` from a clean clone
 =========  ========  ==================================================
+1.5        5150847   run 065 (``runs/065_release_1_5.rst``)
 1.4        e9f9b21   run 062 (``runs/062_release_1_4.rst``)
 1.3        768e01b   run 058 (``runs/058_release_1_3.rst``)
 1.2        dfe7a47   run 054 (``runs/054_release_1_2.rst``)
@@ -33,6 +34,13 @@ and the block-level credit-rate test fail on release 1.4's buffer and pass
 on release 1.5's, and the mutant survivors that the RTL change brought to
 the top's draw are answered by a test or an argument. The work is in
 ``runs/064_stripe_buffer_ingress_release_1_5.rst``.
+
+Release 1.5 is commit 5150847. Its run, ``make signoff`` from a clean clone
+of that commit with an empty ``build/`` (run 065,
+``runs/065_release_1_5.rst``), gave SIGNOFF PASS with the release bars at
+both levels, and all 12 steps passed. Its rebuilt layouts equal those of
+run 064 byte for byte, and its record check passed against run 064's
+figures. CI passed 4 of 4 steps on the same commit (run 066).
 
 =============================================  ===============  ===============
 figure                                         release 1.4      release 1.5

@@ -19,7 +19,7 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 The block is not signed off: the `clk_tx` skew at the divider's two
 registers stays listed as a miss.
 
-**Release 1.5** mends the stripe buffer, which refused an ingress word at
+**Release 1.5 is commit 5150847.** It mends the stripe buffer, which refused an ingress word at
 every bank conflict, so that a sender at full rate waited for credits long
 before the buffer was full. A word stored into the bank of the next read
 now takes the bank, and the read follows a cycle later, so the buffer takes
@@ -27,19 +27,24 @@ a word in every cycle until it holds 1,024 ([doc/spec.rst](doc/spec.rst),
 "Stripe buffer"). The pins, outline, limits, bench, slice and spare rule
 are those of release 1.4: the slice's layout is release 1.4's byte for
 byte, and the top was laid out again. The work is in
-`runs/064_stripe_buffer_ingress_release_1_5.rst`. Release 1.4 is commit
+`runs/064_stripe_buffer_ingress_release_1_5.rst`. Its run, run 065, is
+`make signoff` from a clean clone of 5150847 with an empty `build/`:
+SIGNOFF PASS with the release bars at both levels, 12 of 12 steps, layouts
+equal to run 064's (`runs/065_release_1_5.rst`). CI (`.ci/run` with an
+empty HOME) passed 4 of 4 steps on 5150847 (run 066). Release 1.4 is commit
 e9f9b21 (run 062), release 1.3 commit 768e01b (run 058), release 1.2
 commit dfe7a47 (run 054), release 1.1 commit e68ed8d (runs 051 and 056) and
 release 1.0 commit 1a96671 (runs 047 and 060), each buildable from its own
 commit with `make signoff` ([doc/release.rst](doc/release.rst)). The
 repository carries no tags. Figures below come from run 064, whose sign-off
-figures `runs/signoff.csv` records, unless the table names another;
-`runs/runs.csv` lists every run.
+figures `runs/signoff.csv` records and run 065 compared, unless the table
+names another; `runs/runs.csv` lists every run. The commits after 5150847
+change documents and run records only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the record written | run 064 |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record written, gatesim 24 of 24 | run 064 |
+| slice sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 27 checks (the lock, not applicable in a clone, passed in run 064) | run 065 |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, gatesim 24 of 24 | run 065 |
 | ingress rate with the buffer not full, two and three lanes | a word in every cycle | no cycle refused (unit), no credit wait before 1,059 words inside (block); release 1.4: 138 and 31 waits in 600 cycles | `make directed`, run 064 |
 | spare clusters, slice / top | the cluster table, at x1 (x2 buffer) | 11 / 53 clusters of 14 cells, ties and open outputs checked | `make check-floorplan`, run 064 |
 | reach of every register and logic cell, slice / top | <= 20 / 30 um | worst 18.26 / 28.79 um | same |
