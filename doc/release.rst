@@ -78,8 +78,9 @@ The row ``clocks_divider_skew`` stays in ``tb/pending``.
 
 Weaknesses: the top's setup, hold at FF and flat timing ended 3.1, 0.2,
 1.5 and 0.2 ps below release 1.4's; its ring-input hold class rose from 77
-to 175 buffers and its SLVT share from 3.1% to 4.1%; no test bounds the
-output queue's slack after a delayed read in every burst. The weaknesses of
+to 175 buffers and its SLVT share from 3.1% to 4.1%; the output queue's
+slack after a delayed read is tested in the credit-rate runs, not bounded
+for every burst. The weaknesses of
 release 1.4 stand, except the top's IR drop on VDD, which fell back to
 0.70%.
 

@@ -254,7 +254,9 @@ command                     what it does
                             in every cycle in which it holds a credit, from an
                             idle port at LANE_CFG 0x0002, 0x0006, 0x0003 and
                             0x0007; the sender must never wait for a credit
-                            while fewer than 1,024 words are inside the port
+                            while fewer than 1,024 words are inside the port,
+                            and the striper must close no group but the last
+                            of each run
 ``make shift-clock``        the whole block in test mode at 10 ns, through
                             resets, capture and shift with random scan inputs;
                             ``div2``, ``div4`` and every ``phy{s}_clk`` must have
@@ -271,9 +273,10 @@ command                     what it does
                             two cycles for a write, a bank read and written at
                             one edge, and release 1.4's buffer, whose bank
                             conflicts refuse the ingress word); the credit-rate
-                            test runs on the block with release 1.4's buffer,
-                            and the shift-clock test on the block with a bypass
-                            delay that inverts ``clk_tx``
+                            test runs on the block with release 1.4's buffer
+                            and with one whose reads wait for every stored
+                            word, and the shift-clock test on the block with a
+                            bypass delay that inverts ``clk_tx``
 ==========================  =====================================================
 
 The tests run in the simulator in seconds and are part of ``make ci``. The

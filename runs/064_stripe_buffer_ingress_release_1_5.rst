@@ -199,4 +199,9 @@ Weaker or unchecked
   layouts of the same constraints; the rise was not taken apart.
 * The four-entry output queue was not shown to keep the striper supplied in
   every burst after a delayed read; the bench's throughput (120.7 Gb/s) and
-  latency (20.5 ns) are unchanged.
+  latency (20.5 ns) are unchanged. After the release run, ``make
+  credit-rate`` gained a check that the striper closes no group but the
+  last in each full-rate run: one closed group in each three-lane run of
+  about 2,500 words (seeds 1 to 3), as with release 1.4's buffer, and two
+  mid-run closes on a copy whose reads wait for every stored word
+  (``tests/cases/tx_stripe_buffer_store_blocks_read.sv``).

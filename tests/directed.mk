@@ -30,9 +30,11 @@ STRIPE_BUFFER_CHECK_full_early := in_ready 0 while the banks hold 1020 words; th
 STRIPE_BUFFER_CHECK_read_late := does not follow the write of its bank by one cycle
 STRIPE_BUFFER_CHECK_no_clash := the next word to write is; the oldest word to read is at address
 
-CREDIT_RATE_FAULTS := tx_stripe_buffer_conflict_refuses
+CREDIT_RATE_FAULTS := tx_stripe_buffer_conflict_refuses tx_stripe_buffer_store_blocks_read
 CREDIT_RATE_UNIT_tx_stripe_buffer_conflict_refuses := tx_stripe_buffer
 CREDIT_RATE_CHECK_tx_stripe_buffer_conflict_refuses := the sender waits for a credit with
+CREDIT_RATE_UNIT_tx_stripe_buffer_store_blocks_read := tx_stripe_buffer
+CREDIT_RATE_CHECK_tx_stripe_buffer_store_blocks_read := at full rate, where only the end of traffic closes
 
 SHIFT_CLOCK_FAULTS := clk_delay_inverted
 SHIFT_CLOCK_UNIT_clk_delay_inverted := clk_delay

@@ -236,8 +236,28 @@ module credit_rate_test;
         $sformatf("the first wait after %0d cycles with %0d words inside", first_wait_cycle, first_wait_inside));
   endtask
 
+  // Count the groups that the striper closed in one run. The receiver model
+  // decodes a group long after it was sent, so the count is taken between two
+  // idle points. Only the last group of the run may be closed, and only when
+  // the words sent do not fill whole groups.
+  task automatic check_closed_groups(bit [15:0] value, longint closed_before, longint sent_before);
+    int lanes = int'(value[1:0]);
+    longint closed = receiver.closed_groups - closed_before;
+    longint words = words_sent - sent_before;
+    longint end_closed = (lanes == 3 && words * 16 % 24 != 0) ? 1 : 0;
+
+    $display("%.3f ns case %s: %0d groups closed in a run of %0d words at %0d lanes, %0d allowed at the end of traffic",
+      $realtime, case_name, closed, words, lanes, end_closed);
+    if (closed != end_closed) begin
+      fail("closed groups", $sformatf("%0d groups closed in a run of %0d words at full rate, where only the end of traffic closes %0d",
+        closed, words, end_closed));
+    end
+  endtask
+
   task automatic run_config(bit [15:0] value, bit write);
     bit [31:0] reply;
+    longint closed_before;
+    longint sent_before;
 
     case_name = $sformatf("LANE_CFG %h", value);
     if (write) begin
@@ -247,8 +267,11 @@ module credit_rate_test;
     end
     wait_config(value);
     wait_idle();
+    closed_before = receiver.closed_groups;
+    sent_before = words_sent;
     send_full_rate(value);
     wait_idle();
+    check_closed_groups(value, closed_before, sent_before);
     $display("%.3f ns case %s: %0d words sent, all seen at the PHY", $realtime, case_name, words_sent);
   endtask
 

@@ -39,7 +39,9 @@ commit with `make signoff` ([doc/release.rst](doc/release.rst)). The
 repository carries no tags. Figures below come from run 064, whose sign-off
 figures `runs/signoff.csv` records and run 065 compared, unless the table
 names another; `runs/runs.csv` lists every run. The commits after 5150847
-change documents and run records only.
+change documents, run records and one check of the credit-rate test (the
+striper closes no group mid-run), which CI ran on the last of them (run
+067).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -134,9 +136,10 @@ Weaknesses found and not mended:
   share from 3.1% to 4.1% with the new layout; the rise was not taken
   apart.
 - A read that waits a cycle for a write of its bank is absorbed by the
-  four-entry output queue. No run showed the striper starved by it, and the
-  bench's throughput (120.7 Gb/s) and latency (20.5 ns) are unchanged, but
-  no test bounds the queue's slack in every burst.
+  four-entry output queue. `make credit-rate` requires that the striper
+  close no group but the last in each full-rate run (about 2,500 words at
+  three lanes, seeds 1 to 3), and the bench's throughput and latency are
+  unchanged, but no proof bounds the queue's slack in every burst.
 - The off-slot change of the skew line (review G10) needs no spare in its
   smallest form, but it then needs a reset after test mode: the directed
   bench on the trial's copy found 22 beats that test mode left in unused
