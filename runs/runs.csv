@@ -104,3 +104,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 065,usb4_tx,signoff,0.018,0.000,0.011,0,0,4894,18871,make signoff --release at 5150847 from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.5; DEFs equal to run 064; record check 18 of 18 and 20 of 20
 066,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=6) on 5150847: 4 of 4 steps passed in 22.5 min
 066a,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=6) on 2970fb7: 4 of 4 steps passed in 20.6 min
+067,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=8) on 9c89abc: 4 of 4 steps passed in 19.9 min; directed-fails with the credit-rate test on 2 faulty copies
