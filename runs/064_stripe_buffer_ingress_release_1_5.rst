@@ -177,11 +177,9 @@ chains) and ``scan-sim-fails``, ``directed`` and ``directed-fails`` (4 of
 ``report-clocks-flat`` (26, 26, 25 and 25), ``report-ir``, ``views`` and
 ``compare-views`` (412 within). ``make equiv-top-release``, which proves
 the top's netlist against release 1.1's RTL in the functional mode, now
-fails, as the mend makes it::
-
-  Found difference for PO: u_port1.u_buffer.g_bank[2].u_sram.u_macro.we_in (index 0)
-
-It runs at commit e9f9b21 and stays outside the build and CI, as does
+fails, as the mend makes it: the proof finds the designs different at the
+write enable of a stripe-buffer SRAM
+(``u_port1.u_buffer.g_bank[2].u_sram.u_macro.we_in``). It runs at commit e9f9b21 and stays outside the build and CI, as does
 ``make compare-release-cts-top``. ``flat-timing`` was first started before
 the top's sign-off had written its parasitics and stopped on the missing
 SS extraction; it passed when run after it.

@@ -99,7 +99,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 064a,usb4_tx,sim,,,,,,,,stripe buffer on release 1.4's RTL as a faulty copy: unit bench refused 3424 of 8148 cycles before full at 2 lanes and 493 of 3338 at 3 lanes; make credit-rate waited 138/139/31/40 of 600 cycles at LANE_CFG 0x0002/0x0006/0x0003/0x0007; mended RTL: 0 refused and 0 waits; locked bench 12 of 12
 064b,usb4_tx_slice,route,0.149,0.000,0.005,,,2255,11157,slice rebuilt: routed DEF equal to the one built from e9f9b21; compare-release-views RELEASE=1.4 103 of 103 at SS and FF
 064c,usb4_tx,route,0.013,0.000,0.029,0,0,,18871,top synthesized and laid out again with the mended stripe buffer; 53 spare clusters (worst 28.79 um); hold ECO swapped 2 cells (AO32x1 and AND2x2 LVT to RVT) and placed no chain; flow setup +12.7 ps at SS
-064d,usb4_tx,equiv,,,,,,,,make equiv-top-release (top netlist against release 1.1's RTL with test_mode and scan_en low) NOT-EQUIVALENT at u_port1.u_buffer.g_bank[2].u_sram.u_macro.we_in: the stripe buffer's write enable, as the mend gives
+064d,usb4_tx,equiv,,,,,,,,make equiv-top-release (top netlist against release 1.1's RTL with test_mode and scan_en low) fails: the designs differ at u_port1.u_buffer.g_bank[2].u_sram.u_macro.we_in, the stripe buffer's write enable, as the mend gives
 064e,usb4_tx,signoff,0.018,0.000,0.011,0,0,4894,18871,release 1.5 layouts: signoff --record SIGNOFF PASS at both levels; top 56.00 mW; block 8978 hold buffers; flat +13.6 / +10.5 ps; top mutants 28 of 30 and 15 of 20 with 4 new survivors answered by make shift-clock, the skew-line bench and an argument; every project step passed
 065,usb4_tx,signoff,0.018,0.000,0.011,0,0,4894,18871,make signoff --release at 5150847 from a clean clone: usb4_tx_slice and usb4_tx SIGNOFF PASS; 12 of 12 steps; release 1.5; DEFs equal to run 064; record check 18 of 18 and 20 of 20
 066,usb4_tx,ci,,,,,,,,local CI (.ci/run with an empty HOME and CI_CORES=6) on 5150847: 4 of 4 steps passed in 22.5 min
