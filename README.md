@@ -19,9 +19,9 @@ The specification, with its floorplan and clocking, is in [doc/](doc/index.rst).
 The block is not signed off: the `clk_tx` skew at the divider's two
 registers stays listed as a miss.
 
-**Release 1.5 is commit 5150847.** It mends the stripe buffer, which refused an ingress word at
-every bank conflict, so that a sender at full rate waited for credits long
-before the buffer was full. A word stored into the bank of the next read
+**Release 1.5 is commit 5150847.** It mends the stripe buffer, which
+refused an ingress word at every bank conflict, so that a sender at full
+rate waited for credits long before the buffer was full. A word stored into the bank of the next read
 now takes the bank, and the read follows a cycle later, so the buffer takes
 a word in every cycle until it holds 1,024 ([doc/spec.rst](doc/spec.rst),
 "Stripe buffer"). The pins, outline, limits, bench, slice and spare rule
@@ -40,8 +40,8 @@ repository carries no tags. Figures below come from run 064, whose sign-off
 figures `runs/signoff.csv` records and run 065 compared, unless the table
 names another; `runs/runs.csv` lists every run. The commits after 5150847
 change documents, run records and one check of the credit-rate test (the
-striper closes no group mid-run), which CI ran on the last of them (run
-067).
+striper closes no group mid-run), with which CI passed at commit 9c89abc
+(run 067).
 
 | target | limit | measured | from |
 |---|---|---|---|
